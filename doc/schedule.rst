@@ -1,10 +1,11 @@
 Ages in this section count cycles from the first cycle in which the datapath
-operand register holds the slot's hit word, so a slot occupies ages 0 to 2 of
-the issue stage, and the next slot of the same context has its age 0 at age
-24. A product issued at age a is taken into the multiplier's operand registers
-at the end of that cycle and is available at age a + 3. The multiplier has two
-stages after its operand registers: the radix-4 Booth tree into carry-save
-registers, then the final addition with the shift and the saturation.
+operand register holds the slot's hit word, so at ``II = 3`` a slot occupies
+ages 0 to 2 of the issue stage, and the next slot of the same context has its
+age 0 at age 24. A product issued at age a is taken into the multiplier's
+operand registers at the end of that cycle and is available at age a + 3. The
+multiplier has two stages after its operand registers: the radix-4 Booth tree
+into carry-save registers, then the final addition with the shift and the
+saturation.
 
 Read path
 """""""""
@@ -94,9 +95,9 @@ reciprocal.
      - 3
 
 With four multipliers every multiplier takes one product in each of the three
-phases, so each position of the schedule is used exactly once. ``N_MULT = 3`` would need four
-phases, and the schedule above is not written for it, so the lane stops at
-elaboration for any value other than 4 and 5.
+phases, so each position of the schedule is used exactly once. Three multipliers
+need four phases and a schedule of their own, which is given under `Three
+multipliers`_. The lane stops at elaboration for any value outside 3 to 5.
 
 Steps of an update
 """"""""""""""""""
@@ -222,12 +223,12 @@ Context state and loop closure
 
 Every field of the context state is a ring of eight clock-gated entries that
 turns by one position at every slot boundary while a slot is on its way
-through the lane. The entry of the slot at age a stands at position a / 3, so
-every read is a fixed register and the ring needs no read multiplexer and no
-context number. A write at the end of age a loads position a / 3, and a write
-that falls on a slot boundary (a = 3k + 2) loads position k + 1, where the
-entry arrives. The write data come from pipeline registers, and the enable of
-each written position is registered in the cycle before. The ring stops while
+through the lane. The entry of the slot at age a stands at position a / II
+(rounded down), so every read is a fixed register and the ring needs no read
+multiplexer and no context number. A write at the end of age a loads position
+(a + 1) / II, where the entry stands in the next cycle. The write data come
+from pipeline registers, and the enable of each written position is
+registered in the cycle before. The ring stops while
 no slot is on its way, and then no context holds a track, so the entries that
 it leaves unaligned are never read before a track seeds them again.
 
@@ -265,3 +266,112 @@ before. The loop therefore closes in 23 of the 24 cycles.
 
 A finishing context is read in full at age 0 of its slot, from position 0, so a
 track that starts in the same slot writes only from age 1 on.
+
+Three multipliers
+"""""""""""""""""
+
+With ``N_MULT = 3`` a slot lasts four cycles (``II = 4``), and each of the
+three multipliers takes one product in each of the four phases. The read
+path is the same as above: the slot is decided at age -9, the address register
+loads at the end of age -5, and the hit stays in the operand register for ages
+0 to 3. Products are available three cycles after their issue age, as with
+four multipliers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - a, b, s
+     - age
+     - multiplier (3)
+   * - A
+     - dz, c11, 10
+     - 0
+     - 0
+   * - X
+     - dz, t, 14
+     - 0
+     - 1
+   * - U
+     - dz, u, 6
+     - 4
+     - 2
+   * - K0
+     - c00p, y, 17 - n
+     - 13
+     - 0
+   * - K1
+     - c01p, y, 23 - n
+     - 13
+     - 1
+   * - W
+     - r, y, 21 - n
+     - 13
+     - 2
+   * - XC
+     - c00p, w, 26
+     - 19
+     - 0
+   * - TC
+     - c01p, w, 18
+     - 19
+     - 1
+   * - CHI
+     - r, w, 20
+     - 19
+     - 2
+   * - C00
+     - K0, c00p, 30
+     - 18
+     - 0
+   * - C01
+     - K0, c01p, 30
+     - 18
+     - 1
+   * - C11
+     - K1, c01p, 20
+     - 18
+     - 2
+
+The four products that issue together at age 17 with four multipliers cannot
+share one phase of three multipliers, so C00 joins C01 and C11 at age 18 and
+XC, TC and CHI move to age 19. Every step up to age 16 keeps its age, and the
+steps after the corrections move with them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - age (4 or 5)
+     - age (3)
+   * - y and n are copied for num * y of the first extrapolation slot
+     - 14
+     - 15
+   * - t is read for the correction
+     - 17
+     - 18
+   * - c00p - C00, or c00 + (dz * u) of the transport
+     - 20
+     - 21
+   * - x + XC, t + TC, chi2 + CHI, and zx - P of the first extrapolation slot
+     - 20
+     - 22
+   * - c01p - C01, c11p - C11
+     - 21
+     - 21
+   * - z window and clamped flag
+     - 21
+     - 23
+   * - c00, c01 and c11 are written
+     - 21, 22, 22
+     - 22
+   * - x, t and chi2 are written, and zy = zx of the transport
+     - 21
+     - 23
+   * - zx and the clamped flag are written
+     - 22
+     - 24
+
+The last write of a slot is at the end of age 24, and the next slot of the same
+context reads its state at its age 0, which is age 32 of the slot before. The
+loop therefore closes in 25 of the 32 cycles.

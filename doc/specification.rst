@@ -140,14 +140,15 @@ Modulo schedule
 ^^^^^^^^^^^^^^^
 
 With ``N_MULT`` multipliers (planned 4, accepted 3 to 5) the lane issues one
-projection-hit every ``II = ceil(12 / N_MULT)`` cycles, which is 3. Each
-projection-hit needs twelve products, so four multipliers over three cycles
-give exactly the twelve issue positions that one slot uses. Context c owns
-every eighth slot and issues once every ``8 * II = 24`` cycles, so at any time
-each context has exactly one slot in flight. A context's loop, from reading
-its state to writing it back, closes within those 24 cycles, so its next slot
-always sees the updated state. The reciprocal's Newton step and the covariance
-update are both inside the loop.
+projection-hit every ``II = ceil(12 / N_MULT)`` cycles, which is 3 with four or
+five multipliers and 4 with three. Each projection-hit needs twelve products,
+so four multipliers over three cycles, or three over four, give exactly the
+twelve issue positions that one slot uses. Context c owns every eighth slot
+and issues once every ``8 * II`` cycles (24 or 32), so at any time each
+context has exactly one slot in flight. A context's loop, from reading its
+state to writing it back, closes within those ``8 * II`` cycles, so its next
+slot always sees the updated state. The reciprocal's Newton step and the
+covariance update are both inside the loop.
 
 .. include:: schedule.rst
 
@@ -176,8 +177,8 @@ With ``N_MULT = 4`` and 12-hit tracks, ``L = 24 * 50 = 1200`` cycles. The
 sustained workload keeps all 32 contexts busy with 12-hit candidates and the
 ``fit_*`` port always ready. The testbench measures the figure at ``fit_*`` as
 the steady-state interval between the first beats of tracks n and n + 32 and
-prints ``FIGURE fit_latency_cycles``. At ``N_MULT = 3``, ``II`` would be 4 and
-the figure 1,600 cycles, so only 4 and 5 meet the sustained rate.
+prints ``FIGURE fit_latency_cycles``. At ``N_MULT = 3``, ``II`` is 4 and the
+figure is 1,600 cycles, so only 4 and 5 meet the sustained rate.
 
 The sustained workload needs 32 tracks every 1,200 cycles. Each 12-hit
 candidate is 7 beats and the queue takes a beat every two cycles, so input

@@ -11,7 +11,7 @@ module vtx_lane_context_file #(
 );
 
     // the eight entries turn by one position at every slot boundary, so the
-    // entry of the slot at age a stands at position a / 3 and every read of the
+    // entry of the slot at age a stands at position a / II and every read of the
     // pipeline is a fixed register. a write at the boundary goes to the
     // position that the entry moves to.
     for (genvar index = 0; index < 8; index++) begin : entry

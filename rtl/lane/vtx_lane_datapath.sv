@@ -71,6 +71,8 @@ module vtx_lane_datapath #(
 
     // issue age of every product, counted from the cycle in which the hit
     // operand register holds the slot's hit
+    // with four-cycle slots the corrections move to ages 18 and 19, because
+    // three multipliers take at most three products in each phase
     /* verilator lint_off UNUSEDSIGNAL */
     function automatic int product_age(int index);
         case (index)
@@ -78,23 +80,36 @@ module vtx_lane_datapath #(
             MUL_U: return 4;
             MUL_K0, MUL_K1, MUL_W: return 13;
             MUL_C01, MUL_C11: return 18;
-            default: return 17;
+            MUL_C00: return (II == 4) ? 18 : 17;
+            default: return (II == 4) ? 19 : 17;
         endcase
     endfunction
 
     // multiplier of every product
     function automatic int product_unit(int index);
+        int unit3 [PRODUCTS];
         int unit4 [PRODUCTS];
         int unit5 [PRODUCTS];
+        unit3 = '{0, 1, 2, 0, 1, 2, 0, 1, 2, 0, 1, 2};
         unit4 = '{0, 1, 0, 1, 2, 3, 0, 1, 2, 3, 2, 3};
         unit5 = '{0, 1, 4, 0, 1, 2, 3, 4, 0, 1, 2, 3};
-        return (N_MULT == 4) ? unit4[index] : unit5[index];
+        return (N_MULT == 3) ? unit3[index] : (N_MULT == 4) ? unit4[index] : unit5[index];
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // the port and write ages below are written for three-cycle slots
-    if (II != 3 || N_MULT < 4 || N_MULT > 5) begin : check_units
-        $error("the schedule is written for N_MULT = 4 or 5, which give II = 3");
+    // ages of the sums after the corrections, from the products they take
+    localparam int CORRECT_AGE = product_age(MUL_XC) + 3;
+    localparam int C00_AGE = product_age(MUL_C00) + 3;
+    localparam int COVARIANCE_AGE = product_age(MUL_C01) + 3;
+    localparam int WINDOW_AGE = CORRECT_AGE + 1;
+
+    if (N_MULT < 3 || N_MULT > 5 || II < 3 || II > 4) begin : check_units
+        $error("the schedule is written for N_MULT = 3 to 5, which give II = 4 or 3");
+    end
+
+    // the last write of a slot must be seen by the next slot of its context
+    if (WINDOW_AGE + 1 >= 8 * II) begin : check_loop
+        $error("the context loop does not close within 8 * II cycles");
     end
 
     for (genvar first = 0; first < PRODUCTS; first++) begin : check_schedule
@@ -146,8 +161,14 @@ module vtx_lane_datapath #(
         logic       backward;
     } tag_t;
 
-    localparam int LAST_AGE = 22;
+    localparam int LAST_AGE = WINDOW_AGE + 1;
     localparam int TAG_DEPTH = (LAST_AGE - 1) / II + 1;
+
+    // a slot must keep the pipeline busy until the next slot of its context
+    // enters the sequencer's first stage, or the rings would stop under a track
+    if (TAG_DEPTH < 6) begin : check_busy
+        $error("the slot record ends before the next slot of its context is sequenced");
+    end
 
     tag_t                                   tag_now;
     logic [TAG_DEPTH-1:0][$bits(tag_t)-1:0] tag_q;
@@ -197,7 +218,7 @@ module vtx_lane_datapath #(
     // context state
     // x, t, c00, c01, c11 and z per projection, chi2 and counts per context, in
     // rings that turn at every slot boundary. the entry of the slot at age a
-    // stands at position a / 3, so a read at a given age is a fixed position.
+    // stands at position a / II, so a read at a given age is a fixed position.
     // a slot writes intermediate values (xp, c01p, c00p, c11p) into its own
     // entry and reads them back later, because each context has exactly one
     // slot in flight.
@@ -337,49 +358,57 @@ module vtx_lane_datapath #(
     assign track_clamped = clamped_position[0][0];
 
     // reads by age
+    // the late reads follow the corrections: t before them, x, chi2 and z at
+    // CORRECT_AGE, c00 at C00_AGE and c11 at COVARIANCE_AGE
+    localparam int T_AGE = CORRECT_AGE - II;
+
+    if (product_age(MUL_XC) / II != T_AGE / II) begin : check_t_read
+        $error("the transport reads t for XC from another position than the update");
+    end
+
     logic [1:0][31:0] x_read_3;
     logic [1:0][31:0] x_read_10;
-    logic [1:0][31:0] x_read_20;
+    logic [1:0][31:0] x_read_late;
     logic [1:0][31:0] t_read_0;
     logic [1:0][31:0] t_read_13;
-    logic [1:0][31:0] t_read_17;
+    logic [1:0][31:0] t_read_late;
     logic [1:0][31:0] c00_read_6;
     logic [1:0][31:0] c00_read_13;
-    logic [1:0][31:0] c00_read_20;
+    logic [1:0][31:0] c00_read_late;
     logic [1:0][31:0] c01_read_3;
     logic [1:0][31:0] c01_read_13;
     logic [1:0][31:0] c11_read_0;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [1:0][31:0] c11_read_13;
-    logic [1:0][19:0] z_read_20;
+    logic [1:0][19:0] z_read_late;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [1:0][31:0] c11_read_21;
+    logic [1:0][31:0] c11_read_late;
     logic [1:0][19:0] z_read_0;
     logic [1:0][19:0] z_read_13;
-    logic [31:0]      chi2_read_20;
+    logic [31:0]      chi2_read_late;
     logic [8:0]       count_read_0;
 
     for (genvar projection = 0; projection < 2; projection++) begin : read
-        assign x_read_3[projection] = x_position[projection][1];
-        assign x_read_10[projection] = x_position[projection][3];
-        assign x_read_20[projection] = x_position[projection][6];
+        assign x_read_3[projection] = x_position[projection][3 / II];
+        assign x_read_10[projection] = x_position[projection][10 / II];
+        assign x_read_late[projection] = x_position[projection][CORRECT_AGE / II];
         assign t_read_0[projection] = t_position[projection][0];
-        assign t_read_13[projection] = t_position[projection][4];
-        assign t_read_17[projection] = t_position[projection][5];
-        assign c00_read_6[projection] = c00_position[projection][2];
-        assign c00_read_13[projection] = c00_position[projection][4];
-        assign c00_read_20[projection] = c00_position[projection][6];
-        assign c01_read_3[projection] = c01_position[projection][1];
-        assign c01_read_13[projection] = c01_position[projection][4];
+        assign t_read_13[projection] = t_position[projection][13 / II];
+        assign t_read_late[projection] = t_position[projection][T_AGE / II];
+        assign c00_read_6[projection] = c00_position[projection][6 / II];
+        assign c00_read_13[projection] = c00_position[projection][13 / II];
+        assign c00_read_late[projection] = c00_position[projection][C00_AGE / II];
+        assign c01_read_3[projection] = c01_position[projection][3 / II];
+        assign c01_read_13[projection] = c01_position[projection][13 / II];
         assign c11_read_0[projection] = c11_position[projection][0];
-        assign c11_read_13[projection] = c11_position[projection][4];
-        assign c11_read_21[projection] = c11_position[projection][7];
+        assign c11_read_13[projection] = c11_position[projection][13 / II];
+        assign c11_read_late[projection] = c11_position[projection][COVARIANCE_AGE / II];
         assign z_read_0[projection] = z_position[projection][0];
-        assign z_read_13[projection] = z_position[projection][4];
-        assign z_read_20[projection] = z_position[projection][6];
+        assign z_read_13[projection] = z_position[projection][13 / II];
+        assign z_read_late[projection] = z_position[projection][CORRECT_AGE / II];
     end
 
-    assign chi2_read_20 = chi2_position[6];
+    assign chi2_read_late = chi2_position[CORRECT_AGE / II];
     assign count_read_0 = count_position[0];
 
     // per-product operands and results
@@ -519,15 +548,17 @@ module vtx_lane_datapath #(
         end
     end
 
+    localparam int DZ_DEPTH = (product_age(MUL_U) - 1) / II + 1;
+
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [1:0][20:0] dz_q;
+    logic [DZ_DEPTH-1:0][20:0] dz_q;
     /* verilator lint_on UNUSEDSIGNAL */
     logic signed [31:0] c11_start_q;
     logic [3:0]         class_q;
 
     vtx_lane_hold #(
         .WIDTH(21),
-        .DEPTH(2)
+        .DEPTH(DZ_DEPTH)
     ) u_dz_hold (
         .clk  (phase_clk[0]),
         .rst_n(rst_n),
@@ -639,7 +670,7 @@ module vtx_lane_datapath #(
                                     predicted_sum);
 
     always_comb begin
-        if (phase_now[0]) begin
+        if (phase_now[3 % II]) begin
             covariance_base = c01_start;
             covariance_step = product[MUL_A];
         end else if (is_nearest(tag[16])) begin
@@ -685,7 +716,7 @@ module vtx_lane_datapath #(
         end
     end
 
-    always_ff @(posedge phase_clk[0] or negedge rst_n) begin
+    always_ff @(posedge phase_clk[3 % II] or negedge rst_n) begin
         if (!rst_n) begin
             xp_q <= '0;
             c01p_q <= '0;
@@ -715,29 +746,31 @@ module vtx_lane_datapath #(
 
     assign residual = saturate_sum(measure_wide[31], !xp_q[31], residual_sum);
 
-    assign operand_a[MUL_U] = 32'(signed'(dz_q[1]));
+    assign operand_a[MUL_U] = 32'(signed'(dz_q[DZ_DEPTH-1]));
     assign operand_b[MUL_U] = u_q;
     assign operand_shift[MUL_U] = 7'sd6;
 
-    // r from age 4 to ages 13 and 17
-    logic signed [31:0] r_q [5];
+    // r from age 4 to W and CHI
+    localparam int R_W = (product_age(MUL_W) - 5) / II;
+    localparam int R_CHI = (product_age(MUL_CHI) - 5) / II;
 
-    always_ff @(posedge phase_clk[1] or negedge rst_n) begin
+    logic signed [31:0] r_q [R_CHI+1];
+
+    always_ff @(posedge phase_clk[4 % II] or negedge rst_n) begin
         if (!rst_n) begin
             r_q <= '{default: '0};
         end else begin
             r_q[0] <= residual;
-            r_q[1] <= r_q[0];
-            r_q[2] <= r_q[1];
-            r_q[3] <= r_q[2];
-            r_q[4] <= r_q[3];
+            for (int stage = 1; stage <= R_CHI; stage++) begin
+                r_q[stage] <= r_q[stage-1];
+            end
         end
     end
 
     // age 6: c00 before the update
     logic signed [31:0] c00_start_q;
 
-    always_ff @(posedge phase_clk[0] or negedge rst_n) begin
+    always_ff @(posedge phase_clk[6 % II] or negedge rst_n) begin
         if (!rst_n) begin
             c00_start_q <= '0;
         end else if (is_nearest(tag[6])) begin
@@ -763,7 +796,7 @@ module vtx_lane_datapath #(
         .sum      (c00p_sum)
     );
 
-    always_ff @(posedge phase_clk[1] or negedge rst_n) begin
+    always_ff @(posedge phase_clk[7 % II] or negedge rst_n) begin
         if (!rst_n) begin
             c00p_q <= '0;
         end else begin
@@ -783,7 +816,7 @@ module vtx_lane_datapath #(
     logic signed [31:0] innovation;
     logic signed [31:0] innovation_q;
 
-    always_ff @(posedge phase_clk[1] or negedge rst_n) begin
+    always_ff @(posedge phase_clk[7 % II] or negedge rst_n) begin
         if (!rst_n) begin
             variance_select <= '0;
         end else begin
@@ -833,7 +866,7 @@ module vtx_lane_datapath #(
         end
     end
 
-    always_ff @(posedge phase_clk[2] or negedge rst_n) begin
+    always_ff @(posedge phase_clk[8 % II] or negedge rst_n) begin
         if (!rst_n) begin
             innovation_q <= '0;
         end else begin
@@ -858,7 +891,7 @@ module vtx_lane_datapath #(
         .nonpositive(nonpositive)
     );
 
-    always_ff @(posedge phase_clk[0] or negedge rst_n) begin
+    always_ff @(posedge phase_clk[12 % II] or negedge rst_n) begin
         if (!rst_n) begin
             mantissa_q <= '0;
             normal_shift_q <= '0;
@@ -904,7 +937,7 @@ module vtx_lane_datapath #(
         .sum     (beam_difference_y)
     );
 
-    always_ff @(posedge phase_clk[1] or negedge rst_n) begin
+    always_ff @(posedge phase_clk[10 % II] or negedge rst_n) begin
         if (!rst_n) begin
             beam_difference_x_q <= '0;
             beam_difference_y_q <= '0;
@@ -945,7 +978,7 @@ module vtx_lane_datapath #(
     );
 
     always_comb begin
-        operand_a[MUL_W] = r_q[2];
+        operand_a[MUL_W] = r_q[R_W];
         operand_b[MUL_W] = inverse;
         operand_shift[MUL_W] = 7'sd21 - inverse_shift;
         operand_a[MUL_K1] = c01_read_13[tag[13].projection];
@@ -968,7 +1001,7 @@ module vtx_lane_datapath #(
         end
     end
 
-    always_ff @(posedge phase_clk[1] or negedge rst_n) begin
+    always_ff @(posedge phase_clk[13 % II] or negedge rst_n) begin
         if (!rst_n) begin
             c00p_h <= '0;
             c01p_h <= '0;
@@ -978,12 +1011,22 @@ module vtx_lane_datapath #(
         end
     end
 
-    // age 14: the reciprocal is kept for the product num * y at age 17
-    logic [16:0] mantissa_h;
-    logic [4:0]  normal_shift_h;
-    logic [2:0]  nonpositive_h;
+    // the reciprocal is kept for the product num * y at TC
+    // y and n are registered at the end of age 12 and held for one slot, so
+    // the copy must be taken by age 12 + II
+    localparam int HOLD_AGE = product_age(MUL_TC) - II;
+    localparam int NONPOSITIVE_TARGET = (CORRECT_AGE - HOLD_AGE - 1) / II;
+    localparam int NONPOSITIVE_WINDOW = (WINDOW_AGE - HOLD_AGE - 1) / II;
 
-    always_ff @(posedge phase_clk[2] or negedge rst_n) begin
+    if (HOLD_AGE < 13 || HOLD_AGE > 12 + II || NONPOSITIVE_WINDOW < 1) begin : check_hold
+        $error("the reciprocal is not held until num * y");
+    end
+
+    logic [16:0]                     mantissa_h;
+    logic [4:0]                      normal_shift_h;
+    logic [NONPOSITIVE_WINDOW:0]     nonpositive_h;
+
+    always_ff @(posedge phase_clk[HOLD_AGE % II] or negedge rst_n) begin
         if (!rst_n) begin
             mantissa_h <= '0;
             normal_shift_h <= '0;
@@ -991,7 +1034,7 @@ module vtx_lane_datapath #(
         end else begin
             mantissa_h <= mantissa_q;
             normal_shift_h <= normal_shift_q;
-            nonpositive_h <= {nonpositive_h[1:0], nonpositive_q};
+            nonpositive_h <= {nonpositive_h[NONPOSITIVE_WINDOW-1:0], nonpositive_q};
         end
     end
 
@@ -1004,7 +1047,7 @@ module vtx_lane_datapath #(
     logic signed [31:0] c01p_h2;
     logic signed [31:0] c01p_h3;
 
-    always_ff @(posedge phase_clk[1] or negedge rst_n) begin
+    always_ff @(posedge phase_clk[16 % II] or negedge rst_n) begin
         if (!rst_n) begin
             gain0_q <= '0;
             gain1_q <= '0;
@@ -1024,7 +1067,12 @@ module vtx_lane_datapath #(
         end
     end
 
-    always_ff @(posedge phase_clk[1] or negedge rst_n) begin
+    // c01p_h3 is loaded at age 16 + II for the c01 correction
+    if (COVARIANCE_AGE <= 16 + II || COVARIANCE_AGE > 16 + 2 * II) begin : check_c01_hold
+        $error("c01p is not held until the c01 correction");
+    end
+
+    always_ff @(posedge phase_clk[16 % II] or negedge rst_n) begin
         if (!rst_n) begin
             c01p_h3 <= '0;
         end else begin
@@ -1032,14 +1080,14 @@ module vtx_lane_datapath #(
         end
     end
 
-    // ages 17 and 18: corrections
+    // corrections
     logic signed [31:0] t_before_q;
 
-    always_ff @(posedge phase_clk[2] or negedge rst_n) begin
+    always_ff @(posedge phase_clk[T_AGE % II] or negedge rst_n) begin
         if (!rst_n) begin
             t_before_q <= '0;
         end else begin
-            t_before_q <= tag[17].seed ? 32'sd0 : t_read_17[tag[17].projection];
+            t_before_q <= tag[T_AGE].seed ? 32'sd0 : t_read_late[tag[T_AGE].projection];
         end
     end
 
@@ -1047,8 +1095,8 @@ module vtx_lane_datapath #(
         operand_a[MUL_XC] = c00p_h2;
         operand_b[MUL_XC] = weight_q;
         operand_shift[MUL_XC] = 7'sd26;
-        if (tag[17].kind == KIND_TRANSPORT) begin
-            operand_b[MUL_XC] = t_read_17[1];
+        if (tag[product_age(MUL_XC)].kind == KIND_TRANSPORT) begin
+            operand_b[MUL_XC] = t_read_late[1];
             operand_shift[MUL_XC] = 7'sd14;
         end
     end
@@ -1057,20 +1105,20 @@ module vtx_lane_datapath #(
         operand_a[MUL_TC] = c01p_h2;
         operand_b[MUL_TC] = weight_q;
         operand_shift[MUL_TC] = 7'sd18;
-        if (tag[17].kind == KIND_NEAREST) begin
+        if (tag[product_age(MUL_TC)].kind == KIND_NEAREST) begin
             operand_a[MUL_TC] = gain0_q;
             operand_b[MUL_TC] = {15'd0, mantissa_h};
             operand_shift[MUL_TC] = 7'sd33 - {2'd0, normal_shift_h};
         end
     end
 
-    assign operand_a[MUL_CHI] = r_q[4];
+    assign operand_a[MUL_CHI] = r_q[R_CHI];
     assign operand_b[MUL_CHI] = weight_q;
     assign operand_shift[MUL_CHI] = 7'sd20;
 
     assign operand_a[MUL_C00] = gain0_q;
     assign operand_b[MUL_C00] = c00p_h2;
-    assign operand_shift[MUL_C00] = (tag[17].kind == KIND_TRANSPORT) ? 7'sd6 : 7'sd30;
+    assign operand_shift[MUL_C00] = (tag[product_age(MUL_C00)].kind == KIND_TRANSPORT) ? 7'sd6 : 7'sd30;
 
     assign operand_a[MUL_C01] = gain0_q;
     assign operand_b[MUL_C01] = c01p_h2;
@@ -1080,7 +1128,7 @@ module vtx_lane_datapath #(
     assign operand_b[MUL_C11] = c01p_h2;
     assign operand_shift[MUL_C11] = 7'sd20;
 
-    // age 20: x, t, chi2 and c00, and the z of the nearest slot
+    // x, t, chi2 and c00, and the z of the nearest slot
     logic               x_pick_late;
     logic signed [31:0] x_before;
     logic [31:0]        x_sum;
@@ -1100,8 +1148,8 @@ module vtx_lane_datapath #(
     logic signed [31:0] c00_next_q;
     logic signed [31:0] z_target_q;
 
-    assign x_pick_late = is_transport(tag[20]) ? 1'b1 : tag[20].projection;
-    assign x_before = x_read_20[x_pick_late];
+    assign x_pick_late = is_transport(tag[CORRECT_AGE]) ? 1'b1 : tag[CORRECT_AGE].projection;
+    assign x_before = x_read_late[x_pick_late];
 
     vtx_prefix_adder #(
         .WIDTH(32)
@@ -1124,8 +1172,8 @@ module vtx_lane_datapath #(
     // one chi2 per context holds the sum of both projections, which is all that
     // the result reports, so it is cleared only at the x slot of the first
     // usable backward hit
-    assign chi2_clear = tag[20].reset && !tag[20].projection;
-    assign chi2_before = chi2_clear ? 32'sd0 : chi2_read_20;
+    assign chi2_clear = tag[CORRECT_AGE].reset && !tag[CORRECT_AGE].projection;
+    assign chi2_before = chi2_clear ? 32'sd0 : chi2_read_late;
 
     vtx_prefix_adder #(
         .WIDTH(32)
@@ -1136,8 +1184,14 @@ module vtx_lane_datapath #(
         .sum      (chi2_sum)
     );
 
-    assign c00_add = is_transport(tag[20]);
-    assign c00_before = c00_read_20[x_pick_late];
+    // c00 takes the slot record of CORRECT_AGE, which at four-cycle slots is
+    // the same register as that of C00_AGE one cycle earlier
+    if ((C00_AGE - 1) / II != (CORRECT_AGE - 1) / II) begin : check_c00_record
+        $error("c00 and x are corrected from different slot records");
+    end
+
+    assign c00_add = is_transport(tag[CORRECT_AGE]);
+    assign c00_before = c00_read_late[x_pick_late];
     assign c00_change = c00_add ? product[MUL_C00] : ~product[MUL_C00];
 
     vtx_prefix_adder #(
@@ -1151,7 +1205,7 @@ module vtx_lane_datapath #(
 
     // sub(0, P) added to zx equals zx - P after the window, which clamps the one
     // case where they differ (P = -2^31)
-    assign z_before = 32'(signed'(z_read_20[0]));
+    assign z_before = 32'(signed'(z_read_late[0]));
 
     vtx_prefix_adder #(
         .WIDTH(32)
@@ -1162,19 +1216,17 @@ module vtx_lane_datapath #(
         .sum      (z_target_sum)
     );
 
-    always_ff @(posedge phase_clk[2] or negedge rst_n) begin
+    always_ff @(posedge phase_clk[CORRECT_AGE % II] or negedge rst_n) begin
         if (!rst_n) begin
             x_next_q <= '0;
             t_next_q <= '0;
             chi2_next_q <= '0;
-            c00_next_q <= '0;
             z_target_q <= '0;
         end else begin
             x_next_q <= saturate_sum(x_before[31], product[MUL_XC][31], x_sum);
             t_next_q <= saturate_sum(t_before_q[31], product[MUL_TC][31], t_sum);
             chi2_next_q <= saturate_sum(chi2_before[31], product[MUL_CHI][31], chi2_sum);
-            c00_next_q <= saturate_sum(c00_before[31], c00_change[31], c00_sum);
-            if (is_nearest(tag[20]) && !nonpositive_h[1]) begin
+            if (is_nearest(tag[CORRECT_AGE]) && !nonpositive_h[NONPOSITIVE_TARGET]) begin
                 z_target_q <= saturate_sum(z_before[31], !product[MUL_TC][31], z_target_sum);
             end else begin
                 z_target_q <= z_before;
@@ -1182,7 +1234,15 @@ module vtx_lane_datapath #(
         end
     end
 
-    // age 21: c01 and c11, and the z window of the nearest slot
+    always_ff @(posedge phase_clk[C00_AGE % II] or negedge rst_n) begin
+        if (!rst_n) begin
+            c00_next_q <= '0;
+        end else begin
+            c00_next_q <= saturate_sum(c00_before[31], c00_change[31], c00_sum);
+        end
+    end
+
+    // c01 and c11, and the z window of the nearest slot
     logic signed [31:0] c01_change;
     logic [31:0]        c01_sum;
     logic signed [31:0] c11_before;
@@ -1201,7 +1261,7 @@ module vtx_lane_datapath #(
     logic [19:0]        z_final_q;
     logic               clamped_q;
 
-    assign c01_change = is_transport(tag[21]) ? 32'sd0 : product[MUL_C01];
+    assign c01_change = is_transport(tag[COVARIANCE_AGE]) ? 32'sd0 : product[MUL_C01];
 
     vtx_prefix_adder #(
         .WIDTH(32)
@@ -1212,7 +1272,7 @@ module vtx_lane_datapath #(
         .sum      (c01_sum)
     );
 
-    assign c11_before = c11_read_21[tag[21].projection];
+    assign c11_before = c11_read_late[tag[COVARIANCE_AGE].projection];
 
     vtx_prefix_adder #(
         .WIDTH(32)
@@ -1256,15 +1316,21 @@ module vtx_lane_datapath #(
     assign window_empty = window_difference[32];
     assign above_window = below_window ? window_empty : above_raised;
 
-    always_ff @(posedge phase_clk[0] or negedge rst_n) begin
+    always_ff @(posedge phase_clk[COVARIANCE_AGE % II] or negedge rst_n) begin
         if (!rst_n) begin
             c01_next_q <= '0;
             c11_next_q <= '0;
-            z_final_q <= '0;
-            clamped_q <= 1'b0;
         end else begin
             c01_next_q <= saturate_sum(c01p_h3[31], !c01_change[31], c01_sum);
             c11_next_q <= saturate_sum(c11_before[31], !product[MUL_C11][31], c11_sum);
+        end
+    end
+
+    always_ff @(posedge phase_clk[WINDOW_AGE % II] or negedge rst_n) begin
+        if (!rst_n) begin
+            z_final_q <= '0;
+            clamped_q <= 1'b0;
+        end else begin
             if (above_window) begin
                 z_final_q <= window_high[19:0];
             end else if (below_window) begin
@@ -1272,28 +1338,45 @@ module vtx_lane_datapath #(
             end else begin
                 z_final_q <= z_target_q[19:0];
             end
-            clamped_q <= nonpositive_h[2] || below_window || above_window;
+            clamped_q <= nonpositive_h[NONPOSITIVE_WINDOW] || below_window || above_window;
         end
     end
 
     // write enables, loaded in the cycle before the write
-    // a write at the end of age w goes to position w / 3, or to the next
-    // position when w falls on a slot boundary
+    // a write at the end of age w loads position (w + 1) / II, where the entry
+    // stands in the next cycle. every late sum is written one cycle after it
+    // is registered.
+    localparam int XP_PLACE = (4 + 1) / II;
+    localparam int C01P_PLACE = (5 + 1) / II;
+    localparam int C00P_PLACE = (8 + 1) / II;
+    localparam int C11P_PLACE = (2 + 1) / II;
+    localparam int COUNT_PLACE = (1 + 1) / II;
+    localparam int CORRECT_PLACE = (CORRECT_AGE + 2) / II;
+    localparam int C00_PLACE = (C00_AGE + 2) / II;
+    localparam int COVARIANCE_PLACE = (COVARIANCE_AGE + 2) / II;
+    localparam int WINDOW_PLACE = (WINDOW_AGE + 2) / II;
+
+    // zy of the transport and zx of the nearest slot share one z position
+    if (CORRECT_PLACE != WINDOW_PLACE) begin : check_z_place
+        $error("the two late z writes fall on different positions");
+    end
+
     logic early_write_1;
     logic early_write_3;
     logic early_write_4;
     logic early_write_7;
-    logic late_write_20;
-    logic late_write_21;
-    logic late_pick_21;
+    logic late_write_correct;
+    logic late_write_covariance;
+    logic late_pick_covariance;
 
     assign early_write_1 = tag[1].apply && is_update(tag[1]);
     assign early_write_3 = tag[3].apply && (is_update(tag[3]) || is_transport(tag[3]));
     assign early_write_4 = tag[4].apply && (is_update(tag[4]) || is_transport(tag[4]));
     assign early_write_7 = tag[7].apply && (is_update(tag[7]) || is_transport(tag[7]));
-    assign late_write_20 = tag[20].apply && (is_update(tag[20]) || is_transport(tag[20]));
-    assign late_write_21 = tag[21].apply && (is_update(tag[21]) || is_transport(tag[21]));
-    assign late_pick_21 = is_transport(tag[21]) || tag[21].projection;
+    assign late_write_correct = tag[CORRECT_AGE].apply && (is_update(tag[CORRECT_AGE]) || is_transport(tag[CORRECT_AGE]));
+    assign late_write_covariance = tag[COVARIANCE_AGE].apply
+                                && (is_update(tag[COVARIANCE_AGE]) || is_transport(tag[COVARIANCE_AGE]));
+    assign late_pick_covariance = is_transport(tag[COVARIANCE_AGE]) || tag[COVARIANCE_AGE].projection;
 
     /* verilator lint_off UNUSEDSIGNAL */
     function automatic logic [1:0][7:0] write_at(logic write, logic projection, int place);
@@ -1316,28 +1399,35 @@ module vtx_lane_datapath #(
             count_write <= '0;
             clamped_write <= '0;
         end else begin
-            // x: xp at age 4, x at age 21
-            x_write <= write_at(phase_now[0] && early_write_3, tag[3].projection, 1)
-                     | write_at(phase_now[2] && late_write_20, x_pick_late, 7);
-            // t at age 21
-            t_write <= write_at(phase_now[2] && late_write_20 && is_update(tag[20]), tag[20].projection, 7);
-            // c00: c00p at age 8, c00 at age 21
-            c00_write <= write_at(phase_now[1] && early_write_7, tag[7].projection, 3)
-                       | write_at(phase_now[2] && late_write_20, x_pick_late, 7);
-            // c01: c01p at age 5, c01 at age 22
-            c01_write <= write_at(phase_now[1] && early_write_4, tag[4].projection, 2)
-                       | write_at(phase_now[0] && late_write_21, late_pick_21, 7);
-            // c11: c11p at age 2, c11 at age 22
-            c11_write <= write_at(phase_now[1] && early_write_1, tag[1].projection, 1)
-                       | write_at(phase_now[0] && late_write_21 && is_update(tag[21]), tag[21].projection, 7);
-            // z: the hit's z at age 2, zy = zx at age 21, zx at age 22
-            z_write <= write_at(phase_now[1] && early_write_1, tag[1].projection, 1)
-                     | write_at(phase_now[2] && tag[20].apply && is_transport(tag[20]), 1'b1, 7)
-                     | write_at(phase_now[0] && tag[21].apply && is_nearest(tag[21]), 1'b0, 7);
-            // chi2 at age 21, counts at age 1, clamped at age 22
-            chi2_write <= 8'(phase_now[2] && late_write_20 && is_update(tag[20]) && tag[20].backward) << 7;
-            count_write <= 8'(phase_now[0] && counting);
-            clamped_write <= 8'(phase_now[0] && tag[21].apply && is_nearest(tag[21])) << 7;
+            // x: xp, then the corrected x
+            x_write <= write_at(phase_now[3 % II] && early_write_3, tag[3].projection, XP_PLACE)
+                     | write_at(phase_now[CORRECT_AGE % II] && late_write_correct, x_pick_late, CORRECT_PLACE);
+            // t
+            t_write <= write_at(phase_now[CORRECT_AGE % II] && late_write_correct && is_update(tag[CORRECT_AGE]),
+                                tag[CORRECT_AGE].projection, CORRECT_PLACE);
+            // c00: c00p, then the corrected c00
+            c00_write <= write_at(phase_now[7 % II] && early_write_7, tag[7].projection, C00P_PLACE)
+                       | write_at(phase_now[C00_AGE % II] && late_write_correct, x_pick_late, C00_PLACE);
+            // c01: c01p, then the corrected c01
+            c01_write <= write_at(phase_now[4 % II] && early_write_4, tag[4].projection, C01P_PLACE)
+                       | write_at(phase_now[COVARIANCE_AGE % II] && late_write_covariance, late_pick_covariance,
+                                  COVARIANCE_PLACE);
+            // c11: c11p, then the corrected c11
+            c11_write <= write_at(phase_now[1] && early_write_1, tag[1].projection, C11P_PLACE)
+                       | write_at(phase_now[COVARIANCE_AGE % II] && late_write_covariance && is_update(tag[COVARIANCE_AGE]),
+                                  tag[COVARIANCE_AGE].projection, COVARIANCE_PLACE);
+            // z: the hit's z, zy = zx of the transport, zx of the nearest slot
+            z_write <= write_at(phase_now[1] && early_write_1, tag[1].projection, C11P_PLACE)
+                     | write_at(phase_now[CORRECT_AGE % II] && tag[CORRECT_AGE].apply && is_transport(tag[CORRECT_AGE]),
+                                1'b1, CORRECT_PLACE)
+                     | write_at(phase_now[WINDOW_AGE % II] && tag[WINDOW_AGE].apply && is_nearest(tag[WINDOW_AGE]),
+                                1'b0, WINDOW_PLACE);
+            // chi2, counts and clamped
+            chi2_write <= 8'(phase_now[CORRECT_AGE % II] && late_write_correct && is_update(tag[CORRECT_AGE])
+                             && tag[CORRECT_AGE].backward) << CORRECT_PLACE;
+            count_write <= 8'(phase_now[0] && counting) << COUNT_PLACE;
+            clamped_write <= 8'(phase_now[WINDOW_AGE % II] && tag[WINDOW_AGE].apply && is_nearest(tag[WINDOW_AGE]))
+                          << WINDOW_PLACE;
         end
     end
 
@@ -1352,20 +1442,20 @@ module vtx_lane_datapath #(
         chi2_data = '0;
         count_data = '0;
         clamped_data = '0;
-        x_data[1] = xp_q;
-        x_data[7] = x_next_q;
-        t_data[7] = t_next_q;
-        c00_data[3] = c00p_q;
-        c00_data[7] = c00_next_q;
-        c01_data[2] = c01p_q;
-        c01_data[7] = c01_next_q;
-        c11_data[1] = c11p_q;
-        c11_data[7] = c11_next_q;
-        z_data[1] = hit_z;
-        z_data[7] = phase_now[1] ? z_final_q : z_target_q[19:0];
-        chi2_data[7] = chi2_next_q;
-        count_data[0] = counts_q;
-        clamped_data[7] = clamped_q;
+        x_data[XP_PLACE] = xp_q;
+        x_data[CORRECT_PLACE] = x_next_q;
+        t_data[CORRECT_PLACE] = t_next_q;
+        c00_data[C00P_PLACE] = c00p_q;
+        c00_data[C00_PLACE] = c00_next_q;
+        c01_data[C01P_PLACE] = c01p_q;
+        c01_data[COVARIANCE_PLACE] = c01_next_q;
+        c11_data[C11P_PLACE] = c11p_q;
+        c11_data[COVARIANCE_PLACE] = c11_next_q;
+        z_data[C11P_PLACE] = hit_z;
+        z_data[WINDOW_PLACE] = phase_now[(WINDOW_AGE + 1) % II] ? z_final_q : z_target_q[19:0];
+        chi2_data[CORRECT_PLACE] = chi2_next_q;
+        count_data[COUNT_PLACE] = counts_q;
+        clamped_data[WINDOW_PLACE] = clamped_q;
     end
 
 endmodule

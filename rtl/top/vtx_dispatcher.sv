@@ -39,8 +39,9 @@ module vtx_dispatcher (
 
     // stat_free and stat_load show a taken header only a few cycles later, and
     // until then the lane is taken as having no free buffer, as it reports itself
-    // while the header waits for a buffer
-    localparam logic [1:0] GUARD_CYCLES = 2'd3;
+    // while the header waits for a buffer. The choice is registered a cycle before
+    // it is used, so the guard lasts one cycle longer than the reporting delay.
+    localparam logic [2:0] GUARD_CYCLES = 3'd4;
 
     logic [3:0]       ready_q;
     logic [3:0]       free_q;
@@ -50,6 +51,7 @@ module vtx_dispatcher (
     logic [10:0]      free_ptr_q;
     logic             issued_q;
     logic [63:0]      words [WORDS];
+    logic [8:0]       marks [WORDS];
     logic [1:0]       word_write_q;
     logic [1:0]       word_read_q;
     logic [2:0]       word_count_q;
@@ -59,16 +61,26 @@ module vtx_dispatcher (
     logic [1:0]       pops;
 
     // verilator lint_off UNUSEDSIGNAL
-    logic [56:0]      header;
-    logic             header_corrected;
+    logic [56:0]      arriving;
+    logic             arriving_corrected;
     // verilator lint_on UNUSEDSIGNAL
-    logic             header_uncorrectable;
+    logic             arriving_uncorrectable;
+    logic             arriving_header;
+    logic [8:0]       arriving_mark;
+    logic [6:0]       header_hits;
     logic             header_word;
     logic             header_good;
 
+    logic [3:0]       eligible;
+    logic [3:0][3:0]  ahead;
+    logic [3:0]       winner [5];
+    logic [4:0]       pick_found;
+    logic [4:0][1:0]  pick_lane;
+    logic [4:0]       pick_found_q;
+    logic [4:0][1:0]  pick_lane_q;
+    logic [2:0]       pick;
     logic             choice_found;
     logic [1:0]       choice_lane;
-    logic [10:0]      choice_load;
 
     dispatch_state_t  state_q;
     dispatch_state_t  next_state;
@@ -81,7 +93,7 @@ module vtx_dispatcher (
     logic             beat_held_q;
     logic             header_beat_q;
     logic [5:0]       beats_left_q;
-    logic [1:0]       guard_q;
+    logic [2:0]       guard_q;
     logic             chosen_q;
     logic [1:0]       chosen_lane_q;
     logic             take_choice;
@@ -110,22 +122,35 @@ module vtx_dispatcher (
         end
     end
 
+    // Every word is decoded as it arrives and its header marks are kept beside
+    // it, which takes the decoder out of the path from the buffer to the state.
+    vtx_secded_dec u_header_dec (
+        .code         (read_data),
+        .data         (arriving),
+        .corrected    (arriving_corrected),
+        .uncorrectable(arriving_uncorrectable)
+    );
+
+    assign arriving_header = !arriving_uncorrectable && arriving[2:0] == 3'd1;
+    assign arriving_mark = {arriving[9:3], arriving_header && arriving[9:3] >= 7'd3 && arriving[9:3] <= 7'd64, arriving_header};
+
     // word buffer
     for (genvar k = 0; k < WORDS; k++) begin : g_word
         vtx_gated_register #(
-            .WIDTH(64)
+            .WIDTH(73)
         ) u_word (
             .clk    (clk),
             .rst_n  (rst_n),
             .scan_en(scan_en),
             .load   (read_valid && word_write_q == 2'(k)),
-            .d      (read_data),
-            .q      (words[k])
+            .d      ({arriving_mark, read_data}),
+            .q      ({marks[k], words[k]})
         );
     end
 
     assign head_word = words[word_read_q];
     assign next_word = words[word_read_q + 2'd1];
+    assign {header_hits, header_good, header_word} = marks[word_read_q];
 
     // fetch committed words, counting those already in flight
     assign words_after_send = {1'b0, word_count_q} + {3'd0, issued_q} + {3'd0, read_valid} - ((load_beat && state_q == SEND) ? 4'd2 : 4'd0);
@@ -144,35 +169,60 @@ module vtx_dispatcher (
         end
     end
 
-    // header decode
-    vtx_secded_dec u_header_dec (
-        .code         (head_word),
-        .data         (header),
-        .corrected    (header_corrected),
-        .uncorrectable(header_uncorrectable)
-    );
-
-    assign header_word = !header_uncorrectable && header[2:0] == 3'd1;
-    assign header_good = header_word && header[9:3] >= 7'd3 && header[9:3] <= 7'd64;
-
     // least loaded enabled lane with a free buffer, lowest index on a tie
+    assign eligible = lane_enable & free_q;
+
     always_comb begin
-        choice_found = 1'b0;
-        choice_lane = '0;
-        choice_load = '0;
         for (int i = 0; i < 4; i++) begin
-            if (lane_enable[i] && free_q[i] && !(stale && lane_q == 2'(i)) && (!choice_found || load_q[i] < choice_load)) begin
-                choice_found = 1'b1;
-                choice_lane = 2'(i);
-                choice_load = load_q[i];
+            for (int j = 0; j < 4; j++) begin
+                if (i == j) begin
+                    ahead[i][j] = eligible[i];
+                end else if (i < j) begin
+                    ahead[i][j] = eligible[i] && (!eligible[j] || load_q[i] <= load_q[j]);
+                end else begin
+                    ahead[i][j] = eligible[i] && (!eligible[j] || load_q[i] < load_q[j]);
+                end
             end
         end
     end
 
+    // Picks 0 to 3 leave out that lane and pick 4 leaves out none, so that the
+    // lane still being served can be dropped from the registered choice at once.
+    always_comb begin
+        for (int x = 0; x < 5; x++) begin
+            for (int i = 0; i < 4; i++) begin
+                winner[x][i] = x != i;
+                for (int j = 0; j < 4; j++) begin
+                    if (j != x) begin
+                        winner[x][i] = winner[x][i] && ahead[i][j];
+                    end
+                end
+            end
+            pick_found[x] = |winner[x];
+            pick_lane[x] = {winner[x][3] || winner[x][2], winner[x][3] || winner[x][1]};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pick_found_q <= '0;
+            pick_lane_q <= '0;
+        end else begin
+            pick_found_q <= pick_found;
+            pick_lane_q <= pick_lane;
+        end
+    end
+
+    // A lane disabled since the pick was registered is refused here, which keeps
+    // the enable taking effect in the cycle it changes.
+    assign pick = stale ? {1'b0, lane_q} : 3'd4;
+    assign choice_lane = pick_lane_q[pick];
+    assign choice_found = pick_found_q[pick] && lane_enable[choice_lane];
+
     // in_ready is registered on both sides of the boundary. An offer therefore
     // lasts one cycle, and its outcome is read from the registered in_ready a
     // cycle later, which keeps a beat from being taken twice.
-    assign stale = header_beat_q || guard_q != 2'd0;
+    assign stale = header_beat_q || guard_q != 3'd0;
     assign offer_live = |in_valid_q;
     assign accepted = offered_q && ready_q[lane_q];
 
@@ -276,7 +326,7 @@ module vtx_dispatcher (
             event_discarded_q <= discard;
 
             if (take_header) begin
-                beats_left_q <= 6'(((header[9:3] + 7'd1) >> 1) + 7'd1);
+                beats_left_q <= 6'(((header_hits + 7'd1) >> 1) + 7'd1);
             end else if (load_beat) begin
                 beats_left_q <= beats_left_q - 6'd1;
             end
@@ -297,8 +347,8 @@ module vtx_dispatcher (
 
             if (accepted && header_beat_q) begin
                 guard_q <= GUARD_CYCLES;
-            end else if (guard_q != 2'd0) begin
-                guard_q <= guard_q - 2'd1;
+            end else if (guard_q != 3'd0) begin
+                guard_q <= guard_q - 3'd1;
             end
 
             // The next lane is chosen as soon as one frees, also while a candidate is

@@ -47,6 +47,8 @@ module vtx_reorder_buffer (
     logic [8:0]      count_q;
     logic            row_q;
     logic            read_issue;
+    logic            retire_q;
+    logic [7:0]      retire_slot_q;
     logic [8:0]      bank_addr;
     logic [63:0]     rdata_bank0;
     logic [63:0]     rdata_bank1;
@@ -149,16 +151,27 @@ module vtx_reorder_buffer (
             tail_q <= '0;
             count_q <= '0;
             row_q <= 1'b0;
+            retire_q <= 1'b0;
+            retire_slot_q <= '0;
         end else begin
             if (read_issue) begin
                 row_q <= !row_q;
             end
             if (read_issue && row_q) begin
-                filled_q[head_q] <= 1'b0;
                 head_q <= head_q + 8'd1;
             end
-            if (granted && grant_result[136]) begin
-                filled_q[grant_result[135:128]] <= 1'b1;
+
+            // A read slot is cleared a cycle after its second row is issued, when
+            // the head has already moved on. It cannot be filled again that soon.
+            retire_q <= read_issue && row_q;
+            retire_slot_q <= head_q;
+            if (retire_q) begin
+                filled_q[retire_slot_q] <= 1'b0;
+            end
+            // A slot is marked from the registered row, a cycle after the grant. No
+            // read is issued while that row is written, so the mark is never late.
+            if (write_valid_q && write_row_q[0]) begin
+                filled_q[write_row_q[8:1]] <= 1'b1;
             end
             if (slot_alloc) begin
                 tail_q <= tail_q + 8'd1;
