@@ -76,7 +76,7 @@ lane-place: lane-floorplan
 
 lane-cts: lane-place
 	$(STAGE) cts place $(LANE_RESULTS)/4_cts.odb \
-		$(addprefix $(LANE_FLOW)/,cts.mk post_cts.tcl) \
+		$(LANE_FLOW)/cts.mk $(CURDIR)/flow/common/post_cts.tcl \
 		-- $(LANE_ORFS) do-cts
 
 lane-route: lane-cts
@@ -88,6 +88,24 @@ lane-final: lane-route
 	$(STAGE) final route $(LANE_RESULTS)/6_final.gds \
 		$(LANE_FLOW)/route.mk \
 		-- $(LANE_ORFS) do-finish do-gds
+
+# The ECO repairs timing and fanout against the extracted wires of the
+# routed lane, routes the touched nets again and streams a new GDS.
+LANE_ECO_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/vtx_lane/eco
+LANE_ECO_DIRS = $(addprefix $(LANE_WORK)/,logs reports)/ihp-sg13g2/vtx_lane/eco
+
+.PHONY: lane-eco lane-eco-steps
+lane-eco: lane-final
+	$(STAGE) eco final $(LANE_ECO_RESULTS)/6_final.gds $(CURDIR)/flow/common/eco.tcl \
+		-- $(MAKE) --no-print-directory lane-eco-steps
+
+lane-eco-steps:
+	rm -rf $(LANE_ECO_RESULTS) $(LANE_ECO_DIRS)
+	mkdir -p $(LANE_ECO_RESULTS) $(LANE_ECO_DIRS)
+	cp $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.sdc) $(LANE_ECO_RESULTS)/
+	$(LANE_ORFS) FLOW_VARIANT=eco NUM_CORES=8 FLOW_CTS_SDC=$(abspath $(LANE_SDC)) \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(LANE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # checks on the placed lane
 LANE_CHECK_ODB = $(LANE_RESULTS)/3_place.odb
@@ -144,3 +162,6 @@ ci:
 FORCE:
 
 include flow/vtx_fitter/top.mk
+
+# sign-off scripts, gate-level simulations and hand-off views
+-include $(sort $(wildcard mk/*.mk))

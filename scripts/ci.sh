@@ -53,9 +53,10 @@ step flow-lane make ci-flow
 step early-lane verdict build/ci/early-lane.verdict \
     signoff run signoff/vtx_lane.toml --early build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/3_place.odb \
     --out build/ci/early_lane
-step synth-top make top-synth
+step synth-top make top-synth LANE_ABSTRACT_SOURCE=3_place LANE_ABSTRACT_STAGE=lane-place
 step early-top verdict build/ci/early-top.verdict \
     signoff run signoff/vtx_fitter.toml --early build/vtx_fitter/results/ihp-sg13g2/vtx_fitter/base/1_2_yosys.v \
+    -D lane_views=build/views/3_place \
     --out build/ci/early_top
 step upset make -C tests/upset
 

@@ -29,6 +29,14 @@ if [ -f "$result" ] && [ "$key" = "$(cat "$keys/$stage.key" 2>/dev/null)" ]; the
     exit 0
 fi
 
+# make -n still runs a recipe that calls make, so a dry run records no key
+flags=${MAKEFLAGS:-}
+flags=${flags%% *}
+if [[ $flags != -* && $flags == *n* ]]; then
+    echo "$stage: dry run, would run $*"
+    exit 0
+fi
+
 rm -f "$keys/$stage.key"
 "$@"
 mkdir -p "$keys"

@@ -2,10 +2,15 @@ include = "signoff/vtx_fitter.limits.toml"
 design = "design.json"
 patience = 4
 
+# the lane views of the routed lane; CI, which places the lane only, names the
+# placed lane's views
+[vars]
+lane_views = "build/views/6_final"
+
 [files]
 synth = "build/vtx_fitter/results/ihp-sg13g2/vtx_fitter/base/1_2_yosys.v"
-odb = "build/vtx_fitter/results/ihp-sg13g2/vtx_fitter/base/6_final.odb"
-gds = "build/vtx_fitter/results/ihp-sg13g2/vtx_fitter/base/6_final.gds"
+odb = "build/vtx_fitter/results/ihp-sg13g2/vtx_fitter/eco/6_final.odb"
+gds = "build/vtx_fitter/results/ihp-sg13g2/vtx_fitter/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,9 +25,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "vtx_lane"
-lef = "build/views/vtx_lane.lef"
-gds = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/6_final.gds"
-lib = { slow = "build/views/vtx_lane_slow.lib", typical = "build/views/vtx_lane_typ.lib", fast = "build/views/vtx_lane_fast.lib" }
+lef = "$lane_views/vtx_lane.lef"
+gds = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/eco/6_final.gds"
+lib = { slow = "$lane_views/vtx_lane_slow.lib", typical = "$lane_views/vtx_lane_typ.lib", fast = "$lane_views/vtx_lane_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -3,8 +3,8 @@ design = "designs/vtx_lane.json"
 
 [files]
 synth = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/1_2_yosys.v"
-odb = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/6_final.odb"
-gds = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/6_final.gds"
+odb = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/eco/6_final.odb"
+gds = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/eco/6_final.gds"
 
 [[mode]]
 name = "func"

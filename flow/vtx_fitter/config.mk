@@ -6,6 +6,7 @@ TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
 TOP_RTL ?= $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
 TOP_SDC ?= $(TOP_ROOT)/constraints/vtx_fitter_flow.sdc
 LANE_VIEWS ?= $(TOP_ROOT)/build/views
+LANE_GDS ?= $(TOP_ROOT)/build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/6_final.gds
 
 export VERILOG_FILES = $(TOP_RTL)
 export SDC_FILE = $(TOP_SDC)
@@ -28,7 +29,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
 	$(LANE_VIEWS)/vtx_lane_slow.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef \
 	$(LANE_VIEWS)/vtx_lane.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds \
+	$(LANE_GDS)
+
+# extraction with the kit's own OpenRCX rules, which the platform copy holds
+# beside the flow's older ones
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -38,3 +44,5 @@ export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_tmr.tcl
 
 include $(TOP_FLOW)/floorplan.mk
 include $(TOP_FLOW)/place.mk
+include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/route.mk

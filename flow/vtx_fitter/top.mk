@@ -9,11 +9,12 @@ TOP_KEYS = $(TOP_WORK)/keys
 TOP_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # lane views
-# the top reads the lane as an abstract of the lane's own database, the
-# placed one until the lane is routed
-LANE_VIEW_DIR = $(BUILD)/views
-LANE_ABSTRACT_SOURCE ?= 3_place
-LANE_ABSTRACT_STAGE ?= lane-place
+# the top reads the lane as an abstract of the lane's routed database. CI,
+# which places the lane only, writes them from the placed one.
+LANE_ABSTRACT_SOURCE ?= 6_final
+LANE_ABSTRACT_STAGE ?= lane-eco
+LANE_VIEW_DIR = $(BUILD)/views/$(LANE_ABSTRACT_SOURCE)
+LANE_VIEW_SOURCE = $(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_ECO_RESULTS),$(LANE_RESULTS))
 LANE_VIEW_WORK = $(LANE_VIEW_DIR)/work
 LANE_VIEW_RESULTS = $(LANE_VIEW_WORK)/results/ihp-sg13g2/vtx_lane/base
 
@@ -34,11 +35,15 @@ lane-views: platform $(LANE_ABSTRACT_STAGE) $(LANE_VIEW_DIR)/vtx_lane.lef
 # corners loaded, the fast view gets the slow clock-to-output, which hides
 # hold misses at the top. The SDC loses its driving cells, which
 # write_timing_model would count into every arc of the clock port.
-$(LANE_VIEW_DIR)/vtx_lane.lef: $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb
+# The routed lane's views are timed with its extracted parasitics.
+$(LANE_VIEW_DIR)/vtx_lane.lef: $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).odb
 	rm -rf $(LANE_VIEW_WORK)
 	mkdir -p $(LANE_VIEW_RESULTS)
 	cp $< $(LANE_VIEW_RESULTS)/
-	grep -v '^set_driving_cell' $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc \
+	if [ -f $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).spef ]; then \
+		cp $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).spef $(LANE_VIEW_RESULTS)/; \
+	fi
+	grep -v '^set_driving_cell' $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).sdc \
 		> $(LANE_VIEW_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc
 	for corner in fast typ slow; do \
 		$(LANE_VIEW_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
@@ -54,6 +59,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	TOP_RTL="$(abspath $(TOP_RTL))" \
 	TOP_SDC=$(abspath $(TOP_SDC)) \
 	LANE_VIEWS=$(LANE_VIEW_DIR) \
+	LANE_GDS=$(LANE_ECO_RESULTS)/6_final.gds \
 	OPENROAD_EXE=$(OPENROAD) \
 	OPENSTA_EXE=$(shell command -v sta) \
 	YOSYS_EXE=$(YOSYS)
@@ -65,7 +71,7 @@ $(TOP_KEYS)/tools.txt: FORCE
 	@{ $(OPENROAD) -version; $(YOSYS) -V; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 top-synth: lane-views $(TOP_KEYS)/tools.txt
 	$(TOP_STAGE) synth - $(TOP_RESULTS)/1_synth.odb \
 		$(TOP_RTL) $(TOP_SDC) $(addprefix $(TOP_FLOW)/,config.mk synth_tmr.tcl) \
@@ -96,6 +102,39 @@ top-place: top-floorplan
 		PLATFORM_DIR=$(PLATFORM_COPY) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" QT_QPA_PLATFORM=offscreen \
 		timeout 1800 $(OPENROAD) -gui -no_init -threads 4 scripts/top_place_report.tcl
 	$(MAKE) --no-print-directory check-top-tmr TMR_NETLIST=$(TOP_RESULTS)/3_place.v
+
+top-cts: top-place
+	$(TOP_STAGE) cts place $(TOP_RESULTS)/4_cts.odb \
+		$(TOP_FLOW)/cts.mk $(CURDIR)/flow/common/post_cts.tcl \
+		-- $(TOP_ORFS) do-cts
+
+top-route: top-cts
+	$(TOP_STAGE) route cts $(TOP_RESULTS)/5_route.odb \
+		$(addprefix $(TOP_FLOW)/,route.mk global_route.tcl) \
+		-- $(TOP_ORFS) do-route
+
+# the lanes' layout is merged into the top's GDS
+top-final: top-route
+	$(TOP_STAGE) final route $(TOP_RESULTS)/6_final.gds \
+		$(TOP_FLOW)/route.mk $(LANE_ECO_RESULTS)/6_final.gds \
+		-- $(TOP_ORFS) do-finish do-gds
+
+# ECO on the routed top, as on the lane
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtx_fitter/eco
+TOP_ECO_DIRS = $(addprefix $(TOP_WORK)/,logs reports)/ihp-sg13g2/vtx_fitter/eco
+
+.PHONY: top-eco top-eco-steps
+top-eco: top-final
+	$(TOP_STAGE) eco final $(TOP_ECO_RESULTS)/6_final.gds $(CURDIR)/flow/common/eco.tcl \
+		-- $(MAKE) --no-print-directory top-eco-steps
+
+top-eco-steps:
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_DIRS)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIRS)
+	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc) $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=8 FLOW_CTS_SDC=$(abspath $(TOP_SDC)) \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # checks on the top
 TMR_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v

@@ -25,6 +25,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
+# extraction with the kit's own OpenRCX rules, which the platform copy holds
+# beside the flow's older ones
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
 # synthesis
 # the default ABC script gives slow logic on this kit, and both scripts leave
 # about one buffer per gate, which the floorplan removes again

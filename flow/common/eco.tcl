@@ -1,0 +1,90 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+# extracted parasitics of the routed database
+# The kit's rules are nominal only, so the slow corner takes 12% more
+# capacitance and the fast corner 12% less.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/6_0_eco_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $::env(RESULTS_DIR)/6_0_eco_fast.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_CTS_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco_fast.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# connectivity before repair
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+remove_fillers
+set before [net_pins $block]
+
+# repair against the extracted wires
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+# the repaired nets are estimated from placement and come out up to 0.3 ns
+# slower once routed and extracted, so setup keeps that margin
+repair_design -slew_margin 15 -cap_margin 15 -verbose
+repair_timing_helper -setup -setup_margin 0.3
+repair_timing_helper -hold -hold_margin 0.05
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# nets whose pins changed, moved or were resized lose their wires
+set after [net_pins $block]
+set touched 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr touched
+}
+puts "eco: $touched nets rerouted"
+global_route -end_incremental
+
+# detailed routing of the touched nets, antenna repair as in the flow
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# fill, supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
