@@ -106,7 +106,9 @@ Streams
 Both streams transfer a beat on a rising edge of ``clk_core`` where valid and
 ready are both high. A source holds valid, data and last until the beat is
 taken. ``cand_ready`` and ``fit_valid`` are low while the core is in reset and
-for the two cycles after the synchronized reset is released.
+for the two cycles after the synchronized reset is released. ``fit_data`` and
+``fit_last`` are 0 from a core reset until the first beat is presented, and
+between beats they keep the last beat presented.
 
 Every 64-bit word on a stream, in the candidate queue, in a hit-list store and
 in the reorder buffer is one SEC-DED code word. A beat carries two words: word
@@ -566,7 +568,9 @@ Registers
 The register port is a four-phase handshake on ``clk_sc``. The requester
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable,
 and holds them until ``reg_ack`` rises. After a read, ``reg_rdata`` is valid
-while ``reg_ack`` is high. The requester then lowers ``reg_req``, and
+while ``reg_ack`` is high. ``reg_rdata`` changes only in the cycle in which
+``reg_ack`` rises, and is 0 from a reset of either domain until the next
+access is acknowledged. The requester then lowers ``reg_req``, and
 ``reg_ack`` falls after it. A new request must wait until ``reg_ack`` is low.
 Each access crosses into ``clk_core`` and back, so it takes about 12 cycles of
 ``clk_sc``.
