@@ -93,16 +93,19 @@ lane-final: lane-route
 # routed lane, routes the touched nets again and streams a new GDS.
 LANE_ECO_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/vtx_lane/eco
 LANE_ECO_DIRS = $(addprefix $(LANE_WORK)/,logs reports)/ihp-sg13g2/vtx_lane/eco
+LANE_FINAL_RESULTS = $(LANE_ECO_RESULTS)
 
 .PHONY: lane-eco lane-eco-steps
 lane-eco: lane-final
-	$(STAGE) eco final $(LANE_ECO_RESULTS)/6_final.gds $(CURDIR)/flow/common/eco.tcl \
+	$(STAGE) eco final $(LANE_ECO_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/common/,eco_extract.tcl eco.tcl) \
 		-- $(MAKE) --no-print-directory lane-eco-steps
 
 lane-eco-steps:
 	rm -rf $(LANE_ECO_RESULTS) $(LANE_ECO_DIRS)
 	mkdir -p $(LANE_ECO_RESULTS) $(LANE_ECO_DIRS)
 	cp $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.sdc) $(LANE_ECO_RESULTS)/
+	$(LANE_ORFS) FLOW_VARIANT=eco NUM_CORES=8 \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
 	$(LANE_ORFS) FLOW_VARIANT=eco NUM_CORES=8 FLOW_CTS_SDC=$(abspath $(LANE_SDC)) \
 		run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(LANE_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -1,9 +1,9 @@
 # gate-level simulation of the netlists
 GATE_WORK ?= $(BUILD)/gate
 GATE_RUNS ?= $(GATE_WORK)
-GATE_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+GATE_LANE_NETLIST ?= $(LANE_FINAL_RESULTS)/6_final.v
 GATE_LANE_CHAINS ?= $(LANE_RESULTS)/scan_chains.txt
-GATE_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+GATE_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 GATE_TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
 GATE_TIMEOUT ?= 3600
 GATE_CELLS = $(GATE_WORK)/models/sg13g2_stdcell.v

@@ -6,7 +6,7 @@ HANDOFF_CORNERS = slow typ fast
 # driving cells. The sessions run in a work folder of their own, because the
 # stripped SDC must not replace the flow's.
 TOP_ABSTRACT_SOURCE ?= 6_final
-TOP_ABSTRACT_STAGE ?= top-final
+TOP_ABSTRACT_STAGE ?= top-eco
 TOP_VIEW_DIR = $(HANDOFF_DIR)/work/vtx_fitter
 TOP_VIEW_WORK = $(TOP_VIEW_DIR)/work
 TOP_VIEW_RESULTS = $(TOP_VIEW_WORK)/results/ihp-sg13g2/vtx_fitter/base
@@ -15,14 +15,14 @@ TOP_TYP_LIBS = $(PLATFORM_COPY)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(PLATFORM_COPY)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib \
 	$(LANE_VIEW_DIR)/vtx_lane_typ.lib
 
-$(TOP_VIEW_DIR)/vtx_fitter.lef: $(TOP_RESULTS)/$(TOP_ABSTRACT_SOURCE).odb $(LANE_VIEW_DIR)/vtx_lane.lef
+$(TOP_VIEW_DIR)/vtx_fitter.lef: $(TOP_FINAL_RESULTS)/$(TOP_ABSTRACT_SOURCE).odb $(LANE_VIEW_DIR)/vtx_lane.lef
 	rm -rf $(TOP_VIEW_DIR)
 	mkdir -p $(TOP_VIEW_RESULTS)
 	cp $< $(TOP_VIEW_RESULTS)/
-	grep -v '^set_driving_cell' $(TOP_RESULTS)/$(TOP_ABSTRACT_SOURCE).sdc \
+	grep -v '^set_driving_cell' $(TOP_FINAL_RESULTS)/$(TOP_ABSTRACT_SOURCE).sdc \
 		> $(TOP_VIEW_RESULTS)/$(TOP_ABSTRACT_SOURCE).sdc
-	if [ -f $(TOP_RESULTS)/$(TOP_ABSTRACT_SOURCE).spef ]; then \
-		cp $(TOP_RESULTS)/$(TOP_ABSTRACT_SOURCE).spef $(TOP_VIEW_RESULTS)/; \
+	if [ -f $(TOP_FINAL_RESULTS)/$(TOP_ABSTRACT_SOURCE).spef ]; then \
+		cp $(TOP_FINAL_RESULTS)/$(TOP_ABSTRACT_SOURCE).spef $(TOP_VIEW_RESULTS)/; \
 	fi
 	for corner in fast typ slow; do \
 		$(TOP_ORFS) WORK_HOME=$(TOP_VIEW_WORK) ABSTRACT_SOURCE=$(TOP_ABSTRACT_SOURCE) \
@@ -62,10 +62,10 @@ LANE_VIEW_LOG = $(LANE_VIEW_WORK)/logs/ihp-sg13g2/vtx_lane/base/generate_abstrac
 
 .PHONY: handoff handoff-lane handoff-top
 handoff-lane: lane-views
-	$(call handoff_level,vtx_lane,$(LANE_RESULTS),$(LANE_VIEW_DIR),$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb,$(LANE_ABSTRACT_SOURCE),$(LANE_VIEW_LOG))
+	$(call handoff_level,vtx_lane,$(LANE_VIEW_SOURCE),$(LANE_VIEW_DIR),$(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).odb,$(LANE_ABSTRACT_SOURCE),$(LANE_VIEW_LOG))
 
 handoff-top: lane-views $(TOP_ABSTRACT_STAGE) $(TOP_VIEW_DIR)/vtx_fitter.lef
-	$(call handoff_level,vtx_fitter,$(TOP_RESULTS),$(TOP_VIEW_DIR),$(TOP_RESULTS)/$(TOP_ABSTRACT_SOURCE).odb,$(TOP_ABSTRACT_SOURCE),$(addprefix $(TOP_VIEW_DIR)/generate_abstract_,$(addsuffix .log,$(HANDOFF_CORNERS))))
+	$(call handoff_level,vtx_fitter,$(TOP_FINAL_RESULTS),$(TOP_VIEW_DIR),$(TOP_FINAL_RESULTS)/$(TOP_ABSTRACT_SOURCE).odb,$(TOP_ABSTRACT_SOURCE),$(addprefix $(TOP_VIEW_DIR)/generate_abstract_,$(addsuffix .log,$(HANDOFF_CORNERS))))
 
 handoff: handoff-lane handoff-top
 	rm -f $(HANDOFF_DIR)/manifest.sha256

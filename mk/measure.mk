@@ -24,11 +24,11 @@ FLAT_NETLISTS = $(MEASURE_WORK)/netlists
 flat_pick = $(if $(wildcard $(1)/layout/final.v),$(1)/$(2),$(3))
 
 FLAT_LANE_NETLIST ?= $(call flat_pick,$(FLAT_LANE_SIGNOFF),layout/final.v,$(FLAT_NETLISTS)/vtx_lane.v)
-FLAT_LANE_SLOW_SPEF ?= $(call flat_pick,$(FLAT_LANE_SIGNOFF),parasitics/slow_1p08V_125C.spef,$(LANE_RESULTS)/6_final.spef)
-FLAT_LANE_FAST_SPEF ?= $(call flat_pick,$(FLAT_LANE_SIGNOFF),parasitics/fast_1p32V_m40C.spef,$(LANE_RESULTS)/6_final.spef)
+FLAT_LANE_SLOW_SPEF ?= $(call flat_pick,$(FLAT_LANE_SIGNOFF),parasitics/slow_1p08V_125C.spef,$(LANE_FINAL_RESULTS)/6_final.spef)
+FLAT_LANE_FAST_SPEF ?= $(call flat_pick,$(FLAT_LANE_SIGNOFF),parasitics/fast_1p32V_m40C.spef,$(LANE_FINAL_RESULTS)/6_final.spef)
 FLAT_TOP_NETLIST ?= $(call flat_pick,$(FLAT_TOP_SIGNOFF),layout/final.v,$(FLAT_NETLISTS)/vtx_fitter.v)
-FLAT_TOP_SLOW_SPEF ?= $(call flat_pick,$(FLAT_TOP_SIGNOFF),parasitics/slow_1p08V_125C.spef,$(TOP_RESULTS)/6_final.spef)
-FLAT_TOP_FAST_SPEF ?= $(call flat_pick,$(FLAT_TOP_SIGNOFF),parasitics/fast_1p32V_m40C.spef,$(TOP_RESULTS)/6_final.spef)
+FLAT_TOP_SLOW_SPEF ?= $(call flat_pick,$(FLAT_TOP_SIGNOFF),parasitics/slow_1p08V_125C.spef,$(TOP_FINAL_RESULTS)/6_final.spef)
+FLAT_TOP_FAST_SPEF ?= $(call flat_pick,$(FLAT_TOP_SIGNOFF),parasitics/fast_1p32V_m40C.spef,$(TOP_FINAL_RESULTS)/6_final.spef)
 
 FLAT_SLOW_LIBS ?= $(MEASURE_SLOW_LIBS)
 FLAT_FAST_LIBS ?= $(MEASURE_FAST_LIBS)
@@ -55,10 +55,10 @@ define flat_netlist
 	mv $@.partial $@
 endef
 
-$(FLAT_NETLISTS)/vtx_lane.v: $(LANE_RESULTS)/6_final.odb
+$(FLAT_NETLISTS)/vtx_lane.v: $(LANE_FINAL_RESULTS)/6_final.odb
 	$(flat_netlist)
 
-$(FLAT_NETLISTS)/vtx_fitter.v: $(TOP_RESULTS)/6_final.odb
+$(FLAT_NETLISTS)/vtx_fitter.v: $(TOP_FINAL_RESULTS)/6_final.odb
 	$(flat_netlist)
 
 # every mode and corner runs in a session of its own, and all of them run

@@ -1,5 +1,5 @@
-TOP_LAYOUT_ODB ?= $(TOP_RESULTS)/6_final.odb
-TOP_LAYOUT_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
+TOP_LAYOUT_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
+TOP_LAYOUT_LANE_ODB ?= $(LANE_FINAL_RESULTS)/6_final.odb
 
 # the TopMetal2 rule runs in a session of its own, and each session runs
 # even when the other fails

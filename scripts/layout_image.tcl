@@ -1,4 +1,8 @@
-read_db $::env(IMAGE_ODB)
+# the GUI stays open on an error, so a missing database ends the session here
+if {[catch {read_db $::env(IMAGE_ODB)} message]} {
+    puts stderr "layout image: $message"
+    exit 1
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -8,7 +12,9 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
+if {![info exists ::env(IMAGE_ROUTING)]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+}
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # the offscreen view has no size of its own, so the image names its area

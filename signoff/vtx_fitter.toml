@@ -20,6 +20,13 @@ sdc = ["constraints/vtx_fitter_func.sdc"]
 name = "shift"
 sdc = ["constraints/vtx_fitter_shift.sdc"]
 
+# The top's own layout, 15 mm2 of die, is checked with the kit's main DRC
+# rules as a release run of this size is; the extra rules alone would take
+# over two hours. The lanes' GDS is judged with the extra rules in the lane's
+# own run.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

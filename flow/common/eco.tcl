@@ -2,16 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
-# extracted parasitics of the routed database
-# The kit's rules are nominal only, so the slow corner takes 12% more
-# capacitance and the fast corner 12% less.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(RESULTS_DIR)/6_0_eco_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $::env(RESULTS_DIR)/6_0_eco_fast.spef
-
+# corner parasitics of the routed database, from their own session
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_CTS_SDC)
 set_propagated_clock [all_clocks]

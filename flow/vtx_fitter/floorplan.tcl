@@ -120,39 +120,3 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: column from %.2f to %.2f um, %d stream registers in the north band" \
     [expr {$column_west / double($dbu)}] [expr {$column_east / double($dbu)}] \
     [llength [$region getRegionInsts]]]
-
-# capture registers
-# An SRAM's read data leaves 6.8 ns after the clock at the slow corner, and
-# its pins are spread over the whole 784 um edge. Each bank's capture
-# register therefore stands in a strip along its pin edge, just outside the
-# keep-out, so that every bit sits beside its pin.
-set width [microns 20.16]
-foreach {name pattern bank} {
-    queue_capture0 u_cand_queue.u_capture_bank0.* *u_queue_bank0*
-    queue_capture1 u_cand_queue.u_capture_bank1.* *u_queue_bank1*
-    rob_capture0 u_reorder_buffer.u_capture_bank0.* *u_rob_bank0*
-    rob_capture1 u_reorder_buffer.u_capture_bank1.* *u_rob_bank1*
-} {
-    set macro [find_macro $bank $sram]
-    set box [$macro getBBox]
-    if {[$macro getOrient] eq "R90"} {
-        set x0 [expr {[$box xMax] + $strip}]
-    } else {
-        set x0 [expr {[$box xMin] - $strip - $width}]
-    }
-    set capture [odb::dbRegion_create $block $name]
-    $capture setRegionType INCLUSIVE
-    odb::dbBox_create $capture $x0 [$box yMin] [expr {$x0 + $width}] [$box yMax]
-    set members [odb::dbGroup_create $capture $name]
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            $capture addInst $inst
-            $members addInst $inst
-        }
-    }
-    set count [llength [$capture getRegionInsts]]
-    if {$count < 64} {
-        error "floorplan: $pattern matches $count cells beside [$macro getName]"
-    }
-    puts "floorplan: $count capture cells beside [$macro getName]"
-}

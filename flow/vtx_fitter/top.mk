@@ -82,7 +82,7 @@ top-synth: lane-views $(TOP_KEYS)/tools.txt
 
 top-floorplan: top-synth
 	$(TOP_STAGE) floorplan synth $(TOP_RESULTS)/2_floorplan.odb \
-		$(addprefix $(TOP_FLOW)/,floorplan.mk die_area.tcl floorplan.tcl \
+		$(addprefix $(TOP_FLOW)/,floorplan.mk die_area.tcl floorplan.tcl capture.tcl \
 			make_tracks.tcl fastroute.tcl pdn.tcl pins.tcl) \
 		$(LANE_FLOW)/scan_replace.tcl \
 		-- $(TOP_ORFS) do-floorplan
@@ -122,16 +122,19 @@ top-final: top-route
 # ECO on the routed top, as on the lane
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtx_fitter/eco
 TOP_ECO_DIRS = $(addprefix $(TOP_WORK)/,logs reports)/ihp-sg13g2/vtx_fitter/eco
+TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 
 .PHONY: top-eco top-eco-steps
 top-eco: top-final
-	$(TOP_STAGE) eco final $(TOP_ECO_RESULTS)/6_final.gds $(CURDIR)/flow/common/eco.tcl \
+	$(TOP_STAGE) eco final $(TOP_ECO_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/common/,eco_extract.tcl eco.tcl) \
 		-- $(MAKE) --no-print-directory top-eco-steps
 
 top-eco-steps:
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_DIRS)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIRS)
 	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc) $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=8 \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
 	$(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=8 FLOW_CTS_SDC=$(abspath $(TOP_SDC)) \
 		run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds

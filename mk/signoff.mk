@@ -1,0 +1,44 @@
+# The whole sign-off rebuilds both levels to GDS, judges the lane and then the
+# top with the signoff command, and runs the project's own scripts. It takes
+# hours, so it runs outside CI. Every part runs even after a failure, and the
+# target fails at the end if any part failed.
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_JOBS = 4
+
+SIGNOFF_SCRIPTS = check-withdrawn-final check-lane-cfg scan-shift four-state \
+	flat-timing ir-split check-top-layout handoff
+SIGNOFF_DEFECTS = check-defects check-measure-defects scan-shift-defects \
+	four-state-defects check-top-layout-defects handoff-defects
+
+.PHONY: signoff signoff-lane signoff-top check-withdrawn-final
+signoff:
+	@failed=""; \
+	for part in signoff-lane signoff-top $(SIGNOFF_SCRIPTS) $(SIGNOFF_DEFECTS); do \
+		echo "signoff: $$part"; \
+		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
+
+signoff-lane: lane-eco
+	signoff run signoff/vtx_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vtx_lane
+
+signoff-top: lane-views top-eco
+	signoff run signoff/vtx_fitter.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vtx_fitter
+
+# no netlist of either level may instance the withdrawn SRAM
+check-withdrawn-final:
+	python3 scripts/check_withdrawn_sram.py $(LANE_RESULTS)/1_2_yosys.v $(LANE_FINAL_RESULTS)/6_final.v \
+		$(TOP_RESULTS)/1_2_yosys.v $(TOP_FINAL_RESULTS)/6_final.v
+
+# layout pictures of the final databases, reduced for runs/images by
+# convert -colors
+IMAGE_PIXELS = 1000
+layout_image = mkdir -p $(BUILD)/images && IMAGE_ODB=$(1) IMAGE_PNG=$(BUILD)/images/$(2).png \
+	IMAGE_PIXELS=$(IMAGE_PIXELS) IMAGE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	timeout 600 $(OPENROAD) -gui -no_init scripts/layout_image.tcl
+
+.PHONY: layout-images
+layout-images:
+	$(call layout_image,$(LANE_FINAL_RESULTS)/6_final.odb,lane_final)
+	$(call layout_image,$(TOP_FINAL_RESULTS)/6_final.odb,top_final)
