@@ -89,10 +89,23 @@ lane-final: lane-route
 		$(LANE_FLOW)/route.mk \
 		-- $(LANE_ORFS) do-finish do-gds
 
+# ECO of one level: $(1) flow command, $(2) routed results, $(3) ECO
+# results, $(4) its logs and reports, $(5) flow SDC
+define eco_steps
+	rm -rf $(3) $(4)
+	mkdir -p $(3) $(4)
+	cp $(addprefix $(2)/,6_final.odb 6_final.sdc) $(3)/
+	$(1) FLOW_VARIANT=eco NUM_CORES=8 \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
+	$(1) FLOW_VARIANT=eco NUM_CORES=8 FLOW_CTS_SDC=$(abspath $(5)) \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(1) FLOW_VARIANT=eco do-6_report do-gds
+endef
+
 # The ECO repairs timing and fanout against the extracted wires of the
 # routed lane, routes the touched nets again and streams a new GDS.
 LANE_ECO_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/vtx_lane/eco
-LANE_ECO_DIRS = $(addprefix $(LANE_WORK)/,logs reports)/ihp-sg13g2/vtx_lane/eco
+LANE_ECO_DIRS = $(addsuffix /ihp-sg13g2/vtx_lane/eco,$(addprefix $(LANE_WORK)/,logs reports))
 LANE_FINAL_RESULTS = $(LANE_ECO_RESULTS)
 
 .PHONY: lane-eco lane-eco-steps
@@ -101,14 +114,7 @@ lane-eco: lane-final
 		-- $(MAKE) --no-print-directory lane-eco-steps
 
 lane-eco-steps:
-	rm -rf $(LANE_ECO_RESULTS) $(LANE_ECO_DIRS)
-	mkdir -p $(LANE_ECO_RESULTS) $(LANE_ECO_DIRS)
-	cp $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.sdc) $(LANE_ECO_RESULTS)/
-	$(LANE_ORFS) FLOW_VARIANT=eco NUM_CORES=8 \
-		run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
-	$(LANE_ORFS) FLOW_VARIANT=eco NUM_CORES=8 FLOW_CTS_SDC=$(abspath $(LANE_SDC)) \
-		run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(LANE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(call eco_steps,$(LANE_ORFS),$(LANE_RESULTS),$(LANE_ECO_RESULTS),$(LANE_ECO_DIRS),$(LANE_SDC))
 
 # checks on the placed lane
 LANE_CHECK_ODB = $(LANE_RESULTS)/3_place.odb

@@ -338,8 +338,8 @@ between their pin edges.
 
 The first synthesized netlists were far larger than the estimate, because
 the 32-bit covariance arithmetic needs four 32x32 multipliers (about 23,000
-cells) and the context state holds about 3,500 flip-flops. The lane of run L2
-has 48,659 logic cells and 7,248 flip-flops. The flow derives its outline from
+cells) and the context state holds about 3,500 flip-flops. The lane of run L4,
+on the frozen RTL, has 48,598 logic cells and 7,248 flip-flops. The flow derives its outline from
 the netlist by the formula above, with each flip-flop counted at its scan
 flip-flop's area, and rounds the core up to whole multiples of 30.24 um (63
 sites of 0.48 um and 8 rows of 3.78 um). That gives a lane of 1,625.40 um
@@ -347,6 +347,27 @@ square. The top's die then is two lanes, a 20.16 um gap, two 80.64 um bands
 and three rows of margin at each edge, 3,454.92 um high, and 1.25 times that
 rounded up to whole sites, 4,319.04 um wide, with a centre column of 1,048.08
 um.
+
+At RTL freeze the outline is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - width
+     - height
+     - area
+   * - ``vtx_lane``
+     - 1,625.40 um
+     - 1,625.40 um
+     - 2.642 mm^2
+   * - ``vtx_fitter``
+     - 4,319.04 um
+     - 3,454.92 um
+     - 14.922 mm^2 (1.250:1)
+
+The lane's utilization is 47% after placement and rises to about 53% with the
+clock tree, hold buffers and the ECO's repairs, against the 52% planned.
 
 The north band carries the candidate and fitted-track streams, 131 wires
 each. Over 80 um it gives 166 to 190 tracks on each of Metal3 and Metal5 (at

@@ -46,7 +46,7 @@ regenerate() {
 
 step cases regenerate
 step signoff-top verdict build/ci/signoff-top.verdict \
-    signoff run signoff/vtx_fitter.toml --only lock,design,bench,mutants -j 4 --out build/ci/so_top
+    signoff run signoff/vtx_fitter.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/so_top
 step signoff-lane verdict build/ci/signoff-lane.verdict \
     signoff run signoff/vtx_lane.toml --only lock,design,bench --out build/ci/so_lane
 step flow-lane make ci-flow
@@ -59,6 +59,8 @@ step early-top verdict build/ci/early-top.verdict \
     -D lane_views=build/views/3_place \
     --out build/ci/early_top
 step upset make -C tests/upset
+step lane-cfg make check-lane-cfg
+step measure-defects make check-measure-defects
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

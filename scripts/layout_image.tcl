@@ -12,7 +12,11 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
-if {![info exists ::env(IMAGE_ROUTING)]} {
+if {[info exists ::env(IMAGE_ROUTING)]} {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+} else {
     gui::set_display_controls "Shape Types/Routing/*" visible false
 }
 gui::set_display_controls "Misc/Scale bar" visible true

@@ -121,7 +121,7 @@ top-final: top-route
 
 # ECO on the routed top, as on the lane
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vtx_fitter/eco
-TOP_ECO_DIRS = $(addprefix $(TOP_WORK)/,logs reports)/ihp-sg13g2/vtx_fitter/eco
+TOP_ECO_DIRS = $(addsuffix /ihp-sg13g2/vtx_fitter/eco,$(addprefix $(TOP_WORK)/,logs reports))
 TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 
 .PHONY: top-eco top-eco-steps
@@ -130,14 +130,7 @@ top-eco: top-final
 		-- $(MAKE) --no-print-directory top-eco-steps
 
 top-eco-steps:
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_DIRS)
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIRS)
-	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc) $(TOP_ECO_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=8 \
-		run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
-	$(TOP_ORFS) FLOW_VARIANT=eco NUM_CORES=8 FLOW_CTS_SDC=$(abspath $(TOP_SDC)) \
-		run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(call eco_steps,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_DIRS),$(TOP_SDC))
 
 # checks on the top
 TMR_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
