@@ -10,6 +10,7 @@ of H hits crosses H consecutive planes, since H goes up to 64.
 """
 
 import argparse
+import dataclasses
 import math
 import os
 import random
@@ -146,6 +147,30 @@ class Ids:
 def clean_candidate(rng, ids, nhits, cfg, **kw):
     hits = random_track(rng, nhits, cfg, **kw)
     return vm.candidate_beats(header_word(nhits, ids()), hit_words(hits))
+
+
+def recip_inputs(hits, cfg):
+    """Every value that the model's fit of hits passes to recip, in order."""
+    seen = []
+    original = vm.recip
+
+    def traced(value):
+        seen.append(value)
+        return original(value)
+
+    vm.recip = traced
+    try:
+        vm.fit_track(hit_words(hits), 0, cfg)
+    finally:
+        vm.recip = original
+    return seen
+
+
+def unclamped_z(hits, cfg):
+    """z of closest approach (F6) before the z window, or None when s2 is not positive."""
+    wide = dataclasses.replace(cfg, ZLO=-(1 << 19), ZHI=(1 << 19) - 1)
+    res = vm.fit_track(hit_words(hits), 0, wide)
+    return None if res.clamped else res.px.z
 
 
 # ---------------------------------------------------------------------------
@@ -303,7 +328,9 @@ def case_errors():
     return beats, DEFAULT_WRITES, sent
 
 
-SLOPES_WRITES = guarded_writes(BEAM_X=0x0100, BEAM_Y=-0x00C0, ZWIN_LO=-600, ZWIN_HI=800)
+# both window edges have bit 6 set and bits 5:0 clear in F6, so a z of closest
+# approach within 1 mm of an edge differs from the edge in bit 6 or in bit 6 alone
+SLOPES_WRITES = guarded_writes(BEAM_X=0x0100, BEAM_Y=-0x00C0, ZWIN_LO=-596, ZWIN_HI=804)
 
 
 def case_slopes():
@@ -334,12 +361,27 @@ def case_slopes():
     for kx, ky in ((1, 0), (2, 3), (-5, 4), (8, -8), (16, 0), (17, 17), (-24, 30)):
         add(line(bx + 0.1, by - 0.2, -50.0, kx / 65536.0, ky / 65536.0, 0, n=16))
     add(random_track(rng, 12, cfg, beam=(bx, by)))
-    # closest approach beyond the z window (-150 .. +200 mm) on each side
+    # closest approach beyond the z window (-149 .. +201 mm) on each side
     add(random_track(rng, 12, cfg, beam=(bx, by), slope=0.15, z0=-320.0))
     add(line(bx + 0.3, by + 0.2, -400.0, 0.12, -0.08, 5, noise=SIGMA_MM, scatter=True))
     add(line(bx - 0.2, by + 0.1, 350.0, -0.1, 0.2, 46, noise=SIGMA_MM, scatter=True))
     add(line(bx, by, 420.0, 0.05, 0.05, 2, noise=SIGMA_MM, scatter=True))
     add(random_track(rng, 12, cfg, beam=(bx, by)))
+
+    # closest approach within 1 mm of each window edge, on both sides of it
+    bands = ((cfg.ZLO - 64, cfg.ZLO - 1), (cfg.ZLO, cfg.ZLO + 63),
+             (cfg.ZHI - 64, cfg.ZHI), (cfg.ZHI + 1, cfg.ZHI + 63))
+    for low, high in bands:
+        found = 0
+        for _ in range(2000):
+            hits = random_track(rng, 12, cfg, beam=(bx, by), z0=rng.uniform(low - 128, high + 128) / 64.0)
+            z = unclamped_z(hits, cfg)
+            if z is not None and low <= z <= high:
+                add(hits)
+                found += 1
+                if found == 2:
+                    break
+        assert found == 2, (low, high)
     return beats, SLOPES_WRITES, sent
 
 
@@ -374,7 +416,51 @@ def case_seeds():
     cand(12, bad=(0, 1))            # seeded at hit 2
     cand(11, bad=(0, 10))           # first and last
     cand(12)
+
+    # S = c00p + V at the hit after the first (and after the last) carries out of
+    # bit 19 with c00p[27:20] = 0xBF, so the carry runs up to bit 26 and stops there
+    for cls, dz in carry_gaps(cfg):
+        hits = gap_track(rng, cls, dz, 12)
+        beats += vm.candidate_beats(header_word(len(hits), ids()), hit_words(hits))
+        sent += 1
     return beats, DEFAULT_WRITES, sent
+
+
+def carry_gaps(cfg):
+    """(class of the first hit, gap to the second in F6) for every gap of 11 to 17 mm
+    at which c00p of the second hit is in 0x0BF00000 .. 0x0BFFFFFF and c00p[19:4] + VAR_X
+    carries."""
+    var = cfg.VX >> 4
+    found = []
+    for cls in range(4):
+        start = vm.Proj()
+        vm.seed(start, 0, 0, cfg)
+        vm.update(start, 0, 0, cfg.Q[cls], cfg.VX)
+        for dz in range(11 * 64, 17 * 64):
+            _, c00p, _ = vm.transport(start, dz)
+            if c00p >> 20 == 0x0BF and ((c00p >> 4) & 0xFFFF) + var >= 1 << 16:
+                found.append((cls, dz))
+    assert found
+    return found
+
+
+def gap_track(rng, cls, dz, nhits):
+    """A track on the 12.5 mm pitch whose first and last gaps are dz (F6), the first
+    and last hits of class cls."""
+    zs = [0, dz] + [dz + 800 * k for k in range(1, nhits - 2)]
+    zs.append(zs[-1] + dz)
+    z0 = q_z(plane_z(20))
+    tx = rng.uniform(-0.2, 0.2)
+    ty = rng.uniform(-0.2, 0.2)
+    x0 = rng.uniform(-0.5, 0.5)
+    y0 = rng.uniform(-0.5, 0.5)
+    hits = []
+    for k, z in enumerate(zs):
+        zmm = (z0 + z) / 64.0
+        hits.append(vm.Hit(x=q_xy(x0 + tx * zmm + rng.gauss(0, SIGMA_MM)),
+                           y=q_xy(y0 + ty * zmm + rng.gauss(0, SIGMA_MM)),
+                           z=z0 + z, cls=cls if k in (0, nhits - 1) else rng.randint(0, 3)))
+    return hits
 
 
 CONFIG_WRITES = guarded_writes(NOISE0=100, NOISE1=2000, NOISE2=8000, NOISE3=30000,
@@ -390,7 +476,23 @@ def case_config():
     for _ in range(24):
         n = rng.randint(3, 24)
         beats += clean_candidate(rng, ids, n, cfg, beam=(0.25, -0.375))
-    return beats, CONFIG_WRITES, 24
+
+    # a skipped plane or two at this SEED_C11 can drive S = c00p + V negative,
+    # where recip must take it as 1
+    sent = 24
+    for _ in range(400):
+        n = rng.randint(8, 24)
+        hits = random_track(rng, n, cfg, beam=(0.25, -0.375))
+        gap = rng.randint(1, 2)
+        k = rng.randint(1, n - 1 - gap)
+        hits = hits[:k] + hits[k + gap:]
+        if min(recip_inputs(hits, cfg)) < 0:
+            beats += vm.candidate_beats(header_word(len(hits), ids()), hit_words(hits))
+            sent += 1
+            if sent == 32:
+                break
+    assert sent == 32
+    return beats, CONFIG_WRITES, sent
 
 
 def case_framing():
