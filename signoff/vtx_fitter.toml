@@ -36,6 +36,16 @@ lef = "$lane_views/vtx_lane.lef"
 gds = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/eco/6_final.gds"
 lib = { slow = "$lane_views/vtx_lane_slow.lib", typical = "$lane_views/vtx_lane_typ.lib", fast = "$lane_views/vtx_lane_fast.lib" }
 
+# every writable register field lies in bits 15:0 of the register map; the
+# 32-bit registers are read-only counters
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+    "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+    "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+    "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits 31:16 of a register write are not stored, as the register map specifies"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ro_n", "rst_sc_n"]
