@@ -46,6 +46,22 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
     "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "bits 31:16 of a register write are not stored, as the register map specifies"
 
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_toggle_q", "u_reg_port.reply_toggle_q"]
+reason = "toggle handshake of the register port, each toggle through a two-stage synchronizer in the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_addr_q", "u_reg_port.hold_wdata_q", "u_reg_port.hold_write_q"]
+reason = "held request, loaded a clk_sc cycle before the request toggle and taken in clk_core only when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_hold_q"]
+reason = "held read data, loaded in clk_core before the reply toggle and taken in clk_sc only when the synchronized reply toggle arrives"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ro_n", "rst_sc_n"]
