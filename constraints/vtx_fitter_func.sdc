@@ -84,7 +84,8 @@ set_output_delay {*}$sc -min 0.0 [get_ports {scan_out[21]}]
 # scan chains at functional speed
 # the 10 ns scan budget is longer than the clk_core and clk_ro periods, and nothing
 # samples the chains in functional operation, so those port paths get two cycles for
-# setup while hold stays at the launch edge
+# setup while hold stays at the launch edge. Sign-off's equivalence check, run with
+# scan_en held at 0, proves that no functional register depends on scan_in.
 set fast_scan_in [get_ports [concat $core_scan_in {scan_in[20]}]]
 set fast_scan_out [get_ports [concat $core_scan_out {scan_out[20]}]]
 set_multicycle_path -setup 2 -from $fast_scan_in

@@ -54,7 +54,8 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # the 10 ns scan budget is longer than the clock period, and nothing samples the chains
 # in functional operation, so their port paths get two cycles for setup while hold
-# stays at the launch edge
+# stays at the launch edge. Sign-off's equivalence check, run with scan_en held at 0,
+# proves that no functional register depends on scan_in.
 set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
 set_multicycle_path -setup 2 -to [get_ports {scan_out[*]}]
 set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]

@@ -6,7 +6,8 @@ concrete cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, clock and power plans, and the design's
 own hazards. Each row is a fault that was shown with a failing case, and the
 plan was fixed before the RTL was written. Rows S1 to S4 come from a second
-review of the plan and the requirements. The last column names the test or run
+review of the plan and the requirements, and rows S5 and S6 from changes made
+during implementation. The last column names the test or run
 that covers the row. Bench runs are runs of the top-level testbench
 (``+test=NAME``).
 
@@ -160,3 +161,23 @@ that covers the row. Bench runs are runs of the top-level testbench
      - Chi-square is cleared with the covariance at the start of the backward
        pass and covers the backward pass only.
      - model test against an independent floating-point fit
+   * - S5
+     - At ``N_MULT`` = 3 (``II`` = 4) the multipliers cannot take the
+       corrections at the ages that ``II`` = 3 uses, and the last write-back
+       of a context comes at age 24, so its loop closes in 25 cycles, not
+       within the 24 that the requirements state for the planned schedule.
+     - minor
+     - The schedule derives every age from ``II``. At ``II`` = 4 a context
+       issues every 32 cycles, so the next slot still sees the written
+       state; the build at ``N_MULT`` = 4 closes within 24 cycles as
+       required and is the one implemented.
+     - lane harness at ``N_MULT`` 3, 4 and 5 against the model
+   * - S6
+     - The SRAM's read data leaves 6.8 ns after the clock at the slow corner.
+       In the top's first placement the capture registers of the queue and
+       the reorder buffer stood up to eight buffers away from the macro pins
+       and missed by 0.54 ns after repair.
+     - serious
+     - Each capture flip-flop is placed by script in the row of its SRAM
+       output pin, just outside the pin keep-out, and fixed.
+     - run T2 and T3 placement; sign-off ``slack`` of the top

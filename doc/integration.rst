@@ -93,11 +93,11 @@ by name, so the three corners must not share one.
 Constraints
 ^^^^^^^^^^^
 
-The constraints are the two mode files that sign-off reads, unchanged. They
-source ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` sets each port
-budget against the register nearest the mean arrival of its clock. They must
-therefore be read with that file present and with the netlist and parasitics
-of the level loaded.
+The constraints are the two mode files that sign-off reads, written out again
+on the level's final database with its parasitics, so that they hold plain
+SDC commands. Each port budget is given against the clock pin of the register
+whose arrival is nearest the mean arrival of its clock (``-reference_pin``),
+so the files are read with the level's netlist loaded.
 
 Pin order
 ^^^^^^^^^

@@ -37,6 +37,10 @@ $(TOP_VIEW_DIR)/vtx_fitter.lef: $(TOP_FINAL_RESULTS)/$(TOP_ABSTRACT_SOURCE).odb 
 # (STA-1140) when three share one name and many tools tell libraries apart by
 # name. A missing layout file is left to the check, which lists every gap at
 # once.
+# the slow corner's Liberty, for the SDC sessions; $(7) adds a level's macros
+HANDOFF_SDC_LIBS = $(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PLATFORM_COPY)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
+
 define handoff_level
 	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/manifest.sha256
 	mkdir -p $(HANDOFF_DIR)/$(1)
@@ -48,7 +52,13 @@ define handoff_level
 	for view in gds v spef; do \
 		if [ -f $(2)/6_final.$$view ]; then cp $(2)/6_final.$$view $(HANDOFF_DIR)/$(1)/$(1).$$view; fi; \
 	done
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+	for mode in func shift; do \
+		HANDOFF_SDC_ODB=$(4) HANDOFF_SDC_LIBS="$(HANDOFF_SDC_LIBS) $(7)" \
+			HANDOFF_SDC_SPEF=$(2)/6_final.spef HANDOFF_SDC_SOURCE=constraints/$(1)_$$mode.sdc \
+			HANDOFF_SDC_FILE=$(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc \
+			$(OPENROAD) -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/work/sdc_$(1)_$$mode.log 2>&1 \
+			|| { cat $(HANDOFF_DIR)/work/sdc_$(1)_$$mode.log; exit 1; }; \
+	done
 	PIN_ORDER_ODB=$(4) PIN_ORDER_FILE=$(HANDOFF_DIR)/$(1)/$(1).pins \
 		$(OPENROAD) -no_init -exit scripts/pin_order.tcl
 	HANDOFF_LEVEL=$(HANDOFF_DIR)/$(1) HANDOFF_DESIGN=$(1) HANDOFF_SOURCE=$(5) \
@@ -62,10 +72,10 @@ LANE_VIEW_LOG = $(LANE_VIEW_WORK)/logs/ihp-sg13g2/vtx_lane/base/generate_abstrac
 
 .PHONY: handoff handoff-lane handoff-top
 handoff-lane: lane-views
-	$(call handoff_level,vtx_lane,$(LANE_VIEW_SOURCE),$(LANE_VIEW_DIR),$(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).odb,$(LANE_ABSTRACT_SOURCE),$(LANE_VIEW_LOG))
+	$(call handoff_level,vtx_lane,$(LANE_VIEW_SOURCE),$(LANE_VIEW_DIR),$(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).odb,$(LANE_ABSTRACT_SOURCE),$(LANE_VIEW_LOG),)
 
 handoff-top: lane-views $(TOP_ABSTRACT_STAGE) $(TOP_VIEW_DIR)/vtx_fitter.lef
-	$(call handoff_level,vtx_fitter,$(TOP_FINAL_RESULTS),$(TOP_VIEW_DIR),$(TOP_FINAL_RESULTS)/$(TOP_ABSTRACT_SOURCE).odb,$(TOP_ABSTRACT_SOURCE),$(addprefix $(TOP_VIEW_DIR)/generate_abstract_,$(addsuffix .log,$(HANDOFF_CORNERS))))
+	$(call handoff_level,vtx_fitter,$(TOP_FINAL_RESULTS),$(TOP_VIEW_DIR),$(TOP_FINAL_RESULTS)/$(TOP_ABSTRACT_SOURCE).odb,$(TOP_ABSTRACT_SOURCE),$(addprefix $(TOP_VIEW_DIR)/generate_abstract_,$(addsuffix .log,$(HANDOFF_CORNERS))),$(LANE_VIEW_DIR)/vtx_lane_slow.lib)
 
 handoff: handoff-lane handoff-top
 	rm -f $(HANDOFF_DIR)/manifest.sha256

@@ -26,7 +26,7 @@ Runs
      - 1,685.88 um square, 52.4%
    * - :doc:`L2 <lane_l2>`
      - ``vtx_lane``
-     - this landing
+     - ``b572eaf``
      - detailed placement
      - -0.165
      - -0.18
@@ -34,9 +34,29 @@ Runs
      - not run
      - not run
      - 1,625.40 um square, 47%
+   * - :doc:`L3 <lane_l3>`
+     - ``vtx_lane``
+     - ``b572eaf``
+     - GDS, sign-off
+     - -0.769 (sign-off)
+     - -12.42
+     - -0.279 slow, -0.183 fast
+     - 0
+     - 0 (sign-off DRC with extra rules)
+     - 1,625.40 um square, about 53%
+   * - :doc:`L4 <lane_l4>`
+     - ``vtx_lane``
+     - ``b241c36`` (frozen)
+     - GDS after the ECO, sign-off
+     - -0.025 (sign-off)
+     - -0.025
+     - met at every corner
+     - 0
+     - 0 (sign-off DRC with extra rules), LVS clean
+     - 1,625.40 um square, 53.18%
    * - :doc:`T1 <top_t1>`
      - ``vtx_fitter``
-     - this landing, lanes of an intermediate L2 run
+     - ``b572eaf``, lanes of an intermediate L2 run
      - detailed placement
      - -4.953
      - -1,502.49
@@ -44,13 +64,47 @@ Runs
      - 0 (trial global route)
      - not run
      - 4,319.04 x 3,454.92 um, column 29.3%
+   * - :doc:`T2 <top_t2>`
+     - ``vtx_fitter``
+     - ``b241c36``, lanes of L3
+     - detailed routing
+     - +0.004 (global route)
+     - 0
+     - met at global route
+     - 0 after 30 extra iterations
+     - 0 (router)
+     - 4,319.04 x 3,454.92 um
+   * - :doc:`T3 <top_t3>`
+     - ``vtx_fitter``
+     - ``b241c36`` (frozen), lanes of L4
+     - GDS after the ECO, sign-off
+     - TOP_WNS
+     - TOP_TNS
+     - TOP_HOLD
+     - 0
+     - TOP_DRC
+     - 4,319.04 x 3,454.92 um, column 32.3%
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's
 capacity with the lanes disabled, single errors at every bit position of hit
 words in every lane, more than 64 finished tracks waiting in the reorder
-buffer, and a power-up in test mode. The run on the RTL of this landing caught
-27 of 30 and 19 of 20. The survivors change nothing defined at the ports: the
-dispatcher's look-ahead depth (``issued_q``), ``reg_rdata`` while
-``reg_ack`` is low, ``fit_data`` while ``fit_valid`` is low, and a read
-capture in lane 1 that loads the unchanged SRAM output every cycle.
+buffer, and a power-up in test mode, which gave 27 of 30 and 19 of 20. Two
+survivors then showed only on outputs between transfers (``reg_rdata`` while
+``reg_ack`` is low, ``fit_data`` while ``fit_valid`` is low). The interface
+document now states what those outputs hold, the bench checks it on every
+edge, and the top's run on the frozen RTL catches 29 of 30 and 19 of 20. The
+survivors left are the dispatcher's look-ahead depth (``issued_q``), which
+only slows the fetch from the queue, a rate that no document specifies, and
+a read capture in the lane store that loads the unchanged SRAM output.
+
+At the lane's own level the run on the frozen RTL first caught 24 of 30 and
+16 of 20. Three cases were extended (tracks at both z-window edges, an
+innovation variance that carries out of bit 19, negative reciprocal inputs
+from skipped planes), which gives 27 of 30. The three survivors left are a
+chi-square sign compare that no reachable product changes, the backward-pass
+flag of the slot record, whose forward-pass chi-square is cleared before it
+is reported, and the first stage of the lane's reset synchronizer, which
+shifts the slot grid by one cycle, a phase that no document specifies. A
+lane mutant acts on all four lanes at once, so no comparison between lanes
+can catch it.

@@ -9,33 +9,40 @@ twelve 512x64 single-port SRAMs, after the memory release withdrew the
 1024x64 macro. Hit words carry a (64,57) SEC-DED code and the configuration
 is triplicated.
 
-![Placed top with its four lanes, run T1](runs/images/top_t1_place.png)
+![Routed top with its four lanes, run T3](runs/images/top_t3_route.png)
 
-**Status: not signed off.** The design has been taken through placement at
-both levels, and the lane is 48,659 cells against an estimate of 17,000
-because its covariance arithmetic needs four 32x32 multipliers. Clock tree, routing, GDS and the full sign-off run are not done
-yet, and the placed top misses timing in its dispatcher (see below). Figures below
-come from the runs named in each row (records in `runs/`), on the RTL of the
-landing that adds this README text, unless a row says otherwise.
+**Status: not signed off.** Both levels have been routed to GDS and judged by
+`signoff run` in both modes. The items that sign-off or the project's own
+scripts still find open are listed under Closed and open below and in
+`signoff/pending`. The lane is 48,598 cells against an estimate of 17,000,
+because its covariance arithmetic needs four 32x32 multipliers. Figures come
+from the runs named in each row (records in `runs/`), on the RTL frozen at
+commit `b241c36` and the flow of the landing that adds this text.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner, placed lane | 8.333 ns, WNS no worse than -0.42 ns at placement | WNS -0.165 ns, TNS -0.18 ns | L2 |
-| core clock, slow corner, placed top | 8.333 ns | WNS -4.953 ns before repair | T1 |
+| core clock, slow corner, routed lane | 8.333 ns, setup and hold met | setup WNS -0.025 ns (1 endpoint), hold met at every corner | L4, sign-off |
+| core clock, slow corner, routed top | 8.333 ns, setup and hold met | setup WNS -1.623 ns, TNS -52.67 ns (59 endpoints, the input unit's header check); hold met at every corner and mode | T3, sign-off |
+| readout, slow control clocks | 160 MHz, 40 MHz | setup and hold met in both modes | T3, sign-off |
+| slew, capacitance, fanout | Liberty limits | lane clean; top 17 slew, 43 capacitance and 1 fanout pins over, and one clock pin at 173.5 ps against the 150 ps clock slew limit | L4, T3, sign-off |
 | fit latency, sustained 12-hit workload | 1,200 cycles | 1,200 cycles, constant | bench `workload` |
-| multipliers per lane | planned 4, accepted 3 to 5 | 4: the locked 1,200-cycle figure needs `II` = 3, so only 4 or 5 serve, and 4 is nearer the cell estimate | specification |
-| lane cells | 17,000 estimate, 34,000 ceiling (51,000 in the synthesized netlist) | 48,659 logic cells, 7,248 flip-flops | L2 |
-| lane outline | square, 52% utilization | 1,625.40 um square, 47% after placement | L2 |
-| top cells of its own | 14,000 estimate, 28,000 ceiling | 12,499 synthesized | T1 |
-| die | 1.25:1 | 4,319.04 x 3,454.92 um | T1 |
-| testbench | every run passes | 12 of 12 runs pass | `signoff --only lock,design,bench` |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | mutants run, see `runs/` |
-| readout, slow control clocks | 160 MHz, 40 MHz | not yet timed on a layout | |
-| hold, fast corner | no violation | not yet judged (ideal clocks) | |
-| static IR drop | 1.5% per level | not yet run | |
-| DRC, LVS | clean | not yet run | |
+| multipliers per lane | planned 4, accepted 3 to 5 | 4 (the locked 1,200-cycle figure needs `II` = 3); 3 and 5 also build and match the model, 3 at 1,600 cycles and 42,444 cells | specification, lane harness |
+| lane cells | 17,000 estimate, 34,000 ceiling (51,000 in the synthesized netlist) | 48,598 logic cells, 7,248 flip-flops | L4 |
+| lane outline | square, 52% utilization | 1,625.40 um square, 47% placed, 53.18% routed | L4 |
+| top cells of its own | 14,000 estimate, 28,000 ceiling | 12,967 synthesized | T3 |
+| die | 1.25:1 | 4,319.04 x 3,454.92 um, 14.922 mm^2 | T3 |
+| channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T3, `make check-top-layout` |
+| static IR drop | 1.5% per level, 3% together | VDD: lane 0.135%, top 0.207%, 0.342% together (VSS 0.304%); both fed over all their pin shapes, so the top's figure is optimistic against a feed at the strap ends | L4, T3, `make ir-split` |
+| DRC, LVS | clean, no waiver | DRC_LVS_RESULT | L4, T3, sign-off |
+| testbench | every run passes | 12 of 12 runs pass on RTL | sign-off `bench` |
+| coverage | 90% of lines and branches | top 98.5% lines, 97.5% branches; lane 99.7%, 99.0% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control logic | top 29 of 30, 19 of 20; lane 27 of 30, 16 of 20 | sign-off `mutants` |
+| scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 4 x 1,812 flops, top 22 chains) | `make scan-shift` |
+| four-state after reset | no control output unknown | none unknown over 600 cycles | `make four-state` |
+| flat timing across the hierarchy | every mode and corner met | setup -1.623 ns in `func` at slow, hold -0.064 ns at fast; lane registers clocked 0.30 to 0.59 ns before the top's | `make flat-timing` |
+| withdrawn 1024x64 SRAM | never instanced | not in any synthesized or final netlist | `make check-withdrawn-final` |
 
 ## Memories
 
@@ -53,18 +60,30 @@ copy of the platform from which all its views are deleted, and
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model tests,
 checks the committed test vectors against their generator, runs
-`signoff run --only lock,design,bench` for both levels, takes the lane through
-global and detailed placement with its checks, runs `signoff run --early` on
-the placed lane and on the top's synthesized netlist, and runs the upset tests.
-It takes about 40 minutes on 4 threads, longer than the 20 minutes aimed at,
-because the lane's placement takes 12 minutes and the mutants 13.
+`signoff run --only lock,design,bench,mutants,coverage` on the top and
+`--only lock,design,bench` on the lane, takes the lane through global and
+detailed placement with its checks, runs `signoff run --early` on the placed
+lane and on the top's synthesized netlist, and runs the upset tests, the
+lane configuration structure check and the defect cases of the project's own
+measurement scripts. It takes about 40 minutes on 4 threads, longer than the
+20 minutes aimed at, because the lane's placement takes 12 minutes and the
+mutants 15.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, ECOs
+included, runs `signoff run` on the lane and then on the top, and runs every
+script below with its defect cases. It takes several hours (the two
+levels' flows about two, their sign-off runs about three) and runs outside
+CI.
 
 | target | does |
 |---|---|
-| `make lane-place`, `make lane-route`, `make lane-final` | lane stages, each saved and redone only when its inputs' content changes |
-| `make lane-views` | the lane's abstract and one Liberty view per corner, each corner in its own session |
-| `make top-synth`, `make top-place` | top stages with the lanes as hard macros |
-| `make check-defects` | shows each of the project's own flow checks failing on a bad input |
+| `make lane-eco`, `make top-eco` | each level through synthesis, floorplan, placement, clock tree, routing, GDS and the ECO stage; every stage is saved and redone only when its inputs' content changes |
+| `make lane-views` | the lane's abstract and one Liberty view per corner, each corner in its own session, from the lane's final database and its extracted parasitics |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode and pin orders of both levels in `build/handoff`, with a manifest |
+| `make scan-shift`, `make four-state` | the scan flush through every chain and the four-state simulation after reset, on the routed netlists (Icarus) |
+| `make flat-timing` | OpenSTA on the top with its four lanes flat, every mode and corner, with sign-off's parasitics of both levels |
+| `make check-top-layout`, `make ir-split`, `make check-lane-cfg`, `make check-withdrawn-final` | utilization, channels, pin edges and TopMetal2 spacing of the top; the IR-drop split between the levels; no lane flip-flop loaded from `cfg_*` alone; no 1024x64 SRAM in any netlist |
+| `make check-defects` and the other `*-defects` targets | shows each of the project's own checks failing on a bad input |
 | `make -C tests/upset` | forced upsets of a configuration copy and of a queued header |
 
 Required tools, all installed on the build machine: `signoff` (the project's
@@ -86,16 +105,62 @@ a folder outside the checkout and is never committed.
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `runs/` | run table and records |
 
+## RTL freeze
+
+The RTL is frozen at commit `b241c36`. From then on an RTL change needs a
+reason from a report, a review or a failing test. The outline at freeze,
+derived in the specification, is a lane of 1,625.40 x 1,625.40 um and a die
+of 4,319.04 x 3,454.92 um (14.922 mm^2, 1.250:1).
+
 ## Closed and open
 
-Closed: specification and interface, design review rows R1 to R14 and S1 to
-S4, reference model, RTL of both levels, testbench passing on RTL, constraints
-by mode, lane and top floorplans through placement, CI.
+Closed: specification, interface and design review (R1 to R14, S1 to S6),
+reference model, RTL of both levels (frozen), testbench passing on RTL with
+90% coverage and the mutant bars met at both levels, constraints by mode,
+both levels through placement, clock tree, routing, ECO and GDS on their
+designed floorplans, hand-off views, the scan flush through every chain and
+the four-state run on the routed netlists, the lane's configuration structure
+check, and CI. The lane's sign-off run passed DRC (with the kit's extra
+rules), LVS, antennas, the power grid, IR drop, slew, capacitance, fanout and
+hold at every corner.
 
-Open, each listed in `signoff/pending` where sign-off judges it: the last
-placed setup path of the lane (-0.165 ns, seed table) and the top's placed
-timing (dispatcher), the lane RTL
-elaborating at `N_MULT` = 3 (it stops at elaboration, so only 4 and 5 build),
-the structure check that no lane flip-flop stores `cfg_` alone, clock trees, routing, GDS, hand-off views,
-full sign-off runs of both levels, flat timing, scan shift simulation,
-four-state simulation, IR drop, DRC and LVS.
+Open, each listed with its figure in `signoff/pending`:
+
+- Lane setup at the slow corner misses by 0.025 ns on one endpoint (run L4).
+  A second ECO round would take it, but changes the lane's views and so
+  reruns the top.
+- The lane's gate-level runs failed from the second random start, because
+  the bench's power-on reset was then no edge and the top's asynchronous
+  resets did not act; the bench now releases the resets before it asserts
+  them. LANE_GATESIM_RERUN
+- Top setup at the slow corner misses by 1.623 ns on 59 endpoints (run T3),
+  in the input unit's header check into the queue's write pointer (35
+  cells). It needs a pipeline stage in the RTL.
+- The top's gate-level runs count corrected words (`CNT_CORRECTED`) that the
+  RTL runs do not, from the random memory contents that sign-off loads
+  (18 of 24 items). The likeliest cause is a word of the queue that is never
+  written (the second word of a header beat) but still goes to a lane, which
+  decodes and counts it. It is not yet confirmed.
+- The top's slew, capacitance and fanout: 17 pins at the antenna diodes
+  beside the lanes' inputs, 43 on buffers the ECO inserted, and the root of
+  the `clk_sc` tree with a fanout of 16. One clock pin has 173.5 ps of slew
+  at the typical corner against the 150 ps limit. One net breaks the antenna
+  rule.
+- Flat timing of the top with its lanes: -1.623 ns setup at slow, with
+  -1.519 ns from the configuration copies into the lanes, and -0.064 ns hold
+  at fast from a lane's output tag into the reorder buffer; the lanes'
+  registers are clocked 0.30 to 0.59 ns before the top's.
+- The lane's routed utilization is 53.18% against 52% planned and the
+  floorplan check's band of 47% to 53%.
+- The IR drop of both levels is judged with the supplies fed over all their
+  pin shapes. Feed points at the ends of the top's TopMetal2 straps, as the
+  power plan has them, are not given to sign-off yet, so the top's 0.207% is
+  optimistic.
+- TOP_DECKS_OPEN
+- `signoff/vtx_lane.toml` and `signoff/vtx_fitter.toml` figures: the lane's
+  run L4 was made without `--record`, so `runs/signoff.csv` lacks its row.
+
+The SDCs set no clock-path slew limit (`set_max_transition -clock_path`),
+so the clock-path slew measurement that such a limit calls for is not
+needed; sign-off's own slew check covers the clock pins with the Liberty
+limit. The kit's stricter antenna deck was not run on the top's GDS.
