@@ -78,9 +78,9 @@ Runs
      - ``vtx_fitter``
      - ``b241c36`` (frozen), lanes of L4
      - GDS after the ECO, sign-off
-     - TOP_WNS
-     - TOP_TNS
-     - TOP_HOLD
+     - -1.623 (sign-off)
+     - -52.67
+     - met at every corner
      - 0
      - TOP_DRC
      - 4,319.04 x 3,454.92 um, column 32.3%

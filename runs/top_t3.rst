@@ -74,6 +74,15 @@ insertion delay and not the spread of their registers.
      - not run
      - TOP_DECKS
 
+Sign-off's gate-level runs failed in 18 of 24 items, with ``CNT_CORRECTED``
+counting words that the RTL runs did not. They start from random register
+and memory contents, and a synchronized reset that powered up at 0 saw no
+edge when the bench asserted the reset pin, so the registers behind it kept
+their random values through reset. The bench now holds the resets released
+for three ``clk_sc`` cycles before the power-on assertion, and a separate
+gate-level run of sign-off on the same netlists passes all 24 items, at both
+levels.
+
 The lanes' abstract has no antenna areas, so sign-off's antenna check leaves
 the lanes' inputs out; the diodes beside them stand in, and the kit's
 stricter antenna deck was not run on the top's GDS.

@@ -120,7 +120,12 @@ reference model, RTL of both levels (frozen), testbench passing on RTL with
 both levels through placement, clock tree, routing, ECO and GDS on their
 designed floorplans, hand-off views, the scan flush through every chain and
 the four-state run on the routed netlists, the lane's configuration structure
-check, and CI. The lane's sign-off run passed DRC (with the kit's extra
+check, and CI. The gate-level runs of both levels failed in their whole
+sign-off runs (L4, T3) because a synchronized reset that powered up at 0 saw
+no edge at the bench's reset assertion; with the bench holding the resets
+released for three `clk_sc` cycles first, sign-off's gate-level check passes
+all 24 runs at both levels (run separately after the whole runs). The lane's
+sign-off run passed DRC (with the kit's extra
 rules), LVS, antennas, the power grid, IR drop, slew, capacitance, fanout and
 hold at every corner.
 
@@ -129,18 +134,9 @@ Open, each listed with its figure in `signoff/pending`:
 - Lane setup at the slow corner misses by 0.025 ns on one endpoint (run L4).
   A second ECO round would take it, but changes the lane's views and so
   reruns the top.
-- The lane's gate-level runs failed from the second random start, because
-  the bench's power-on reset was then no edge and the top's asynchronous
-  resets did not act; the bench now releases the resets before it asserts
-  them. LANE_GATESIM_RERUN
 - Top setup at the slow corner misses by 1.623 ns on 59 endpoints (run T3),
   in the input unit's header check into the queue's write pointer (35
   cells). It needs a pipeline stage in the RTL.
-- The top's gate-level runs count corrected words (`CNT_CORRECTED`) that the
-  RTL runs do not, from the random memory contents that sign-off loads
-  (18 of 24 items). The likeliest cause is a word of the queue that is never
-  written (the second word of a header beat) but still goes to a lane, which
-  decodes and counts it. It is not yet confirmed.
 - The top's slew, capacitance and fanout: 17 pins at the antenna diodes
   beside the lanes' inputs, 43 on buffers the ECO inserted, and the root of
   the `clk_sc` tree with a fanout of 16. One clock pin has 173.5 ps of slew
@@ -157,8 +153,6 @@ Open, each listed with its figure in `signoff/pending`:
   power plan has them, are not given to sign-off yet, so the top's 0.207% is
   optimistic.
 - TOP_DECKS_OPEN
-- `signoff/vtx_lane.toml` and `signoff/vtx_fitter.toml` figures: the lane's
-  run L4 was made without `--record`, so `runs/signoff.csv` lacks its row.
 
 The SDCs set no clock-path slew limit (`set_max_transition -clock_path`),
 so the clock-path slew measurement that such a limit calls for is not
