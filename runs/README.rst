@@ -82,7 +82,7 @@ Runs
      - -52.67
      - met at every corner
      - 0
-     - TOP_DRC
+     - 0 (sign-off DRC, main rules), LVS clean
      - 4,319.04 x 3,454.92 um, column 32.3%
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all

@@ -26,8 +26,11 @@ total slack than before the ECO (-29.95 against -15.27 ns).
    fail nets: 1 nets break an antenna rule: u_reorder_buffer.u_rob_bank1.wdata[48] on Metal2 (ratio 358.09, at most 200.00)
 
 Sign-off found hold met at every corner and mode, and the checks of
-structure, equivalence, crossings, placement, routing, power and the bench
-passed. The worst setup path is the input unit's header check: the beat
+structure, equivalence, crossings, placement, routing, the power grid, IR
+drop, power, coverage, mutants and the bench passed. DRC (the kit's main
+rules, the lanes taken from their own passing run) and LVS passed in a run of
+their own. The ``levels`` check fails because the lane's run L4 is not a
+PASS. The worst setup path is the input unit's header check: the beat
 register feeds the (64,57) decode and the length check into the queue's
 write pointer, 35 cells, which the placed top already showed at -1.33 ns
 before repair. It needs a pipeline stage in the RTL, which is frozen, so the
@@ -72,7 +75,7 @@ insertion delay and not the spread of their registers.
    * - DRC, LVS
      - not run
      - not run
-     - TOP_DECKS
+     - clean (main rules, lanes as black boxes), LVS clean
 
 Sign-off's gate-level runs failed in 18 of 24 items, with ``CNT_CORRECTED``
 counting words that the RTL runs did not. They start from random register

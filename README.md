@@ -12,7 +12,9 @@ is triplicated.
 ![Routed top with its four lanes, run T3](runs/images/top_t3_route.png)
 
 **Status: not signed off.** Both levels have been routed to GDS and judged by
-`signoff run` in both modes. The items that sign-off or the project's own
+`signoff run` in both modes, the lane in one whole run and the top in two
+(every check but the decks, then DRC, LVS and `levels`, which wait for the
+lane's finished run). The items that sign-off or the project's own
 scripts still find open are listed under Closed and open below and in
 `signoff/pending`. The lane is 48,598 cells against an estimate of 17,000,
 because its covariance arithmetic needs four 32x32 multipliers. Figures come
@@ -31,13 +33,13 @@ commit `b241c36` and the flow of the landing that adds this text.
 | multipliers per lane | planned 4, accepted 3 to 5 | 4 (the locked 1,200-cycle figure needs `II` = 3); 3 and 5 also build and match the model, 3 at 1,600 cycles and 42,444 cells | specification, lane harness |
 | lane cells | 17,000 estimate, 34,000 ceiling (51,000 in the synthesized netlist) | 48,598 logic cells, 7,248 flip-flops | L4 |
 | lane outline | square, 52% utilization | 1,625.40 um square, 47% placed, 53.18% routed | L4 |
-| top cells of its own | 14,000 estimate, 28,000 ceiling | 12,967 synthesized | T3 |
+| top cells of its own | 14,000 estimate, 28,000 ceiling | 17,945 logic cells in the synthesized netlist (sign-off count) | T3 |
 | die | 1.25:1 | 4,319.04 x 3,454.92 um, 14.922 mm^2 | T3 |
 | channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T3, `make check-top-layout` |
 | static IR drop | 1.5% per level, 3% together | VDD: lane 0.135%, top 0.207%, 0.342% together (VSS 0.304%); both fed over all their pin shapes, so the top's figure is optimistic against a feed at the strap ends | L4, T3, `make ir-split` |
-| DRC, LVS | clean, no waiver | DRC_LVS_RESULT | L4, T3, sign-off |
+| DRC, LVS | clean, no waiver | clean at both levels: the lane with the kit's extra rules, the top with its main rules and the lanes as black boxes checked in their own run | L4, T3, sign-off |
 | testbench | every run passes | 12 of 12 runs pass on RTL | sign-off `bench` |
-| coverage | 90% of lines and branches | top 98.5% lines, 97.5% branches; lane 99.7%, 99.0% | sign-off `coverage` |
+| coverage | 90% of lines and branches | top 98.6% of lines, 97.9% of branches; lane 99.8% and 99.7% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control logic | top 29 of 30, 19 of 20; lane 27 of 30, 16 of 20 | sign-off `mutants` |
 | scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 4 x 1,812 flops, top 22 chains) | `make scan-shift` |
 | four-state after reset | no control output unknown | none unknown over 600 cycles | `make four-state` |
@@ -152,7 +154,8 @@ Open, each listed with its figure in `signoff/pending`:
   pin shapes. Feed points at the ends of the top's TopMetal2 straps, as the
   power plan has them, are not given to sign-off yet, so the top's 0.207% is
   optimistic.
-- TOP_DECKS_OPEN
+- The top's `levels` check fails, because the lane's whole run L4 is not a
+  PASS (its setup miss above).
 
 The SDCs set no clock-path slew limit (`set_max_transition -clock_path`),
 so the clock-path slew measurement that such a limit calls for is not
