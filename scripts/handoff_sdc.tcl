@@ -1,6 +1,6 @@
 # The project's SDC takes its port budgets from sign-off's mean clock
-# arrival helper, which integrators do not have. The hand-off SDC is written
-# after that helper has run on the final database, so that it holds plain
+# arrival procedure, which integrators do not have. The hand-off SDC is written
+# after that procedure has run on the final database, so that it holds plain
 # commands only.
 read_db $::env(HANDOFF_SDC_ODB)
 foreach lib $::env(HANDOFF_SDC_LIBS) {
