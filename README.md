@@ -157,6 +157,19 @@ Open, each listed with its figure in `signoff/pending`:
 - The top's `levels` check fails, because the lane's whole run L4 is not a
   PASS (its setup miss above).
 
+Known gaps in verification, found while writing the tests:
+
+- Which lane receives a candidate is not visible at the ports, so the bench
+  cannot tell a wrong tie-break or lane exclusion from a right one unless
+  throughput changes; the dispatcher's look-ahead depth survives as a mutant
+  for that reason.
+- No case has an empty z window (lower bound above the upper one).
+- The register port's held request and read data have no reset and come out
+  unknown on the first scan unload.
+- The scan flush and the four-state run are zero-delay simulations; shift
+  timing is left to sign-off's `shift` mode.
+- The gate-level benches of `tests/gate` repeat the top's port hookup.
+
 The SDCs set no clock-path slew limit (`set_max_transition -clock_path`),
 so the clock-path slew measurement that such a limit calls for is not
 needed; sign-off's own slew check covers the clock pins with the Liberty
