@@ -1,5 +1,5 @@
 module vtx_lane #(
-    parameter int N_MULT = 4
+    parameter int N_MULT = 3
 ) (
     input  logic         clk_core,
     input  logic         rst_core_n,

@@ -1,6 +1,6 @@
 module vtx_lane_datapath #(
-    parameter int N_MULT = 4,
-    parameter int II = 3
+    parameter int N_MULT = 3,
+    parameter int II = 4
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
