@@ -76,7 +76,7 @@ lane-place: lane-floorplan
 
 lane-cts: lane-place
 	$(STAGE) cts place $(LANE_RESULTS)/4_cts.odb \
-		$(LANE_FLOW)/cts.mk $(CURDIR)/flow/common/post_cts.tcl \
+		$(LANE_FLOW)/cts.mk $(addprefix $(CURDIR)/flow/common/,post_cts.tcl clock_fanout.tcl) \
 		-- $(LANE_ORFS) do-cts
 
 lane-route: lane-cts
@@ -90,18 +90,28 @@ lane-final: lane-route
 		-- $(LANE_ORFS) do-finish do-gds
 
 # ECO of one level: $(1) flow command, $(2) routed results, $(3) ECO
-# results, $(4) its logs and reports, $(5) flow SDC
+# results, $(4) its logs and reports, $(5) flow SDC. Each round repairs the
+# routed database of the round before against its own extraction, and the
+# rounds stop once a round finds nothing to repair.
+ECO_ROUNDS = 3
+
 define eco_steps
 	rm -rf $(3) $(4)
 	mkdir -p $(3) $(4)
 	cp $(addprefix $(2)/,6_final.odb 6_final.sdc) $(3)/
-	$(1) FLOW_VARIANT=eco NUM_CORES=8 \
-		run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
-	$(1) FLOW_VARIANT=eco NUM_CORES=8 FLOW_CTS_SDC=$(abspath $(5)) \
-		run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		$(1) FLOW_VARIANT=eco NUM_CORES=8 \
+			run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract_$$round || exit 1; \
+		$(1) FLOW_VARIANT=eco NUM_CORES=8 FLOW_CTS_SDC=$(abspath $(5)) ECO_ROUND=$$round \
+			run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
+		if [ -f $(3)/6_0_eco_clean ]; then break; fi; \
+		if [ $$round -lt $(ECO_ROUNDS) ]; then \
+			mv $(3)/6_1_fill.odb $(3)/6_final.odb; \
+			mv $(3)/6_1_fill.sdc $(3)/6_final.sdc; \
+		fi; \
+	done
 	$(1) FLOW_VARIANT=eco do-6_report do-gds
 endef
-
 # The ECO repairs timing and fanout against the extracted wires of the
 # routed lane, routes the touched nets again and streams a new GDS.
 LANE_ECO_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/vtx_lane/eco

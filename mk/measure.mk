@@ -37,13 +37,17 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_LANES ?= u_lane0 u_lane1 u_lane2 u_lane3
 FLAT_CLOCK_TREE ?= 1
+# boundary skew budget of the specification
+FLAT_SKEW_BUDGET ?= 0.15
+FLAT_MIN_PORT_REGISTERS ?= 100
 FLAT_OUT ?= $(MEASURE_WORK)/flat
 
 FLAT_STA = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	FLAT_TOP_SLOW_SPEF=$(FLAT_TOP_SLOW_SPEF) FLAT_TOP_FAST_SPEF=$(FLAT_TOP_FAST_SPEF) \
 	FLAT_LANE_SLOW_SPEF=$(FLAT_LANE_SLOW_SPEF) FLAT_LANE_FAST_SPEF=$(FLAT_LANE_FAST_SPEF) \
 	FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" \
-	FLAT_LANES="$(FLAT_LANES)" FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	FLAT_LANES="$(FLAT_LANES)" FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) FLAT_SKEW_BUDGET=$(FLAT_SKEW_BUDGET) \
+	FLAT_MIN_PORT_REGISTERS=$(FLAT_MIN_PORT_REGISTERS) \
 	sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
 
 # the flow's 6_final.v leaves out the antenna diodes, which 6_final.spef still
@@ -97,7 +101,7 @@ FLAT_CASE = $(MAKE) --no-print-directory flat-timing FLAT_MODES=func \
 	FLAT_TOP_NETLIST=tests/cases/flat_top.v FLAT_LANE_NETLIST=tests/cases/flat_lane.v \
 	FLAT_TOP_SLOW_SPEF=tests/cases/flat_top.spef FLAT_TOP_FAST_SPEF=tests/cases/flat_top.spef \
 	FLAT_LANE_SLOW_SPEF=tests/cases/flat_lane.spef FLAT_LANE_FAST_SPEF=tests/cases/flat_lane.spef \
-	FLAT_OUT=$(MEASURE_DEFECTS)/flat
+	FLAT_MIN_PORT_REGISTERS=1 FLAT_OUT=$(MEASURE_DEFECTS)/flat
 IR_CASE = python3 scripts/ir_split.py
 
 measure_defect = if $(3) > $(MEASURE_DEFECTS)/$(1).log 2>&1; then \
@@ -123,6 +127,7 @@ check-measure-defects:
 	@$(call measure_defect,flat_hold,FAIL: hold worst slack,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_hold_ FLAT_CORNERS=fast)
 	@$(call measure_defect,flat_unclocked,FAIL: setup worst slack: no figure,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_unclocked_ FLAT_CORNERS=slow)
 	@$(call measure_defect,flat_unannotated,loaded drivers without parasitics,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_pass_ FLAT_CORNERS=slow FLAT_LANE_SLOW_SPEF=tests/cases/flat_lane_partial.spef)
+	@$(call measure_defect,flat_skew,over the budget of,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_pass_ FLAT_CORNERS=slow FLAT_LANE_NETLIST=tests/cases/flat_lane_skewed.v FLAT_LANE_SLOW_SPEF=none)
 	@$(call measure_defect,flat_missing,FAIL: missing tests/cases/flat_missing.v,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_pass_ FLAT_CORNERS=slow FLAT_LANE_NETLIST=tests/cases/flat_missing.v)
 	@$(call measure_control,ir_control,$(IR_CASE) --lane tests/cases/ir_lane_pass.json --top tests/cases/ir_top_pass.json)
 	@$(call measure_defect,ir_level,FAIL: VDD drops 1.640% in the lane,$(IR_CASE) --lane tests/cases/ir_lane_over.json --top tests/cases/ir_top_pass.json)

@@ -24,7 +24,7 @@ proc timed {value what} {
 }
 
 # inputs
-foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_LANES FLAT_OUT} {
+foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_LANES FLAT_OUT FLAT_SKEW_BUDGET FLAT_MIN_PORT_REGISTERS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
 }
 set mode $::env(FLAT_MODE)
@@ -77,6 +77,18 @@ if {$lane_spef ne "none"} {
 if {$clock_tree} { set ::clock_tree_built 1 }
 read_sdc $::env(FLAT_SDC)
 if {$clock_tree} { set_propagated_clock [all_clocks] }
+
+# the two-cycle exception of the configuration names the lanes' cfg_ pins as
+# endpoints, which the flat netlist holds as hierarchical pins, so the same
+# exception is stated through them here
+if {$mode eq "func"} {
+    set lane_cfg {}
+    foreach lane $lanes { lappend lane_cfg {*}[get_pins $lane/cfg_*] }
+    if {[llength $lane_cfg]} {
+        set_multicycle_path -setup 2 -through $lane_cfg
+        set_multicycle_path -hold 1 -through $lane_cfg
+    }
+}
 
 # annotation
 # unannotated drivers without loads (clock tree dummy loads, unused ports) do not time anything
@@ -208,6 +220,57 @@ foreach clock [all_clocks] {
         foreach lane $lanes {
             if {![dict exists $groups $lane]} { fail "clk_core reaches no register of $lane" }
         }
+    }
+}
+
+# boundary skew
+# mean clock arrival at the stream port registers on each side of every lane
+# boundary, against the specification's budget
+set skew_budget $::env(FLAT_SKEW_BUDGET)
+set register_clock [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set register_clock [get_full_name [get_cells -of_objects $pin]] $pin
+}
+proc clock_pins_of {pins} {
+    set result {}
+    foreach pin $pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] == 1 && [dict exists $::register_clock [get_full_name $cell]]} {
+            lappend result [dict get $::register_clock [get_full_name $cell]]
+        }
+    }
+    return [lsort -unique $result]
+}
+proc mean_late {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    return [expr {$sum / [llength $pins]}]
+}
+puts $summary ""
+puts $summary [format "%-8s %9s %9s %9s %9s %9s %9s" lane lane_regs lane_ns lane_spread top_regs top_ns skew_ns]
+foreach lane $lanes {
+    set into [get_pins $lane/in_* -filter "direction == input"]
+    lappend into {*}[get_pins $lane/out_* -filter "direction == input"]
+    set out_of [get_pins $lane/out_* -filter "direction == output"]
+    lappend out_of {*}[get_pins $lane/in_* -filter "direction == output"]
+    set lane_side [clock_pins_of [concat [get_fanout -from $into -endpoints_only -flat] \
+        [get_fanin -to $out_of -startpoints_only -flat]]]
+    set top_side [clock_pins_of [concat [get_fanin -to $into -startpoints_only -flat] \
+        [get_fanout -from $out_of -endpoints_only -flat]]]
+    if {[llength $lane_side] < $::env(FLAT_MIN_PORT_REGISTERS) || [llength $top_side] < $::env(FLAT_MIN_PORT_REGISTERS)} {
+        fail "$lane: only [llength $lane_side] lane and [llength $top_side] top port registers found"
+        continue
+    }
+    set lane_mean [mean_late $lane_side]
+    set top_mean [mean_late $top_side]
+    set arrivals {}
+    foreach pin $lane_side { lappend arrivals [get_property $pin arrival_max_rise] }
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    set skew [expr {$lane_mean - $top_mean}]
+    puts $summary [format "%-8s %9d %9s %9s %9d %9s %9s" $lane [llength $lane_side] [ns $lane_mean] \
+        [ns $spread] [llength $top_side] [ns $top_mean] [ns $skew]]
+    if {abs($skew) > $skew_budget} {
+        fail "$lane: port registers clocked [ns $skew] ns from the top's, over the budget of $skew_budget ns"
     }
 }
 

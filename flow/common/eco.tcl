@@ -12,6 +12,29 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# judgement of the round
+# each round starts from the routed database of the round before and its
+# extracted wires, and the rounds end once every limit is met with margin
+set round $::env(ECO_ROUND)
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+set fanout [sta::max_fanout_violation_count]
+set summary [format "round %d: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, fanout %d" \
+    $round $setup $hold $slew $capacitance $fanout]
+puts "eco: $summary"
+set handle [open $::env(REPORTS_DIR)/6_0_eco_rounds.txt a]
+puts $handle $summary
+close $handle
+if {$setup >= 0.05 && $hold >= 0.02 && $slew == 0 && $capacitance == 0 && $fanout == 0} {
+    puts "eco: clean, nothing to repair"
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    close [open $::env(RESULTS_DIR)/6_0_eco_clean w]
+    return
+}
+
 # connectivity before repair
 proc net_pins {block} {
     set pins [dict create]

@@ -5,6 +5,12 @@ read_sdc $::env(FLOW_CTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_fanout.tcl]
+if {[info exists ::env(LANE_CLOCK_TCL)]} {
+    source $::env(LANE_CLOCK_TCL)
+}
+estimate_parasitics -placement
+
 repair_timing_helper
 
 set_placement_padding -global \

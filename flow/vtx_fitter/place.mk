@@ -11,3 +11,6 @@ export GPL_TIMING_DRIVEN = 0
 # the improvement pass after legalization stops on this floorplan (DPL-0200,
 # then bad optional access), although the legalized placement checks clean.
 export ENABLE_DPO = 0
+
+# lane inputs get a buffer beside their pin before the design is repaired
+export PRE_RESIZE_TCL = $(TOP_FLOW)/lane_inputs.tcl

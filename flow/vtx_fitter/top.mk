@@ -29,7 +29,8 @@ LANE_VIEW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	YOSYS_EXE=$(YOSYS)
 
 .PHONY: lane-views
-lane-views: platform $(LANE_ABSTRACT_STAGE) $(LANE_VIEW_DIR)/vtx_lane.lef
+lane-views: platform $(LANE_ABSTRACT_STAGE) $(LANE_VIEW_DIR)/vtx_lane.lef \
+	$(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_VIEW_DIR)/vtx_lane_latency.txt)
 
 # Each timing view is written in a session of its own corner. With several
 # corners loaded, the fast view gets the slow clock-to-output, which hides
@@ -50,6 +51,27 @@ $(LANE_VIEW_DIR)/vtx_lane.lef: $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).odb
 		cp $(LANE_VIEW_RESULTS)/vtx_lane_$$corner.lib $(LANE_VIEW_DIR)/vtx_lane_$$corner.lib; \
 	done
 	cp $(LANE_VIEW_RESULTS)/vtx_lane.lef $@
+
+# clock latency at the routed lane's stream port registers, which the top's
+# tree meets at the boundary, one corner a session
+LATENCY_LIBS_slow = sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SRAM)_slow_1p08V_125C.lib
+LATENCY_LIBS_typ = sg13g2_stdcell_typ_1p20V_25C.lib $(TOP_SRAM)_typ_1p20V_25C.lib
+LATENCY_LIBS_fast = sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_SRAM)_fast_1p32V_m55C.lib
+
+define latency_corner
+	LATENCY_DB=$(LANE_VIEW_SOURCE)/6_final.odb LATENCY_SDC=$(LANE_VIEW_SOURCE)/6_final.sdc \
+		LATENCY_SPEF=$(LANE_VIEW_SOURCE)/6_final.spef LATENCY_CORNER=$(1) \
+		LATENCY_LIBS="$(addprefix $(PLATFORM_COPY)/lib/,$(LATENCY_LIBS_$(1)))" \
+		LATENCY_PORTS="in_* out_*" LATENCY_OUT=$(LANE_VIEW_WORK)/latency_$(1).txt \
+		$(OPENROAD) -no_init -exit $(CURDIR)/scripts/port_latency.tcl
+	cat $(LANE_VIEW_WORK)/latency_$(1).txt >> $@.partial
+
+endef
+
+$(LANE_VIEW_DIR)/vtx_lane_latency.txt: $(LANE_VIEW_DIR)/vtx_lane.lef
+	rm -f $@ $@.partial
+	$(foreach corner,slow typ fast,$(call latency_corner,$(corner)))
+	mv $@.partial $@
 
 # top stages
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -96,7 +118,7 @@ TOP_SLOW_LIBS = $(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 top-place: top-floorplan
 	$(TOP_STAGE) place floorplan $(TOP_RESULTS)/3_place.odb \
-		$(addprefix $(TOP_FLOW)/,place.mk scan_stitch.tcl) \
+		$(addprefix $(TOP_FLOW)/,place.mk scan_stitch.tcl lane_inputs.tcl) \
 		-- $(TOP_ORFS) do-place
 	TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_REPORTS) TOP_FLOW=$(TOP_FLOW) \
 		PLATFORM_DIR=$(PLATFORM_COPY) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" QT_QPA_PLATFORM=offscreen \
@@ -105,7 +127,8 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(TOP_STAGE) cts place $(TOP_RESULTS)/4_cts.odb \
-		$(TOP_FLOW)/cts.mk $(CURDIR)/flow/common/post_cts.tcl \
+		$(addprefix $(TOP_FLOW)/,cts.mk lane_clock.tcl) $(addprefix $(CURDIR)/flow/common/,post_cts.tcl clock_fanout.tcl) \
+		$(LANE_VIEW_DIR)/vtx_lane_latency.txt \
 		-- $(TOP_ORFS) do-cts
 
 top-route: top-cts

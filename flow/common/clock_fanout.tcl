@@ -1,0 +1,78 @@
+# clock nets over the fanout limit
+# The tree builder can leave a root buffer driving more branches than the
+# kit's fanout limit of 8 (16 on the clk_sc root of the top). Every load of
+# such a net moves behind a new buffer of the driver's type, at most eight a
+# buffer and grouped by position, so each branch gains the same one stage.
+set fanout_limit 8
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isClocked]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+    set over {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {[llength [clock_loads $net]] > $fanout_limit && [clock_driver $net] ne ""} {
+            lappend over $net
+        }
+    }
+    if {[llength $over] == 0} {
+        break
+    }
+    foreach net $over {
+        set driver [clock_driver $net]
+        set master [[[$driver getInst] getMaster] getName]
+        set loads {}
+        foreach iterm [clock_loads $net] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set group [lrange $loads $first [expr {$first + $size - 1}]]
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign $load x y iterm
+                set inst [$iterm getInst]
+                lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {double($sum_x) / [llength $group] / $dbu}]
+            set y [expr {double($sum_y) / [llength $group] / $dbu}]
+            insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name clock_split
+            incr split
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [clock_loads $net]] > $fanout_limit} {
+        error "clock_fanout: [$net getName] still drives [llength [clock_loads $net]] loads"
+    }
+}
+puts "clock_fanout: $split buffers added"

@@ -1,0 +1,140 @@
+# lane clock alignment
+# The tree builder balances a lane's clock pin against the insertion delay
+# that the lane view gives for all of its registers, but the paths across the
+# boundary start and end at the lane's port registers. Each lane's clock pin
+# is therefore delayed by buffers until its port registers, at the latency
+# that the lane's run measured for them, are clocked with the top's
+# registers on the other side.
+set latency_file $::env(LANE_LATENCY_FILE)
+if {![file readable $latency_file]} {
+    error "lane_clock: $latency_file is missing"
+}
+set port_latency ""
+set handle [open $latency_file]
+foreach line [split [read $handle] "\n"] {
+    if {[lindex $line 0] eq "slow"} {
+        set port_latency [lindex $line 1]
+    }
+}
+close $handle
+if {![string is double -strict $port_latency]} {
+    error "lane_clock: no slow-corner port latency in $latency_file"
+}
+
+set tolerance 0.04
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock pin of every register, by instance
+set clock_pin [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc top_side {lane} {
+    set inputs [get_pins $lane/in_* -filter "direction == input"]
+    set outputs [get_pins $lane/out_* -filter "direction == output"]
+    set pins {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        set cell [get_cells -quiet -of_objects $start]
+        if {[llength $cell] == 1 && [dict exists $::clock_pin [get_full_name $cell]]} {
+            set name [get_full_name $cell]
+            lappend pins [dict get $::clock_pin $name]
+        }
+    }
+    foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+        set cell [get_cells -quiet -of_objects $end]
+        if {[llength $cell] == 1 && [dict exists $::clock_pin [get_full_name $cell]]} {
+            set name [get_full_name $cell]
+            lappend pins [dict get $::clock_pin $name]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc lane_gap {lane registers latency} {
+    set arrival [get_property [get_pins $lane/clk_core] arrival_max_rise]
+    return [expr {[mean_arrival $registers] - ($arrival + $latency)}]
+}
+
+# driver of a lane's clock pin
+proc lane_clock_driver {lane} {
+    set net [[[[ord::get_db_block] findInst $lane] findITerm clk_core] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    error "lane_clock: the clock pin of $lane has no driver"
+}
+
+proc add_lane_buffer {lane master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$block findInst $lane]
+    set box [$inst getBBox]
+    set pin_box [[$inst findITerm clk_core] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+        set x [expr {[$box xMax] + 8 * $dbu}]
+    } else {
+        set x [expr {[$box xMin] - 8 * $dbu}]
+    }
+    insert_buffer -buffer_cell $master -load_pins [get_pins $lane/clk_core] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name lane_clock_delay
+    estimate_parasitics -placement
+}
+
+set candidates {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+foreach cell [get_cells -filter "ref_name == vtx_lane"] {
+    set lane [get_full_name $cell]
+    set registers [top_side $lane]
+    if {[llength $registers] < 100} {
+        error "lane_clock: only [llength $registers] top registers face $lane"
+    }
+    set gap [lane_gap $lane $registers $port_latency]
+    puts [format "lane_clock: %s port registers %.3f ns before the top's %d facing registers" \
+        $lane $gap [llength $registers]]
+    set added {}
+    # each buffer takes the size that leaves the smallest gap, and one that
+    # makes the gap larger is taken out again
+    while {$gap > $tolerance && [llength $added] < 12} {
+        add_lane_buffer $lane sg13g2_buf_4
+        set buffer [lane_clock_driver $lane]
+        set best ""
+        set best_gap $gap
+        foreach master $candidates {
+            replace_cell $buffer $master
+            estimate_parasitics -placement
+            set trial [lane_gap $lane $registers $port_latency]
+            if {abs($trial) < abs($best_gap)} {
+                set best $master
+                set best_gap $trial
+            }
+        }
+        if {$best eq ""} {
+            if {![string match lane_clock_delay* $buffer]} {
+                error "lane_clock: $buffer is not a lane clock buffer"
+            }
+            remove_buffers $buffer
+            estimate_parasitics -placement
+            break
+        }
+        replace_cell $buffer $best
+        estimate_parasitics -placement
+        lappend added $best
+        set gap [lane_gap $lane $registers $port_latency]
+    }
+    estimate_parasitics -placement
+    puts [format "lane_clock: %s gets %s, %.3f ns left" $lane [expr {[llength $added] ? $added : "no buffer"}] $gap]
+}

@@ -1,0 +1,68 @@
+# clock latency at the stream port registers of one level, one corner a session
+foreach name {LATENCY_DB LATENCY_SDC LATENCY_SPEF LATENCY_LIBS LATENCY_CORNER LATENCY_OUT LATENCY_PORTS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL: $name is not set"
+        exit 1
+    }
+}
+foreach path [list $::env(LATENCY_DB) $::env(LATENCY_SDC) $::env(LATENCY_SPEF) {*}$::env(LATENCY_LIBS)] {
+    if {![file readable $path]} {
+        puts "FAIL: $path is missing"
+        exit 1
+    }
+}
+
+foreach lib $::env(LATENCY_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(LATENCY_DB)
+read_sdc $::env(LATENCY_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(LATENCY_SPEF)
+
+# registers behind the input ports and ahead of the output ports
+set clock_pin [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set registers {}
+foreach pattern $::env(LATENCY_PORTS) {
+    foreach port [get_ports -quiet $pattern] {
+        if {[get_property $port direction] eq "input"} {
+            set reached [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set reached [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $reached {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell] == 1 && [dict exists $clock_pin [get_full_name $cell]]} {
+                lappend registers [dict get $clock_pin [get_full_name $cell]]
+            }
+        }
+    }
+}
+set registers [lsort -unique $registers]
+if {[llength $registers] < 10} {
+    puts "FAIL: only [llength $registers] port registers found"
+    exit 1
+}
+
+set sum 0.0
+set low 1e30
+set high -1e30
+foreach pin $registers {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e15} {
+        puts "FAIL: no clock arrival at [get_full_name $pin]"
+        exit 1
+    }
+    set sum [expr {$sum + $arrival}]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+}
+set mean [expr {$sum / [llength $registers]}]
+set handle [open $::env(LATENCY_OUT) w]
+puts $handle [format "%s %.4f %.4f %.4f %d" $::env(LATENCY_CORNER) $mean $low $high [llength $registers]]
+close $handle
+puts [format "port latency at %s: mean %.3f ns, %.3f to %.3f ns over %d registers" \
+    $::env(LATENCY_CORNER) $mean $low $high [llength $registers]]
