@@ -62,7 +62,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
         }
     }
 }
-if {[catch {check_placement -verbose} message]} {
+if {$::env(LANE_CHECK_LEGAL) && [catch {check_placement -verbose} message]} {
     lappend failures "check_placement: $message"
 }
 

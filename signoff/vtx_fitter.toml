@@ -2,8 +2,8 @@ include = "signoff/vtx_fitter.limits.toml"
 design = "design.json"
 patience = 4
 
-# the lane views of the routed lane; CI, which places the lane only, names the
-# placed lane's views
+# the lane views of the routed lane; CI, which takes the lane through global
+# placement only, names the views of that database
 [vars]
 lane_views = "build/views/6_final"
 

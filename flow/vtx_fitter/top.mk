@@ -10,7 +10,8 @@ TOP_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # lane views
 # the top reads the lane as an abstract of the lane's routed database. CI,
-# which places the lane only, writes them from the placed one.
+# which takes the lane through global placement only, writes them from that
+# database, with the floorplan's SDC, which global placement does not rewrite.
 LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_ABSTRACT_STAGE ?= lane-eco
 LANE_VIEW_DIR = $(BUILD)/views/$(LANE_ABSTRACT_SOURCE)
@@ -44,8 +45,9 @@ $(LANE_VIEW_DIR)/vtx_lane.lef: $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).odb
 	if [ -f $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).spef ]; then \
 		cp $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).spef $(LANE_VIEW_RESULTS)/; \
 	fi
-	grep -v '^set_driving_cell' $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).sdc \
-		> $(LANE_VIEW_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc
+	sdc=$(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).sdc; \
+	if [ ! -f $$sdc ]; then sdc=$(LANE_VIEW_SOURCE)/2_floorplan.sdc; fi; \
+	grep -v '^set_driving_cell' $$sdc > $(LANE_VIEW_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc
 	for corner in fast typ slow; do \
 		$(LANE_VIEW_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
 		cp $(LANE_VIEW_RESULTS)/vtx_lane_$$corner.lib $(LANE_VIEW_DIR)/vtx_lane_$$corner.lib; \
