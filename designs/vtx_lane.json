@@ -123,7 +123,7 @@
   },
   "goal": {
     "figure": "bench_fit_latency_cycles",
-    "claimed": 1200
+    "claimed": 1600
   },
   "lineage": {
     "kind": "own",
