@@ -129,6 +129,7 @@ check-measure-defects:
 	@$(call measure_defect,flat_unannotated,loaded drivers without parasitics,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_pass_ FLAT_CORNERS=slow FLAT_LANE_SLOW_SPEF=tests/cases/flat_lane_partial.spef)
 	@$(call measure_defect,flat_skew,over the budget of,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_pass_ FLAT_CORNERS=slow FLAT_LANE_NETLIST=tests/cases/flat_lane_skewed.v FLAT_LANE_SLOW_SPEF=none)
 	@$(call measure_defect,flat_missing,FAIL: missing tests/cases/flat_missing.v,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_pass_ FLAT_CORNERS=slow FLAT_LANE_NETLIST=tests/cases/flat_missing.v)
+	@$(call measure_defect,power_moved,FAIL: the feed points in,python3 scripts/splice_power.py --toml tests/cases/power_config_moved.toml --table tests/cases/power_table.toml --check)
 	@$(call measure_control,ir_control,$(IR_CASE) --lane tests/cases/ir_lane_pass.json --top tests/cases/ir_top_pass.json)
 	@$(call measure_defect,ir_level,FAIL: VDD drops 1.640% in the lane,$(IR_CASE) --lane tests/cases/ir_lane_over.json --top tests/cases/ir_top_pass.json)
 	@$(call measure_defect,ir_sum,FAIL: VDD drops 3.090% in lane and top together,$(IR_CASE) --lane tests/cases/ir_lane_over.json --top tests/cases/ir_top_high.json)

@@ -23,8 +23,24 @@ signoff:
 signoff-lane: lane-eco
 	signoff run signoff/vtx_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vtx_lane
 
-signoff-top: lane-views top-eco
+signoff-top: lane-views top-eco check-power-sources
 	signoff run signoff/vtx_fitter.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vtx_fitter
+
+# The top is fed at both ends of its TopMetal2 straps. The feed points are
+# taken from the final database into the top's sign-off configuration by
+# make power-sources, and sign-off stops if they no longer match it.
+POWER_TABLE = $(BUILD)/power_sources.toml
+
+.PHONY: power-sources check-power-sources power-table
+power-table: top-eco
+	SOURCES_DB=$(TOP_FINAL_RESULTS)/6_final.odb SOURCES_OUT=$(POWER_TABLE) \
+		$(OPENROAD) -no_init -exit scripts/power_sources.tcl
+
+power-sources: power-table
+	python3 scripts/splice_power.py --toml signoff/vtx_fitter.toml --table $(POWER_TABLE)
+
+check-power-sources: power-table
+	python3 scripts/splice_power.py --toml signoff/vtx_fitter.toml --table $(POWER_TABLE) --check
 
 # no netlist of either level may instance the withdrawn SRAM
 check-withdrawn-final:
