@@ -203,34 +203,55 @@ operands.
    * - 17
      - num * y at TC, 33 - n
      - dz * ty at XC, 14, and dz * u at C00, 6
+   * - 19
+     - zx is read again, and zx - ZWIN_LO and zx - ZWIN_HI are formed
+     -
    * - 20
-     - zx - P, or zx when s2 is not positive
+     - zx - P, or zx when s2 is not positive, with the z window and the
+       clamped flag
      - x + (dz * ty) and c00 + (dz * u) of the y projection
    * - 21
-     - the z window and the clamped flag
+     - zx and the clamped flag are written
      - x and c00 of the y projection and zy = zx are written
    * - 22
-     - zx and the clamped flag are written
+     -
      - c01 of the y projection is written
 
-The second slot reads zx at its age 0, one cycle after the first slot's last
-write at the end of age 22 is seen. ``zx - P`` stands for ``add(zx, sub(0, P))``: the two
-differ only for ``P = -2^31``, where both lie far above the z window and are
-clamped to ``ZWIN_HI``.
+The second slot reads zx at its age 0, which is age 24 of the first slot, so
+it sees the first slot's write at the end of age 21. ``zx - P`` stands for
+``add(zx, sub(0, P))``. The two differ only for ``P = -2^31``, where both lie
+far above the z window and are clamped to ``ZWIN_HI``.
+
+The window is decided in the cycle of ``zx - P`` from two margins registered
+one cycle earlier. ``zx - P`` lies below ``ZWIN_LO`` exactly when ``P > zx -
+ZWIN_LO``, and above ``ZWIN_HI`` exactly when ``P < zx - ZWIN_HI``, and the
+saturation of ``zx - P`` changes neither answer. Each comparison is one 33-bit
+subtraction from registers, with P taken as 0 when s2 is not positive. Inside
+the window only the low 20 bits of ``zx - P`` are kept, because the result
+then fits the z field. An empty window (``ZWIN_LO > ZWIN_HI``) gives
+``ZWIN_HI`` and the clamped flag for every z, as the model's lower clamp is
+followed by its upper one.
 
 Context state and loop closure
 """"""""""""""""""""""""""""""
 
 Every field of the context state is a ring of eight clock-gated entries that
 turns by one position at every slot boundary while a slot is on its way
-through the lane. The entry of the slot at age a stands at position a / II
-(rounded down), so every read is a fixed register and the ring needs no read
-multiplexer and no context number. A write at the end of age a loads position
-(a + 1) / II, where the entry stands in the next cycle. The write data come
-from pipeline registers, and the enable of each written position is
-registered in the cycle before. The ring stops while
-no slot is on its way, and then no context holds a track, so the entries that
-it leaves unaligned are never read before a track seeds them again.
+through the lane or a finished track waits for the output unit. The entry of
+the slot at age a stands at position a / II (rounded down), so every read is a
+fixed register and the ring needs no read multiplexer and no context number. A
+write at the end of age a loads position (a + 1) / II, where the entry stands
+in the next cycle. The write data come from pipeline registers, and the enable
+of each written position is registered in the cycle before. The ring stops
+only while no slot is on its way and no finished track waits, and then no
+context holds a track or a result, so the entries that it leaves unaligned are
+never read before a track seeds them again.
+
+A finishing slot that finds the output unit still holding the previous result
+gives up its slot, and the context tries again eight slots later. Neither slot
+carries a datapath record, so the slot sequencer counts the waiting context
+as busy. Otherwise the ring would stand still between the two tries, and the
+retry would read another context's entry at position 0.
 
 .. list-table::
    :header-rows: 1
@@ -254,15 +275,22 @@ it leaves unaligned are never read before a track seeds them again.
      - 0, 13, 21
      - 2, 22
    * - z (each projection)
-     - 0, 13, 20
-     - 2, 21, 22
+     - 0, 13, 19, 20
+     - 2, 21
    * - chi2, counts, clamped
      - 20, 0, result only
-     - 21, 1, 22
+     - 21, 1, 21
 
 The last write of a slot is at the end of age 22, and the first read of the
 next slot of the same context is at its age 0, which is age 24 of the slot
 before. The loop therefore closes in 23 of the 24 cycles.
+
+Every field must be written by the end of age 23 at every ``N_MULT``, so that
+the loop closes within 24 cycles. The lane stops at elaboration if the write
+ages that its write logic uses break this bound, and the tables here give the
+same ages. Simulation cannot show the bound, because any write up to the end
+of age ``8 * II - 2`` still lands before the next read of the context and
+gives the same results.
 
 A finishing context is read in full at age 0 of its slot, from position 0, so a
 track that starts in the same slot writes only from age 1 on.
@@ -353,25 +381,24 @@ steps after the corrections move with them:
    * - c00p - C00, or c00 + (dz * u) of the transport
      - 20
      - 21
-   * - x + XC, t + TC, chi2 + CHI, and zx - P of the first extrapolation slot
+   * - zx - ZWIN_LO and zx - ZWIN_HI of the first extrapolation slot
+     - 19
+     - 21
+   * - x + XC, t + TC, chi2 + CHI, and zx - P with the z window and the
+       clamped flag of the first extrapolation slot
      - 20
      - 22
    * - c01p - C01, c11p - C11
      - 21
      - 21
-   * - z window and clamped flag
-     - 21
-     - 23
    * - c00, c01 and c11 are written
      - 21, 22, 22
      - 22
-   * - x, t and chi2 are written, and zy = zx of the transport
+   * - x, t, chi2, zx and the clamped flag are written, and zy = zx of the
+       transport
      - 21
      - 23
-   * - zx and the clamped flag are written
-     - 22
-     - 24
 
-The last write of a slot is at the end of age 24, and the next slot of the same
+The last write of a slot is at the end of age 23, and the next slot of the same
 context reads its state at its age 0, which is age 32 of the slot before. The
-loop therefore closes in 25 of the 32 cycles.
+loop therefore closes in 24 of the 32 cycles, which meets the 24-cycle bound.

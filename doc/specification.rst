@@ -146,9 +146,10 @@ so four multipliers over three cycles, or three over four, give exactly the
 twelve issue positions that one slot uses. Context c owns every eighth slot
 and issues once every ``8 * II`` cycles (24 or 32), so at any time each
 context has exactly one slot in flight. A context's loop, from reading its
-state to writing it back, closes within those ``8 * II`` cycles, so its next
-slot always sees the updated state. The reciprocal's Newton step and the
-covariance update are both inside the loop.
+state to writing it back, must close within 24 cycles at every ``N_MULT``,
+which is within those ``8 * II`` cycles, so its next slot always sees the
+updated state. The reciprocal's Newton step and the covariance update are both
+inside the loop.
 
 .. include:: schedule.rst
 

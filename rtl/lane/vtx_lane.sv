@@ -69,6 +69,7 @@ module vtx_lane #(
     assign pipeline_busy = sequencer_busy || datapath_busy;
 
     // the context state turns at every slot boundary while a slot is on its way
+    // or a finished track waits for the result stage
     logic rotate;
 
     assign rotate = pipeline_busy && (phase == 2'(II - 1));

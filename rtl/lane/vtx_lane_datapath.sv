@@ -101,15 +101,49 @@ module vtx_lane_datapath #(
     localparam int CORRECT_AGE = product_age(MUL_XC) + 3;
     localparam int C00_AGE = product_age(MUL_C00) + 3;
     localparam int COVARIANCE_AGE = product_age(MUL_C01) + 3;
-    localparam int WINDOW_AGE = CORRECT_AGE + 1;
 
     if (N_MULT < 3 || N_MULT > 5 || II < 3 || II > 4) begin : check_units
         $error("the schedule is written for N_MULT = 3 to 5, which give II = 4 or 3");
     end
 
-    // the last write of a slot must be seen by the next slot of its context
-    if (WINDOW_AGE + 1 >= 8 * II) begin : check_loop
-        $error("the context loop does not close within 8 * II cycles");
+    // write ages, each the age at the end of which the write lands
+    localparam int COUNT_WRITE = 1;
+    localparam int C11P_WRITE = 2;
+    localparam int XP_WRITE = 4;
+    localparam int C01P_WRITE = 5;
+    localparam int C00P_WRITE = 8;
+    localparam int CORRECT_WRITE = CORRECT_AGE + 1;
+    localparam int C00_WRITE = C00_AGE + 1;
+    localparam int COVARIANCE_WRITE = COVARIANCE_AGE + 1;
+
+    function automatic int later(int first, int second);
+        return (first > second) ? first : second;
+    endfunction
+
+    // last write of every context field
+    localparam int FIELDS = 9;
+    localparam int FIELD_WRITE [FIELDS] = '{
+        later(XP_WRITE, CORRECT_WRITE),
+        CORRECT_WRITE,
+        later(C00P_WRITE, C00_WRITE),
+        later(C01P_WRITE, COVARIANCE_WRITE),
+        later(C11P_WRITE, COVARIANCE_WRITE),
+        later(C11P_WRITE, CORRECT_WRITE),
+        CORRECT_WRITE,
+        COUNT_WRITE,
+        CORRECT_WRITE
+    };
+    localparam string FIELD_NAME [FIELDS] = '{"x", "t", "c00", "c01", "c11", "z", "chi2", "counts", "clamped"};
+
+    // the loop must close within 24 cycles at every N_MULT, which is tighter
+    // than the 8 * II cycles to the next read of the context
+    localparam int LOOP_CYCLES = 24;
+
+    for (genvar field = 0; field < FIELDS; field++) begin : check_loop
+        if (FIELD_WRITE[field] >= LOOP_CYCLES) begin : late
+            $error("context field %s is written at the end of age %0d, after the %0d-cycle loop",
+                   FIELD_NAME[field], FIELD_WRITE[field], LOOP_CYCLES);
+        end
     end
 
     for (genvar first = 0; first < PRODUCTS; first++) begin : check_schedule
@@ -161,7 +195,16 @@ module vtx_lane_datapath #(
         logic       backward;
     } tag_t;
 
-    localparam int LAST_AGE = WINDOW_AGE + 1;
+    function automatic int last_write();
+        int age;
+        age = 0;
+        for (int field = 0; field < FIELDS; field++) begin
+            age = later(age, FIELD_WRITE[field]);
+        end
+        return age;
+    endfunction
+
+    localparam int LAST_AGE = last_write();
     localparam int TAG_DEPTH = (LAST_AGE - 1) / II + 1;
 
     // a slot must keep the pipeline busy until the next slot of its context
@@ -1015,16 +1058,17 @@ module vtx_lane_datapath #(
     // y and n are registered at the end of age 12 and held for one slot, so
     // the copy must be taken by age 12 + II
     localparam int HOLD_AGE = product_age(MUL_TC) - II;
+    localparam int MARGIN_AGE = CORRECT_AGE - 1;
+    localparam int NONPOSITIVE_MARGIN = (MARGIN_AGE - HOLD_AGE - 1) / II;
     localparam int NONPOSITIVE_TARGET = (CORRECT_AGE - HOLD_AGE - 1) / II;
-    localparam int NONPOSITIVE_WINDOW = (WINDOW_AGE - HOLD_AGE - 1) / II;
 
-    if (HOLD_AGE < 13 || HOLD_AGE > 12 + II || NONPOSITIVE_WINDOW < 1) begin : check_hold
+    if (HOLD_AGE < 13 || HOLD_AGE > 12 + II || MARGIN_AGE <= HOLD_AGE || NONPOSITIVE_TARGET < 1) begin : check_hold
         $error("the reciprocal is not held until num * y");
     end
 
     logic [16:0]                     mantissa_h;
     logic [4:0]                      normal_shift_h;
-    logic [NONPOSITIVE_WINDOW:0]     nonpositive_h;
+    logic [NONPOSITIVE_TARGET:0]     nonpositive_h;
 
     always_ff @(posedge phase_clk[HOLD_AGE % II] or negedge rst_n) begin
         if (!rst_n) begin
@@ -1034,7 +1078,7 @@ module vtx_lane_datapath #(
         end else begin
             mantissa_h <= mantissa_q;
             normal_shift_h <= normal_shift_q;
-            nonpositive_h <= {nonpositive_h[NONPOSITIVE_WINDOW-1:0], nonpositive_q};
+            nonpositive_h <= {nonpositive_h[NONPOSITIVE_TARGET-1:0], nonpositive_q};
         end
     end
 
@@ -1140,13 +1184,10 @@ module vtx_lane_datapath #(
     logic signed [31:0] c00_before;
     logic signed [31:0] c00_change;
     logic [31:0]        c00_sum;
-    logic signed [31:0] z_before;
-    logic [31:0]        z_target_sum;
     logic signed [31:0] x_next_q;
     logic signed [31:0] t_next_q;
     logic signed [31:0] chi2_next_q;
     logic signed [31:0] c00_next_q;
-    logic signed [31:0] z_target_q;
 
     assign x_pick_late = is_transport(tag[CORRECT_AGE]) ? 1'b1 : tag[CORRECT_AGE].projection;
     assign x_before = x_read_late[x_pick_late];
@@ -1203,34 +1244,15 @@ module vtx_lane_datapath #(
         .sum      (c00_sum)
     );
 
-    // sub(0, P) added to zx equals zx - P after the window, which clamps the one
-    // case where they differ (P = -2^31)
-    assign z_before = 32'(signed'(z_read_late[0]));
-
-    vtx_prefix_adder #(
-        .WIDTH(32)
-    ) u_z_target (
-        .a        (z_before),
-        .b        (~product[MUL_TC]),
-        .carry_in (1'b1),
-        .sum      (z_target_sum)
-    );
-
     always_ff @(posedge phase_clk[CORRECT_AGE % II] or negedge rst_n) begin
         if (!rst_n) begin
             x_next_q <= '0;
             t_next_q <= '0;
             chi2_next_q <= '0;
-            z_target_q <= '0;
         end else begin
             x_next_q <= saturate_sum(x_before[31], product[MUL_XC][31], x_sum);
             t_next_q <= saturate_sum(t_before_q[31], product[MUL_TC][31], t_sum);
             chi2_next_q <= saturate_sum(chi2_before[31], product[MUL_CHI][31], chi2_sum);
-            if (is_nearest(tag[CORRECT_AGE]) && !nonpositive_h[NONPOSITIVE_TARGET]) begin
-                z_target_q <= saturate_sum(z_before[31], !product[MUL_TC][31], z_target_sum);
-            end else begin
-                z_target_q <= z_before;
-            end
         end
     end
 
@@ -1242,24 +1264,13 @@ module vtx_lane_datapath #(
         end
     end
 
-    // c01 and c11, and the z window of the nearest slot
+    // c01 and c11
     logic signed [31:0] c01_change;
     logic [31:0]        c01_sum;
     logic signed [31:0] c11_before;
     logic [31:0]        c11_sum;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [32:0]        below_difference;
-    logic [32:0]        above_difference;
-    logic [32:0]        window_difference;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic               below_window;
-    logic               above_window;
-    logic               window_empty;
-    logic               above_raised;
     logic signed [31:0] c01_next_q;
     logic signed [31:0] c11_next_q;
-    logic [19:0]        z_final_q;
-    logic               clamped_q;
 
     assign c01_change = is_transport(tag[COVARIANCE_AGE]) ? 32'sd0 : product[MUL_C01];
 
@@ -1283,12 +1294,95 @@ module vtx_lane_datapath #(
         .sum      (c11_sum)
     );
 
-    // window compares as signed 33-bit differences
+    always_ff @(posedge phase_clk[COVARIANCE_AGE % II] or negedge rst_n) begin
+        if (!rst_n) begin
+            c01_next_q <= '0;
+            c11_next_q <= '0;
+        end else begin
+            c01_next_q <= saturate_sum(c01p_h3[31], !c01_change[31], c01_sum);
+            c11_next_q <= saturate_sum(c11_before[31], !product[MUL_C11][31], c11_sum);
+        end
+    end
+
+    // window margins of the nearest slot
+    // zx - P < ZLO exactly when P > zx - ZLO, likewise for ZHI, and saturating
+    // zx - P changes neither answer. the margins are formed one cycle ahead, so
+    // that the window is decided in the same cycle as zx - P.
+    logic signed [19:0] z_margin_read;
+    logic [20:0]        low_margin;
+    logic [20:0]        high_margin;
+    logic [20:0]        low_margin_q;
+    logic [20:0]        high_margin_q;
+    logic               distance_taken_q;
+
+    assign z_margin_read = z_position[0][MARGIN_AGE / II];
+
+    vtx_prefix_adder #(
+        .WIDTH(21)
+    ) u_low_margin (
+        .a        (21'(z_margin_read)),
+        .b        (~21'(signed'(window_low[19:0]))),
+        .carry_in (1'b1),
+        .sum      (low_margin)
+    );
+
+    vtx_prefix_adder #(
+        .WIDTH(21)
+    ) u_high_margin (
+        .a        (21'(z_margin_read)),
+        .b        (~21'(signed'(window_high[19:0]))),
+        .carry_in (1'b1),
+        .sum      (high_margin)
+    );
+
+    always_ff @(posedge phase_clk[MARGIN_AGE % II] or negedge rst_n) begin
+        if (!rst_n) begin
+            low_margin_q <= '0;
+            high_margin_q <= '0;
+            distance_taken_q <= 1'b0;
+        end else begin
+            low_margin_q <= low_margin;
+            high_margin_q <= high_margin;
+            distance_taken_q <= is_nearest(tag[MARGIN_AGE]) && !nonpositive_h[NONPOSITIVE_MARGIN];
+        end
+    end
+
+    // z of the nearest slot, and zy = zx of the transport
+    // the distance is 0 when s2 is not positive and in every other slot, so the
+    // transport passes zx through unchanged
+    logic signed [31:0] distance;
+    logic [19:0]        z_target;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [32:0]        below_difference;
+    logic [32:0]        above_difference;
+    logic [32:0]        window_difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic               window_clamp;
+    logic               below_window;
+    logic               above_window;
+    logic               window_empty;
+    logic               above_raised;
+    logic [19:0]        z_final_q;
+    logic               clamped_q;
+
+    assign distance = distance_taken_q ? product[MUL_TC] : 32'sd0;
+
+    // only the low 20 bits of zx - P are kept, because they are used only
+    // inside the window
+    vtx_prefix_adder #(
+        .WIDTH(20)
+    ) u_z_target (
+        .a        (z_read_late[0]),
+        .b        (~distance[19:0]),
+        .carry_in (1'b1),
+        .sum      (z_target)
+    );
+
     vtx_prefix_adder #(
         .WIDTH(33)
     ) u_below (
-        .a        (33'(z_target_q)),
-        .b        (~33'(window_low)),
+        .a        (33'(signed'(low_margin_q))),
+        .b        (~33'(distance)),
         .carry_in (1'b1),
         .sum      (below_difference)
     );
@@ -1296,8 +1390,8 @@ module vtx_lane_datapath #(
     vtx_prefix_adder #(
         .WIDTH(33)
     ) u_above (
-        .a        (33'(window_high)),
-        .b        (~33'(z_target_q)),
+        .a        (33'(distance)),
+        .b        (~33'(signed'(high_margin_q))),
         .carry_in (1'b1),
         .sum      (above_difference)
     );
@@ -1311,68 +1405,56 @@ module vtx_lane_datapath #(
         .sum      (window_difference)
     );
 
+    // an empty window (ZLO > ZHI) gives ZHI for every z, as the lower clamp is
+    // followed by the upper one
+    assign window_clamp = is_nearest(tag[CORRECT_AGE]);
     assign below_window = below_difference[32];
     assign above_raised = above_difference[32];
     assign window_empty = window_difference[32];
     assign above_window = below_window ? window_empty : above_raised;
 
-    always_ff @(posedge phase_clk[COVARIANCE_AGE % II] or negedge rst_n) begin
-        if (!rst_n) begin
-            c01_next_q <= '0;
-            c11_next_q <= '0;
-        end else begin
-            c01_next_q <= saturate_sum(c01p_h3[31], !c01_change[31], c01_sum);
-            c11_next_q <= saturate_sum(c11_before[31], !product[MUL_C11][31], c11_sum);
-        end
-    end
-
-    always_ff @(posedge phase_clk[WINDOW_AGE % II] or negedge rst_n) begin
+    always_ff @(posedge phase_clk[CORRECT_AGE % II] or negedge rst_n) begin
         if (!rst_n) begin
             z_final_q <= '0;
             clamped_q <= 1'b0;
         end else begin
-            if (above_window) begin
+            if (window_clamp && above_window) begin
                 z_final_q <= window_high[19:0];
-            end else if (below_window) begin
+            end else if (window_clamp && below_window) begin
                 z_final_q <= window_low[19:0];
             end else begin
-                z_final_q <= z_target_q[19:0];
+                z_final_q <= z_target;
             end
-            clamped_q <= nonpositive_h[NONPOSITIVE_WINDOW] || below_window || above_window;
+            clamped_q <= nonpositive_h[NONPOSITIVE_TARGET] || below_window || above_window;
         end
     end
 
-    // write enables, loaded in the cycle before the write
+    // write enables, loaded in the cycle before the write from the slot record
+    // of that cycle
     // a write at the end of age w loads position (w + 1) / II, where the entry
     // stands in the next cycle. every late sum is written one cycle after it
     // is registered.
-    localparam int XP_PLACE = (4 + 1) / II;
-    localparam int C01P_PLACE = (5 + 1) / II;
-    localparam int C00P_PLACE = (8 + 1) / II;
-    localparam int C11P_PLACE = (2 + 1) / II;
-    localparam int COUNT_PLACE = (1 + 1) / II;
-    localparam int CORRECT_PLACE = (CORRECT_AGE + 2) / II;
-    localparam int C00_PLACE = (C00_AGE + 2) / II;
-    localparam int COVARIANCE_PLACE = (COVARIANCE_AGE + 2) / II;
-    localparam int WINDOW_PLACE = (WINDOW_AGE + 2) / II;
+    localparam int XP_PLACE = (XP_WRITE + 1) / II;
+    localparam int C01P_PLACE = (C01P_WRITE + 1) / II;
+    localparam int C00P_PLACE = (C00P_WRITE + 1) / II;
+    localparam int C11P_PLACE = (C11P_WRITE + 1) / II;
+    localparam int COUNT_PLACE = (COUNT_WRITE + 1) / II;
+    localparam int CORRECT_PLACE = (CORRECT_WRITE + 1) / II;
+    localparam int C00_PLACE = (C00_WRITE + 1) / II;
+    localparam int COVARIANCE_PLACE = (COVARIANCE_WRITE + 1) / II;
 
-    // zy of the transport and zx of the nearest slot share one z position
-    if (CORRECT_PLACE != WINDOW_PLACE) begin : check_z_place
-        $error("the two late z writes fall on different positions");
-    end
-
-    logic early_write_1;
-    logic early_write_3;
-    logic early_write_4;
-    logic early_write_7;
+    logic c11p_apply;
+    logic xp_apply;
+    logic c01p_apply;
+    logic c00p_apply;
     logic late_write_correct;
     logic late_write_covariance;
     logic late_pick_covariance;
 
-    assign early_write_1 = tag[1].apply && is_update(tag[1]);
-    assign early_write_3 = tag[3].apply && (is_update(tag[3]) || is_transport(tag[3]));
-    assign early_write_4 = tag[4].apply && (is_update(tag[4]) || is_transport(tag[4]));
-    assign early_write_7 = tag[7].apply && (is_update(tag[7]) || is_transport(tag[7]));
+    assign c11p_apply = tag[C11P_WRITE-1].apply && is_update(tag[C11P_WRITE-1]);
+    assign xp_apply = tag[XP_WRITE-1].apply && (is_update(tag[XP_WRITE-1]) || is_transport(tag[XP_WRITE-1]));
+    assign c01p_apply = tag[C01P_WRITE-1].apply && (is_update(tag[C01P_WRITE-1]) || is_transport(tag[C01P_WRITE-1]));
+    assign c00p_apply = tag[C00P_WRITE-1].apply && (is_update(tag[C00P_WRITE-1]) || is_transport(tag[C00P_WRITE-1]));
     assign late_write_correct = tag[CORRECT_AGE].apply && (is_update(tag[CORRECT_AGE]) || is_transport(tag[CORRECT_AGE]));
     assign late_write_covariance = tag[COVARIANCE_AGE].apply
                                 && (is_update(tag[COVARIANCE_AGE]) || is_transport(tag[COVARIANCE_AGE]));
@@ -1400,34 +1482,34 @@ module vtx_lane_datapath #(
             clamped_write <= '0;
         end else begin
             // x: xp, then the corrected x
-            x_write <= write_at(phase_now[3 % II] && early_write_3, tag[3].projection, XP_PLACE)
-                     | write_at(phase_now[CORRECT_AGE % II] && late_write_correct, x_pick_late, CORRECT_PLACE);
+            x_write <= write_at(phase_now[(XP_WRITE-1) % II] && xp_apply, tag[XP_WRITE-1].projection, XP_PLACE)
+                     | write_at(phase_now[(CORRECT_WRITE-1) % II] && late_write_correct, x_pick_late, CORRECT_PLACE);
             // t
-            t_write <= write_at(phase_now[CORRECT_AGE % II] && late_write_correct && is_update(tag[CORRECT_AGE]),
+            t_write <= write_at(phase_now[(CORRECT_WRITE-1) % II] && late_write_correct && is_update(tag[CORRECT_AGE]),
                                 tag[CORRECT_AGE].projection, CORRECT_PLACE);
             // c00: c00p, then the corrected c00
-            c00_write <= write_at(phase_now[7 % II] && early_write_7, tag[7].projection, C00P_PLACE)
-                       | write_at(phase_now[C00_AGE % II] && late_write_correct, x_pick_late, C00_PLACE);
+            c00_write <= write_at(phase_now[(C00P_WRITE-1) % II] && c00p_apply, tag[C00P_WRITE-1].projection, C00P_PLACE)
+                       | write_at(phase_now[(C00_WRITE-1) % II] && late_write_correct, x_pick_late, C00_PLACE);
             // c01: c01p, then the corrected c01
-            c01_write <= write_at(phase_now[4 % II] && early_write_4, tag[4].projection, C01P_PLACE)
-                       | write_at(phase_now[COVARIANCE_AGE % II] && late_write_covariance, late_pick_covariance,
+            c01_write <= write_at(phase_now[(C01P_WRITE-1) % II] && c01p_apply, tag[C01P_WRITE-1].projection, C01P_PLACE)
+                       | write_at(phase_now[(COVARIANCE_WRITE-1) % II] && late_write_covariance, late_pick_covariance,
                                   COVARIANCE_PLACE);
             // c11: c11p, then the corrected c11
-            c11_write <= write_at(phase_now[1] && early_write_1, tag[1].projection, C11P_PLACE)
-                       | write_at(phase_now[COVARIANCE_AGE % II] && late_write_covariance && is_update(tag[COVARIANCE_AGE]),
+            c11_write <= write_at(phase_now[(C11P_WRITE-1) % II] && c11p_apply, tag[C11P_WRITE-1].projection, C11P_PLACE)
+                       | write_at(phase_now[(COVARIANCE_WRITE-1) % II] && late_write_covariance && is_update(tag[COVARIANCE_AGE]),
                                   tag[COVARIANCE_AGE].projection, COVARIANCE_PLACE);
             // z: the hit's z, zy = zx of the transport, zx of the nearest slot
-            z_write <= write_at(phase_now[1] && early_write_1, tag[1].projection, C11P_PLACE)
-                     | write_at(phase_now[CORRECT_AGE % II] && tag[CORRECT_AGE].apply && is_transport(tag[CORRECT_AGE]),
+            z_write <= write_at(phase_now[(C11P_WRITE-1) % II] && c11p_apply, tag[C11P_WRITE-1].projection, C11P_PLACE)
+                     | write_at(phase_now[(CORRECT_WRITE-1) % II] && tag[CORRECT_AGE].apply && is_transport(tag[CORRECT_AGE]),
                                 1'b1, CORRECT_PLACE)
-                     | write_at(phase_now[WINDOW_AGE % II] && tag[WINDOW_AGE].apply && is_nearest(tag[WINDOW_AGE]),
-                                1'b0, WINDOW_PLACE);
+                     | write_at(phase_now[(CORRECT_WRITE-1) % II] && tag[CORRECT_AGE].apply && is_nearest(tag[CORRECT_AGE]),
+                                1'b0, CORRECT_PLACE);
             // chi2, counts and clamped
-            chi2_write <= 8'(phase_now[CORRECT_AGE % II] && late_write_correct && is_update(tag[CORRECT_AGE])
+            chi2_write <= 8'(phase_now[(CORRECT_WRITE-1) % II] && late_write_correct && is_update(tag[CORRECT_AGE])
                              && tag[CORRECT_AGE].backward) << CORRECT_PLACE;
-            count_write <= 8'(phase_now[0] && counting) << COUNT_PLACE;
-            clamped_write <= 8'(phase_now[WINDOW_AGE % II] && tag[WINDOW_AGE].apply && is_nearest(tag[WINDOW_AGE]))
-                          << WINDOW_PLACE;
+            count_write <= 8'(phase_now[(COUNT_WRITE-1) % II] && counting) << COUNT_PLACE;
+            clamped_write <= 8'(phase_now[(CORRECT_WRITE-1) % II] && tag[CORRECT_AGE].apply && is_nearest(tag[CORRECT_AGE]))
+                          << CORRECT_PLACE;
         end
     end
 
@@ -1452,10 +1534,10 @@ module vtx_lane_datapath #(
         c11_data[C11P_PLACE] = c11p_q;
         c11_data[COVARIANCE_PLACE] = c11_next_q;
         z_data[C11P_PLACE] = hit_z;
-        z_data[WINDOW_PLACE] = phase_now[(WINDOW_AGE + 1) % II] ? z_final_q : z_target_q[19:0];
+        z_data[CORRECT_PLACE] = z_final_q;
         chi2_data[CORRECT_PLACE] = chi2_next_q;
         count_data[COUNT_PLACE] = counts_q;
-        clamped_data[WINDOW_PLACE] = clamped_q;
+        clamped_data[CORRECT_PLACE] = clamped_q;
     end
 
 endmodule

@@ -219,6 +219,9 @@ module vtx_lane_sequencer #(
     assign slot_backward = stage_now.backward;
     assign slot_finish = stage_now.finish;
 
-    assign busy = stage_early.valid || stage_late.valid || stage_now.valid;
+    // a finished track that waits for the result stage counts as busy, because
+    // its retries carry no datapath record and the rings must keep its entry
+    // aligned until it is read
+    assign busy = stage_early.valid || stage_late.valid || stage_now.valid || (|finishing);
 
 endmodule
