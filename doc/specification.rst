@@ -141,7 +141,9 @@ Modulo schedule
 
 With ``N_MULT`` multipliers (planned 4, accepted 3 to 5) the lane issues one
 projection-hit every ``II = ceil(12 / N_MULT)`` cycles, which is 3 with four or
-five multipliers and 4 with three. Each projection-hit needs twelve products,
+five multipliers and 4 with three. The lane is built with three, the value in
+that range that comes nearest the size estimate (see Sizes and floorplan).
+Each projection-hit needs twelve products,
 so four multipliers over three cycles, or three over four, give exactly the
 twelve issue positions that one slot uses. Context c owns every eighth slot
 and issues once every ``8 * II`` cycles (24 or 32), so at any time each
@@ -174,18 +176,18 @@ the first slot of the next track on the same context:
 
    L = 8 \cdot II \cdot (4H + 2)
 
-With ``N_MULT = 4`` and 12-hit tracks, ``L = 24 * 50 = 1200`` cycles. The
-sustained workload keeps all 32 contexts busy with 12-hit candidates and the
-``fit_*`` port always ready. The testbench measures the figure at ``fit_*`` as
-the steady-state interval between the first beats of tracks n and n + 32 and
-prints ``FIGURE fit_latency_cycles``. At ``N_MULT = 3``, ``II`` is 4 and the
-figure is 1,600 cycles, so only 4 and 5 meet the sustained rate.
+With ``N_MULT = 3`` and 12-hit tracks, ``L = 32 * 50 = 1600`` cycles (1,200
+at ``N_MULT = 4``). The sustained workload keeps all 32 contexts busy with
+12-hit candidates and the ``fit_*`` port always ready. The testbench measures
+the figure at ``fit_*`` as the steady-state interval between the first beats
+of tracks n and n + 32, checks it against ``L`` computed from its own
+``N_MULT``, and prints ``FIGURE fit_latency_cycles``.
 
-The sustained workload needs 32 tracks every 1,200 cycles. Each 12-hit
+The sustained workload needs 32 tracks every 1,600 cycles. Each 12-hit
 candidate is 7 beats and the queue takes a beat every two cycles, so input
-needs 448 of the 1,200 cycles. Each lane reads one hit word every 3 cycles and
+needs 448 of the 1,600 cycles. Each lane reads one hit word every 4 cycles and
 writes at most one word a cycle into a bank that the read does not use, and
-the output uses 2 of every 1,200 / 8 = 150 cycles of a lane's result stream.
+the output uses 2 of every 1,600 / 8 = 200 cycles of a lane's result stream.
 
 Top
 ---
@@ -389,7 +391,10 @@ side by side for over 50 um (the kit's rule TM2.bR).
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add: 1.5% inside a lane and 1.5% in the top, with the top fed at
-both ends of its TopMetal2 straps.
+both ends of its TopMetal2 straps. Sign-off feeds the top at exactly those
+points, two on every strap, taken from the final database, and feeds a lane
+over its TopMetal1 supply pins, where the top's grid joins it. The project's
+IR split adds the two figures and holds each level to 1.5% and the sum to 3%.
 
 Sign-off levels
 ---------------
@@ -434,3 +439,30 @@ band). The top takes the clock-to-output of its register and the wire, about
 output gets a budget of 3.0 ns of the 8.333 ns period. The ``cfg_*`` inputs
 come straight from the top's voter flip-flops over the same distance and get
 3.0 ns as well. Scan ports keep 10 ns in both modes.
+
+The fit settings on ``cfg_*`` may be written only while every lane is
+disabled and ``STATUS.idle`` is 1, so the paths from the configuration
+registers into the lanes are given two ``clk_core`` cycles for setup, with
+hold at the launch edge, in the top's constraints and in the flat timing
+script. The testbench asserts that no ``cfg_*`` input of a lane changes while
+any lane is enabled or within two cycles before a lane's enable rises. The
+lane enables themselves are read only in the top and are timed in one cycle.
+Each lane input whose driver stands more than 100 um from the lane pin gets a
+buffer beside the pin, so the antenna diode there sits on a short driven net.
+
+Clocking at the lane boundary
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A stream path across the boundary starts or ends at a port register inside
+the lane (the registers behind ``in_*`` and ahead of ``out_*``). The lane's
+run measures the clock latency at those registers at each corner and passes it
+on with the lane's views. After the top's clock tree is built, each lane's
+clock pin is delayed by buffers until the mean latency of its port registers
+equals the mean latency of the top registers on the other side of its streams.
+The boundary skew, the difference of those two means, is budgeted at 0.15 ns
+at every corner and mode. This keeps hold from a lane output into the
+reorder buffer above the 50 ps hold uncertainty at the fast corner, where a
+path is at least one register's clock-to-output and a short wire, and costs
+the top-to-lane stream paths at most 0.15 ns of their 3.0 ns budget. The flat
+timing script measures the skew per lane at every corner and mode and fails
+above the budget.
