@@ -70,6 +70,42 @@ for {set pass 0} {$pass < 4} {incr pass} {
         }
     }
 }
+# registers on trunk nets
+# A register that the tree builder hangs on a net between buffer levels sees
+# that net's whole wire, which gave 173 ps of clock slew at the typical corner
+# against 150. Each such register gets a leaf buffer of its own.
+set leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [clock_loads $net] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[$master isSequential] && ![string match *gcp* [$master getName]]} {
+            lappend registers $iterm
+        } elseif {[string match sg13g2_buf_* [$master getName]]} {
+            incr buffers
+        }
+    }
+    if {$buffers == 0} {
+        continue
+    }
+    foreach iterm $registers {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_4 \
+            -load_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_leaf
+        incr leaves
+    }
+}
+puts "clock_fanout: $leaves registers moved off trunk nets"
+
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [llength [clock_loads $net]] > $fanout_limit} {
         error "clock_fanout: [$net getName] still drives [llength [clock_loads $net]] loads"
