@@ -226,6 +226,34 @@ accepts a write to the fit settings only while every lane is disabled and the
 block is idle, so the ``cfg_*`` signals never change under a track. They are
 timed as ordinary single-cycle paths.
 
+Candidate input
+^^^^^^^^^^^^^^^
+
+The input unit registers a beat at the port and writes its two words into the
+queue in the next two cycles, word 0 first. It therefore takes at most one
+beat every two cycles, and ``cand_ready`` is low in the cycle after a beat is
+taken. The write pointer advances with each word, and the commit pointer
+follows it after the second word of a well-formed last beat.
+
+A beat in the hit-beat state is checked against the remaining beat count in
+its first cycle. In the other two states every beat may be a header. Its word
+0 is decoded in the first cycle, and the decoded type and ``nhits`` are
+registered with the corrected and uncorrectable flags. The check of type,
+``nhits`` and ``cand_last`` follows in the second cycle, so the write
+pointer's update depends on the registered decode only. Word 0 of such a
+beat is written before it is checked. A beat that fails the check, or is
+dropped, moves the write pointer back to the commit pointer in its second
+cycle. Because the dispatcher reads only below the commit pointer, the word
+written ahead is never read. It still occupies the write port for a cycle,
+so like any other write it can delay a dispatcher read of the same bank by a
+cycle.
+
+``cand_ready`` depends on where the write pointer will stand once the beat in
+the unit is written. The room and bank tests are evaluated for both outcomes
+of the header check, and the check selects one at the end of the cycle. The
+counter events of a header's decode and of a failed header come from the
+second cycle, and that of a framing error in a hit beat from the first.
+
 Radiation tolerance
 ^^^^^^^^^^^^^^^^^^^
 

@@ -29,7 +29,7 @@ module vtx_cand_input (
     } frame_state_t;
 
     // 1,024 words less the two of the next beat
-    localparam logic [11:0] ROOM_LIMIT = 12'd1022;
+    localparam logic [10:0] ROOM_LIMIT = 11'd1022;
 
     logic         ready_q;
     logic         started_q;
@@ -38,13 +38,14 @@ module vtx_cand_input (
     logic         second_word_q;
     logic         store_second_q;
     logic         commit_second_q;
+    logic         check_second_q;
     logic [128:0] beat;
     logic [127:0] beat_data;
     logic         beat_last;
     logic         first_word;
 
     frame_state_t state_q;
-    frame_state_t next_state;
+    logic         hit_state;
     logic [5:0]   beats_left_q;
     logic [10:0]  write_ptr_q;
     logic [10:0]  commit_ptr_q;
@@ -54,25 +55,42 @@ module vtx_cand_input (
     // verilator lint_on UNUSEDSIGNAL
     logic         header_corrected;
     logic         header_uncorrectable;
+    logic [9:0]   header_q;
+    logic         header_corrected_q;
+    logic         header_uncorrectable_q;
+    logic [6:0]   header_hits;
+    logic         header_check;
     logic         header_word;
     logic         header_good;
+    logic         header_failed;
+    logic         count_decode;
 
+    logic         frame_error;
     logic         store_beat;
     logic         commit_beat;
     logic         discard;
-    logic         count_decode;
-    logic         start;
+    logic         store_second;
+    logic         rewind;
 
     logic         write_load;
     logic [63:0]  write_word;
     logic         write_valid_q;
     logic [9:0]   write_addr_q;
 
-    logic [10:0]  used_words;
-    logic [11:0]  pending_words;
+    logic [1:0]   pending_words;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [9:0]   keep_addr;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [10:0]  keep_used;
+    logic [10:0]  keep_lead;
+    logic [10:0]  rewind_used;
+    logic [10:0]  rewind_lead;
+    logic         keep_room;
+    logic         keep_far;
+    logic         keep_behind;
+    logic         rewind_room;
+    logic         rewind_behind;
     logic         room;
-    logic [10:0]  next_write_ptr;
-    logic [10:0]  write_lead;
     logic         behind_reader;
 
     logic         event_committed_q;
@@ -104,6 +122,7 @@ module vtx_cand_input (
             second_word_q <= 1'b0;
             store_second_q <= 1'b0;
             commit_second_q <= 1'b0;
+            check_second_q <= 1'b0;
         end else if (take) begin
             beat_valid_q <= 1'b1;
             second_word_q <= 1'b0;
@@ -112,12 +131,13 @@ module vtx_cand_input (
             second_word_q <= 1'b0;
         end else if (beat_valid_q) begin
             second_word_q <= 1'b1;
-            store_second_q <= store_beat;
+            store_second_q <= hit_state && store_beat;
             commit_second_q <= commit_beat;
+            check_second_q <= !hit_state;
         end
     end
 
-    // header check
+    // header decode, registered for the check in the second word
     vtx_secded_dec u_header_dec (
         .code         (beat_data[63:0]),
         .data         (header),
@@ -125,76 +145,64 @@ module vtx_cand_input (
         .uncorrectable(header_uncorrectable)
     );
 
-    assign header_word = !header_uncorrectable && header[2:0] == 3'd1;
-    assign header_good = header_word && header[9:3] >= 7'd3 && header[9:3] <= 7'd64 && !beat_last;
-
-    // framing
-    always_comb begin
-        next_state = state_q;
-        store_beat = 1'b0;
-        commit_beat = 1'b0;
-        discard = 1'b0;
-        count_decode = 1'b0;
-        start = 1'b0;
-
-        case (state_q)
-            EXPECT_HEADER: begin
-                count_decode = 1'b1;
-                if (header_good) begin
-                    start = 1'b1;
-                end else begin
-                    discard = 1'b1;
-                    next_state = DROP;
-                end
-            end
-
-            DROP: begin
-                if (header_word) begin
-                    count_decode = 1'b1;
-                    if (header_good) begin
-                        start = 1'b1;
-                    end else begin
-                        discard = 1'b1;
-                    end
-                end
-            end
-
-            default: begin
-                if (beat_last != (beats_left_q == 6'd1)) begin
-                    discard = 1'b1;
-                    next_state = DROP;
-                end else begin
-                    store_beat = 1'b1;
-                    if (beat_last) begin
-                        commit_beat = 1'b1;
-                        next_state = EXPECT_HEADER;
-                    end
-                end
-            end
-        endcase
-
-        if (start) begin
-            store_beat = 1'b1;
-            next_state = HIT_BEATS;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            header_q <= '0;
+            header_corrected_q <= 1'b0;
+            header_uncorrectable_q <= 1'b0;
+        end else if (first_word) begin
+            header_q <= header[9:0];
+            header_corrected_q <= header_corrected;
+            header_uncorrectable_q <= header_uncorrectable;
         end
     end
+
+    // header check
+    assign header_check = second_word_q && check_second_q;
+    assign header_hits = header_q[9:3];
+    assign header_word = !header_uncorrectable_q && header_q[2:0] == 3'd1;
+    assign header_good = header_word && header_hits >= 7'd3 && header_hits <= 7'd64 && !beat_last;
+    assign header_failed = header_check && !header_good;
+    assign count_decode = state_q == EXPECT_HEADER || header_word;
+
+    // framing
+    // A hit beat is checked in its first word. Any other beat is taken as a
+    // header and its first word is written before the check, because the check
+    // waits for the registered decode. A failed check rewinds the write
+    // pointer over that word in the second word, and nothing reads beyond the
+    // commit pointer.
+    assign hit_state = state_q == HIT_BEATS;
+    assign frame_error = beat_last != (beats_left_q == 6'd1);
+    assign store_beat = !hit_state || !frame_error;
+    assign discard = hit_state && frame_error;
+    assign commit_beat = hit_state && !frame_error && beat_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state_q <= DROP;
             beats_left_q <= '0;
-        end else if (first_word) begin
-            state_q <= next_state;
-            if (start) begin
-                beats_left_q <= 6'((header[9:3] + 7'd1) >> 1);
-            end else if (store_beat) begin
+        end else if (first_word && hit_state) begin
+            if (frame_error) begin
+                state_q <= DROP;
+            end else begin
                 beats_left_q <= beats_left_q - 6'd1;
+                if (beat_last) begin
+                    state_q <= EXPECT_HEADER;
+                end
+            end
+        end else if (header_check) begin
+            if (header_good) begin
+                state_q <= HIT_BEATS;
+                beats_left_q <= 6'((header_hits + 7'd1) >> 1);
+            end else begin
+                state_q <= DROP;
             end
         end
     end
 
     // queue write, one word a cycle
-    assign write_load = first_word ? store_beat : (second_word_q && store_second_q);
+    assign store_second = check_second_q ? header_good : store_second_q;
+    assign write_load = first_word ? store_beat : (second_word_q && store_second);
     assign write_word = first_word ? beat_data[63:0] : beat_data[127:64];
 
     vtx_gated_register #(
@@ -221,12 +229,14 @@ module vtx_cand_input (
     end
 
     // a discarded candidate gives its words back
+    assign rewind = first_word ? discard : header_failed;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_ptr_q <= '0;
             commit_ptr_q <= '0;
         end else begin
-            if (first_word && discard) begin
+            if (rewind) begin
                 write_ptr_q <= commit_ptr_q;
             end else if (write_load) begin
                 write_ptr_q <= write_ptr_q + 11'd1;
@@ -238,17 +248,45 @@ module vtx_cand_input (
     end
 
     // ready for the next beat
-    assign used_words = write_ptr_q - free_ptr;
-    assign pending_words = first_word ? 12'd2 : {11'd0, second_word_q && store_second_q};
-    assign room = ({1'b0, used_words} + pending_words) <= ROOM_LIMIT;
+    // The words of the beat in the unit count as written, except after a
+    // failed header check, which leaves the pointer at the commit pointer. The
+    // check comes late in the cycle, so both outcomes are worked out and the
+    // check picks one. The pending words move the limits rather than the
+    // pointer, which keeps an adder out of the subtraction's path.
+    assign pending_words = first_word ? 2'd2 : {1'b0, second_word_q && (check_second_q || store_second_q)};
+    assign keep_addr = write_ptr_q[9:0] + 10'(pending_words);
+    assign keep_used = write_ptr_q - free_ptr;
+    assign keep_lead = write_ptr_q - fetch_ptr;
+    assign rewind_used = commit_ptr_q - free_ptr;
+    assign rewind_lead = commit_ptr_q - fetch_ptr;
 
     // A beat that would land behind the dispatcher in the bank it still reads
     // waits until the dispatcher has left that bank. The write goes first in a
     // shared bank, so refilling freed words there would stall the dispatcher
     // for up to half the queue.
-    assign next_write_ptr = write_ptr_q + pending_words[10:0];
-    assign write_lead = next_write_ptr - fetch_ptr;
-    assign behind_reader = lane_enable != 4'd0 && next_write_ptr[9] == fetch_ptr[9] && write_lead >= 11'd512;
+    always_comb begin
+        case (pending_words)
+            2'd0: begin
+                keep_room = keep_used <= ROOM_LIMIT;
+                keep_far = keep_lead >= 11'd512;
+            end
+            2'd1: begin
+                keep_room = keep_used <= ROOM_LIMIT - 11'd1;
+                keep_far = keep_lead >= 11'd511;
+            end
+            default: begin
+                keep_room = keep_used <= ROOM_LIMIT - 11'd2;
+                keep_far = keep_lead >= 11'd510;
+            end
+        endcase
+    end
+
+    assign keep_behind = keep_addr[9] == fetch_ptr[9] && keep_far;
+    assign rewind_room = rewind_used <= ROOM_LIMIT;
+    assign rewind_behind = commit_ptr_q[9] == fetch_ptr[9] && rewind_lead >= 11'd512;
+
+    assign room = header_failed ? rewind_room : keep_room;
+    assign behind_reader = lane_enable != 4'd0 && (header_failed ? rewind_behind : keep_behind);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -269,9 +307,9 @@ module vtx_cand_input (
             event_uncorrectable_q <= 1'b0;
         end else begin
             event_committed_q <= second_word_q && commit_second_q;
-            event_discarded_q <= first_word && discard;
-            event_corrected_q <= first_word && count_decode && header_corrected;
-            event_uncorrectable_q <= first_word && count_decode && header_uncorrectable;
+            event_discarded_q <= (first_word && discard) || (header_failed && count_decode);
+            event_corrected_q <= header_check && count_decode && header_corrected_q;
+            event_uncorrectable_q <= header_check && count_decode && header_uncorrectable_q;
         end
     end
 
