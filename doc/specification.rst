@@ -368,16 +368,20 @@ two rotated macros side by side (2 x 191.34 um) with room for the logic
 between their pin edges.
 
 The first synthesized netlists were far larger than the estimate, because
-the 32-bit covariance arithmetic needs four 32x32 multipliers (about 23,000
-cells) and the context state holds about 3,500 flip-flops. The lane of run L4,
-on the frozen RTL, has 48,598 logic cells and 7,248 flip-flops. The flow derives its outline from
-the netlist by the formula above, with each flip-flop counted at its scan
-flip-flop's area, and rounds the core up to whole multiples of 30.24 um (63
-sites of 0.48 um and 8 rows of 3.78 um). That gives a lane of 1,625.40 um
-square. The top's die then is two lanes, a 20.16 um gap, two 80.64 um bands
-and three rows of margin at each edge, 3,454.92 um high, and 1.25 times that
-rounded up to whole sites, 4,319.04 um wide, with a centre column of 1,048.08
-um.
+the 32-bit covariance arithmetic needs 32x32 multipliers (about 5,800 cells
+each) and the context state holds about 3,500 flip-flops. At ``N_MULT = 4``
+the lane held 48,598 logic cells and at ``N_MULT = 3`` 42,444, so
+``N_MULT`` is 3, the value in its accepted range that comes nearest the
+estimate, and the planned size is the synthesized one. Nothing was added or
+removed to move the count. The lane of run L5, on the RTL frozen again after
+that change, has 43,278 logic cells and 6,966 flip-flops. The flow derives its
+outline from the netlist by the formula above, with each flip-flop counted at
+its scan flip-flop's area, and rounds the core up to whole multiples of
+30.24 um (63 sites of 0.48 um and 8 rows of 3.78 um). That gives a core of
+1,542.24 um and, with three rows of margin, a lane of 1,564.92 um square. The
+top's die then is two lanes, a 20.16 um gap, two 80.64 um bands and three
+rows of margin at each edge, 3,333.96 um high, and 1.25 times that rounded up
+to whole sites, 4,167.84 um wide, with a centre column of 1,017.84 um.
 
 At RTL freeze the outline is therefore:
 
@@ -389,13 +393,13 @@ At RTL freeze the outline is therefore:
      - height
      - area
    * - ``vtx_lane``
-     - 1,625.40 um
-     - 1,625.40 um
-     - 2.642 mm^2
+     - 1,564.92 um
+     - 1,564.92 um
+     - 2.449 mm^2
    * - ``vtx_fitter``
-     - 4,319.04 um
-     - 3,454.92 um
-     - 14.922 mm^2 (1.250:1)
+     - 4,167.84 um
+     - 3,333.96 um
+     - 13.895 mm^2 (1.250:1)
 
 The lane's utilization is 47% after placement and rises to about 53% with the
 clock tree, hold buffers and the ECO's repairs, against the 52% planned.
