@@ -26,9 +26,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # clock pin of every register, by instance
-set clock_pin [dict create]
+set ::clock_pin [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
+    dict set ::clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
 }
 
 proc mean_arrival {pins} {
