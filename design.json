@@ -105,6 +105,14 @@
       "tests/cases/config.fit.hex",
       "tests/cases/config.cfg.hex",
       "tests/cases/config.cnt.hex",
+      "tests/cases/empty_window.cand.hex",
+      "tests/cases/empty_window.fit.hex",
+      "tests/cases/empty_window.cfg.hex",
+      "tests/cases/empty_window.cnt.hex",
+      "tests/cases/retry.cand.hex",
+      "tests/cases/retry.fit.hex",
+      "tests/cases/retry.cfg.hex",
+      "tests/cases/retry.cnt.hex",
       "tests/cases/framing.cand.hex",
       "tests/cases/framing.fit.hex",
       "tests/cases/framing.cfg.hex",

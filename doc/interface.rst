@@ -679,6 +679,10 @@ allows gaps of up to 44 mm. A larger seed also makes the slope-variance update
 at that hit subtract two nearly equal numbers, and the reciprocal's relative
 error (below 1.1e-4) then decides its result.
 
+The z window is applied with ``ZWIN_LO`` first and ``ZWIN_HI`` second, as in the
+extrapolation above. A window with ``ZWIN_LO`` above ``ZWIN_HI`` is empty, and
+then every track is reported at ``z = ZWIN_HI`` with the clamped flag set.
+
 The guarded registers hold the fit settings. A write to one of them is taken
 only while ``CTRL[3:0]`` is 0 and ``STATUS`` bit 0 is 1. Otherwise the write is
 ignored, acknowledged as usual, and sets ``STATUS`` bit 1. So a track is

@@ -1,4 +1,4 @@
-"""Writes tests/cases/NAME.cand.hex, .fit.hex, .cfg.hex and .cnt.hex for NAME in workload, mixed, backpressure, errors, slopes, seeds, config, framing, framing_after.
+"""Writes tests/cases/NAME.cand.hex, .fit.hex, .cfg.hex and .cnt.hex for NAME in workload, mixed, backpressure, errors, slopes, seeds, config, empty_window, retry, framing, framing_after.
 
 Deterministic: every case draws from its own fixed seed, using only
 random.Random.random(), whose sequence Python keeps across versions.  Running
@@ -23,7 +23,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_OUT = os.path.join(REPO, "tests", "cases")
 
 CASES = ("workload", "mixed", "backpressure", "errors", "slopes", "seeds", "config",
-         "framing", "framing_after")
+         "empty_window", "retry", "framing", "framing_after")
 
 PLANE_COUNT = 65
 PLANE_Z0_MM = -200.0
@@ -493,6 +493,48 @@ def case_config():
                 break
     assert sent == 32
     return beats, CONFIG_WRITES, sent
+
+
+# ZWIN_LO above ZWIN_HI: every track ends at ZWIN_HI and is clamped. The other
+# settings are written back to their reset values, since the case follows another.
+EMPTY_WINDOW_WRITES = guarded_writes(NOISE0=0, NOISE1=4096, NOISE2=16384, NOISE3=65535,
+                                     VAR_X=9663, VAR_Y=9663, SEED_C00=2621, SEED_C11=1049,
+                                     BEAM_X=0, BEAM_Y=0, ZWIN_LO=400, ZWIN_HI=-400)
+
+
+def case_empty_window():
+    rng = Rng(1010)
+    ids = Ids(0xD00)
+    cfg = config_of(EMPTY_WINDOW_WRITES)
+    tracks = [random_track(rng, 12, cfg, z0=z0)
+              for z0 in (-300.0, -120.0, -100.0, -60.0, 0.0, 60.0, 100.0, 120.0, 300.0)]
+    tracks.append(random_track(rng, 5, cfg))
+    tracks.append(simulate_track(rng, 12, cfg, 0.2, -0.1, 0.0, 0.0, 0.0, 10, noise=0.0, scatter=False))
+    beats = []
+    for hits in tracks:
+        res = vm.fit_track(hit_words(hits), 0, cfg)
+        assert res.clamped and res.px.z == cfg.ZHI
+        beats += vm.candidate_beats(header_word(len(hits), ids()), hit_words(hits))
+    return beats, EMPTY_WINDOW_WRITES, len(tracks)
+
+
+# Four candidates, one for each lane, every four rounds of slots, each group one hit
+# shorter than the one before, so that the eight contexts of a lane finish in
+# consecutive slots and the lanes finish together. The testbench sends the groups.
+RETRY_GROUPS = 8
+RETRY_LANES = 4
+
+
+def case_retry():
+    rng = Rng(1011)
+    ids = Ids(0xE00)
+    cfg = vm.DEFAULT_CONFIG
+    beats = []
+    for _ in range(2):
+        for group in range(RETRY_GROUPS):
+            for _ in range(RETRY_LANES):
+                beats += clean_candidate(rng, ids, 12 - group, cfg)
+    return beats, DEFAULT_WRITES, 2 * RETRY_GROUPS * RETRY_LANES
 
 
 def case_framing():

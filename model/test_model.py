@@ -416,6 +416,21 @@ def test_closest_approach_outside_window_clamps():
     assert f.flags == 0 and abs(f.z / 16 - 50.0) < 0.5
 
 
+def test_empty_window_gives_upper_bound_clamped():
+    regs = vm.Registers()
+    for a, d in gc.guarded_writes(ZWIN_LO=400, ZWIN_HI=-400):
+        regs.write(a, d)
+    cfg = regs.fit_config()
+    rng = gc.Rng(35)
+    for z0 in (-300.0, 0.0, 300.0):
+        hits = gc.simulate_track(rng, 12, cfg, 0.1, -0.1, z0, 0.1, 0.05, 20)
+        f = vm.track_fields(vm.fit_track(gc.hit_words(hits), 0, cfg))
+        assert f.flags == 1 and f.z == -100 * 16
+    hits = [vm.Hit(x=77, y=-33, z=-4000 + 800 * k, cls=k % 4) for k in range(12)]
+    f = vm.track_fields(vm.fit_track(gc.hit_words(hits), 1, cfg))
+    assert f.flags == 1 and f.z == -100 * 16
+
+
 # ---------------------------------------------------------------------------
 # Framing, dispatcher, counters
 # ---------------------------------------------------------------------------
