@@ -90,7 +90,15 @@
       "tests/cases/framing_after.cand.hex",
       "tests/cases/framing_after.fit.hex",
       "tests/cases/framing_after.cfg.hex",
-      "tests/cases/framing_after.cnt.hex"
+      "tests/cases/framing_after.cnt.hex",
+      "tests/cases/empty_window.cand.hex",
+      "tests/cases/empty_window.fit.hex",
+      "tests/cases/empty_window.cfg.hex",
+      "tests/cases/empty_window.cnt.hex",
+      "tests/cases/retry.cand.hex",
+      "tests/cases/retry.fit.hex",
+      "tests/cases/retry.cfg.hex",
+      "tests/cases/retry.cnt.hex"
     ],
     "seconds": 20,
     "plusargs": [
