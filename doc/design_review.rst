@@ -7,7 +7,8 @@ budgets across boundaries and corners, clock and power plans, and the design's
 own hazards. Each row is a fault that was shown with a failing case, and the
 plan was fixed before the RTL was written. Rows S1 to S4 come from a second
 review of the plan and the requirements, and rows S5 and S6 from changes made
-during implementation. The last column names the test or run
+during implementation. Rows N1 to N6 come from the review of the change to
+three multipliers per lane and of the first full pass through the flow. The last column names the test or run
 that covers the row. Bench runs are runs of the top-level testbench
 (``+test=NAME``).
 
@@ -167,10 +168,8 @@ that covers the row. Bench runs are runs of the top-level testbench
        of a context comes at age 24, so its loop closes in 25 cycles, not
        within the 24 that the requirements state for the planned schedule.
      - minor
-     - The schedule derives every age from ``II``. At ``II`` = 4 a context
-       issues every 32 cycles, so the next slot still sees the written
-       state; the build at ``N_MULT`` = 4 closes within 24 cycles as
-       required and is the one implemented.
+     - Superseded by N2: the loop now closes within 24 cycles at every
+       ``N_MULT``, and the lane is built with three multipliers.
      - lane harness at ``N_MULT`` 3, 4 and 5 against the model
    * - S6
      - The SRAM's read data leaves 6.8 ns after the clock at the slow corner.
@@ -181,3 +180,64 @@ that covers the row. Bench runs are runs of the top-level testbench
      - Each capture flip-flop is placed by script in the row of its SRAM
        output pin, just outside the pin keep-out, and fixed.
      - run T2 and T3 placement; sign-off ``slack`` of the top
+   * - N1
+     - The first synthesized lanes held 48,598 logic cells at ``N_MULT`` = 4
+       and 42,444 at 3, against the 17,000 estimate, while the lane was built
+       at 4.
+     - serious
+     - ``N_MULT`` is 3, the value in the accepted range that comes nearest
+       the estimate, set once as the lane's default. The planned size is the
+       synthesized one, and the outline and the die are derived again from
+       the ``N_MULT`` = 3 netlist.
+     - sign-off ``size`` of both levels; the lane floorplan's outline
+       derivation (run L5)
+   * - N2
+     - At ``N_MULT`` = 3 the first extrapolation slot's z-window clamp took
+       age 23 and z and the clamped flag were written at the end of age 24,
+       so a context's loop closed in 25 cycles. The lane's elaboration check
+       tested against ``8 * II`` (32), so the schedule elaborated, and no
+       simulation could see it, because any write up to age 30 lands before
+       the next read.
+     - serious
+     - The window bounds are subtracted from zx one cycle ahead, so the clamp
+       select shares the cycle of zx - P and every field is written by age
+       23. Elaboration stops if any context field is written after age 23,
+       at every ``N_MULT``.
+     - elaboration check, seen to fail on the earlier schedule ("context
+       field z is written at the end of age 24"); schedule table; lane
+       harness at ``N_MULT`` 3, 4 and 5
+   * - N3
+     - The testbench checked the workload against a fixed 1,200 cycles, so
+       exit criterion 2 failed at ``N_MULT`` = 3 whatever the lane did.
+     - serious
+     - The bench derives the expected figure ``8 * II * (4H + 2)`` from its
+       own ``N_MULT`` and scales its watchdogs by ``II``.
+     - bench ``workload`` (``FIGURE fit_latency_cycles 1600``); sign-off
+       goal ``bench_fit_latency_cycles``
+   * - N4
+     - Two contexts of one lane finish in consecutive slots while the lane's
+       ``out_ready`` is low for two cycles. The second retries eight slots
+       later, but finish-only slots carry no datapath record, so the rings
+       stopped for five boundaries and the output unit captured another
+       context's entry under the retrying context's tag, without a flag.
+     - serious
+     - A context that has finished and waits for the output stage counts as
+       busy, so the rings keep turning until its result is taken.
+     - lane harness ``retry`` (fails on the earlier RTL with 34 of 80 tracks
+       wrong at ``N_MULT`` = 3); bench ``backpressure`` runs the ``retry``
+       case at the top, which does not reach the failing state (see the
+       README's known gaps)
+   * - N5
+     - No case had a z window whose lower bound lies above the upper one.
+     - minor
+     - The outcome is specified: every track ends at the upper bound with
+       the clamped flag.
+     - bench ``config`` runs the ``empty_window`` case; model test
+   * - N6
+     - The bench could not see which lane takes a candidate, so the
+       dispatcher's look-ahead depth survived as a mutant.
+     - minor
+     - None in the design. The bench measures the full queue's drain rate
+       after the lanes are enabled, which a dispatcher without look-ahead
+       does not reach.
+     - bench ``regs``; sign-off ``mutants``
