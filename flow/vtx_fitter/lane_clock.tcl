@@ -95,6 +95,32 @@ proc add_lane_buffer {lane master} {
     estimate_parasitics -placement
 }
 
+# a lane that is clocked late moves up the tree: its clock pin is taken from
+# the input net of the buffer that drives it, while that net has room under
+# the fanout limit of 8
+proc move_lane_up {lane} {
+    set driver [lane_clock_driver $lane]
+    set inst [[ord::get_db_block] findInst $driver]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set upper [[$inst findITerm A] getNet]
+    set loads 0
+    foreach iterm [$upper getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads >= 8} {
+        return 0
+    }
+    set current [[[[ord::get_db_block] findInst $lane] findITerm clk_core] getNet]
+    disconnect_pin [$current getName] $lane/clk_core
+    connect_pin [$upper getName] $lane/clk_core
+    estimate_parasitics -placement
+    return 1
+}
+
 set candidates {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 foreach cell [get_cells -filter "ref_name == vtx_lane"] {
     set lane [get_full_name $cell]
@@ -105,6 +131,12 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
     set gap [lane_gap $lane $registers $port_latency]
     puts [format "lane_clock: %s port registers %.3f ns before the top's %d facing registers" \
         $lane $gap [llength $registers]]
+    set moves 0
+    while {$gap < -$tolerance && $moves < 6 && [move_lane_up $lane]} {
+        incr moves
+        set gap [lane_gap $lane $registers $port_latency]
+        puts [format "lane_clock: %s moved up the tree, %.3f ns" $lane $gap]
+    }
     set added {}
     # each buffer takes the size that leaves the smallest gap, and one that
     # makes the gap larger is taken out again
