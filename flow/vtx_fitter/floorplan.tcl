@@ -91,6 +91,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# channels between the lanes and the column's SRAMs
+# the 20 um between a lane and a turned SRAM is a plain channel. A cell there
+# reaches the column only around the macros, which block the routing layers
+# beside it, and the header decode placed there overflowed global routing.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R90"} {
+        odb::dbBlockage_create $block [expr {$west + $lane_width}] [$box yMin] [$box xMin] [$box yMax]
+    } else {
+        odb::dbBlockage_create $block [$box xMax] [$box yMin] $east [$box yMax]
+    }
+}
+
 # TopMetal1 over the lane columns
 # the lanes' TopMetal1 straps are their supply pins, so the top's grid stays
 # off that layer over both lane columns, the gap included.
