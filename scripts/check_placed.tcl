@@ -67,6 +67,13 @@ if {$::env(LANE_CHECK_LEGAL) && [catch {check_placement -verbose} message]} {
 }
 
 # supplies
+# at global placement the buffers that the placer's timing mode added are not
+# yet joined to the supplies, which the flow's next stage does with the
+# database's own connection rules, so those rules are applied here first. A
+# cell that no rule reaches stays unconnected and fails.
+if {!$::env(LANE_CHECK_LEGAL)} {
+    global_connect
+}
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set type [$iterm getSigType]
