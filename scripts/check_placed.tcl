@@ -90,7 +90,10 @@ foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
         continue
     }
-    if {[catch {check_power_grid -net [$net getName]} message]} {
+    # cells off the rows of a global placement touch no rail yet, so there
+    # the grid is checked alone, as in floorplanning
+    set grid_args [expr {$::env(LANE_CHECK_LEGAL) ? {} : {-floorplanning}}]
+    if {[catch {check_power_grid -net [$net getName] {*}$grid_args} message]} {
         lappend failures "check_power_grid on [$net getName]: $message"
     }
 }
