@@ -107,9 +107,11 @@ foreach {name orient} {u_bank0 R0 u_bank1 MX} {
     if {$rows > 0} {
         lappend failures "$rows rows reach bank $name"
     }
+    # a global placement may still overlap the keep-out, which legalization
+    # clears, so cells in it count only once they are on their rows
     set intruders 0
     foreach cell [$block getInsts] {
-        if {$band eq "" || [[$cell getMaster] isBlock]} {
+        if {$band eq "" || [[$cell getMaster] isBlock] || !$::env(LANE_CHECK_LEGAL)} {
             continue
         }
         set cell_box [$cell getBBox]
