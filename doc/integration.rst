@@ -1,112 +1,412 @@
 Integration notes
 =================
 
-``vtx_fitter`` is delivered as a hard block with its four lanes placed inside
-it. The chip sees the ports of :doc:`interface`, the timing views and
-constraints listed below, and a power grid on TopMetal2.
+``vtx_fitter`` is delivered as a hard block of 4,319.04 x 3,454.92 um with its
+four lanes placed inside it. The chip sees the ports of :doc:`interface`, the
+views listed under Hand-off views, and a supply grid of TopMetal2 straps that
+the chip feeds at both ends. Figures below come from the top's run T3 and the
+lane's run L4 (see the run table) and are to be updated with those runs.
+
+Placement
+---------
+
+The block is placed R0. Its pins then face their neighbours: the candidate
+stream and ``pass_in`` on the west edge, the fitted tracks and ``pass_out`` on
+the east edge, and the register port, clocks, resets and test pins on the
+south edge. The north edge has no pins. Other orientations take the pin edges
+away from the neighbours.
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, and
+TopMetal2 everywhere but on the supply straps, so no chip wire may cross the
+block. Signal pins are 0.2 x 1 um shapes on Metal2 to Metal5 at the outline.
+The block's cells stop 10.08 um inside the west and east edges and 11.34 um
+inside the south and north edges (core area of T3).
+
+The outermost straps lie 26.34 um inside the south edge and 16.58 um inside
+the north edge. Chip TopMetal2 lines wider than 5 um that run beside them for
+more than 50 um must keep the kit's 5 um (TM2.bR) from them.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 10 um wide, across the
+whole width of the block: 45 ``VDD`` and 46 ``VSS`` straps, each net at a pitch
+of 75.6 um. Every strap is a pin over its whole length and ends at the west
+and east edges, where the chip's grid must feed it. The lanes take their
+supply from these straps through their own TopMetal1 pins.
+
+The static IR-drop limit of 3% per rail is shared between the levels as 1.5%
+inside a lane and 1.5% in the top, counted from the strap ends. The chip's
+grid therefore must hold the strap ends to the chip's own share and may not
+take any of the block's 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - power of the top's own logic and SRAMs
+     - 48.82 mW
+     - sign-off of T3, ``power``, workload test, ``func``, typical corner
+   * - power of one lane
+     - 72.75 mW
+     - sign-off of L4, ``power``, workload test, ``func``, typical corner
+   * - block, top and four lanes
+     - 339.81 mW, 283.2 mA at 1.2 V
+     - sum of the two rows above
+   * - current per ``VDD`` strap
+     - 6.29 mA, 3.15 mA at each end
+     - block current over 45 straps, fed equally at both ends
+   * - static IR drop in the top
+     - 0.207% (``VDD``), 0.205% (``VSS``)
+     - sign-off of T3, ``ir``, supplies fed over every pin shape
+   * - static IR drop in a lane
+     - 0.135%
+     - sign-off of L4, ``ir``
+
+The top's power figure holds no lane power, because the lane's Liberty views
+carry none, so the block total adds the lane's own run four times. Both runs
+time the workload test at the typical corner only, with the SRAM's typical
+Liberty model, and the per-strap current assumes an even share over the
+straps, which the lanes under some straps do not give. All these figures are
+estimates. The IR drop of T3 was computed with the supplies fed over every pin
+shape rather than at the strap ends, so it is optimistic against the feed that
+the chip gives.
+
+Clocks
+------
+
+The clock pins are on the south edge. The three clocks are independent, no
+clock is generated or divided inside the block, and no clock leaves it.
+Insertion delay is the mean clock arrival at the port registers, the registers
+that face the ports, and skew is the largest difference of one port register
+from that mean (sign-off of T3, ``clocks``, mode ``func``; ``shift`` gives the
+same figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin (layer, x of T3)
+     - port registers
+     - corner
+     - insertion delay
+     - skew
+   * - ``clk_core``
+     - Metal2, 2,189.76 um
+     - 275
+     - slow / typ / fast
+     - 4.610 / 2.934 / 2.031 ns
+     - 0.262 / 0.164 / 0.119 ns
+   * - ``clk_ro``
+     - Metal4, 2,190.72 um
+     - 288
+     - slow / typ / fast
+     - 0.594 / 0.379 / 0.259 ns
+     - 0.015 / 0.013 / 0.012 ns
+   * - ``clk_sc``
+     - Metal2, 2,191.68 um
+     - 67
+     - slow / typ / fast
+     - 0.437 / 0.282 / 0.192 ns
+     - 0.019 / 0.020 / 0.024 ns
+
+``clk_core`` reaches the four lanes through the top's tree. The lanes' own
+trees take 2.997 / 1.946 / 1.366 ns (slow / typ / fast) to their stream port
+registers (L4, ``vtx_lane_port_latency.txt``), and the top delays each lane's
+clock pin so that these registers meet the top's registers on the other side
+at the mean (Specification, Clocking at the lane boundary).
+
+Port budgets
+------------
+
+Each budget is an input or output delay counted from the mean arrival of the
+port's clock at the block's port registers, so the chip's clock tree should
+arrive at the neighbours' registers at the insertion delay above. Inputs are
+characterized with ``sg13g2_buf_4`` as driver and outputs with a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - ``func``
+     - ``shift`` (20 MHz)
+   * - ``cand_valid``, ``cand_last``, ``cand_data``
+     - west
+     - ``clk_core``
+     - in 3.3 ns
+     - in 10 ns
+   * - ``cand_ready``
+     - west
+     - ``clk_core``
+     - out 3.8 ns
+     - out 10 ns
+   * - ``pass_in``
+     - west
+     - ``clk_ro``
+     - in 2.5 ns
+     - in 10 ns
+   * - ``fit_valid``, ``fit_last``, ``fit_data``
+     - east
+     - ``clk_core``
+     - out 3.8 ns
+     - out 10 ns
+   * - ``fit_ready``
+     - east
+     - ``clk_core``
+     - in 3.3 ns
+     - in 10 ns
+   * - ``pass_out``
+     - east
+     - ``clk_ro``
+     - out 2.8 ns
+     - out 10 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - south
+     - ``clk_sc``
+     - in 10 ns
+     - in 10 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - south
+     - ``clk_sc``
+     - out 10 ns
+     - out 10 ns
+   * - ``scan_in``, ``scan_out`` bits 0 to 19, 20, 21
+     - south
+     - ``clk_core``, ``clk_ro``, ``clk_sc``
+     - in and out 10 ns, bits 0 to 20 over two cycles
+     - in and out 10 ns
+   * - ``scan_en``, ``test_mode``
+     - south
+     -
+     - constant 0
+     - constant 1
+   * - ``rst_core_n``, ``rst_ro_n``, ``rst_sc_n``
+     - south
+     - asynchronous
+     - one period of the own clock (8.333, 6.25, 25 ns)
+     - in 10 ns, bound 50 ns
+   * - ``clk_core``, ``clk_ro``, ``clk_sc``
+     - south
+     - clock
+     -
+     -
+
+In ``func`` the scan ports' 10 ns exceed the ``clk_core`` and ``clk_ro``
+periods, so they are given two cycles. Bits 16 to 31 of ``reg_wdata`` drive
+nothing, because no writable field lies there.
+
+The pass-through registers ``pass_in`` in three ``clk_ro`` stages and adds no
+logic, so a word launched by the cluster finder's register is captured by the
+link formatter's register four ``clk_ro`` cycles (25 ns) later. T3 meets this
+at every corner with its extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - slow setup slack
+     - fast hold slack
+   * - ``pass_in`` (2.5 ns budget) to stage 1
+     - 1.722 ns
+     - 0.158 ns
+   * - stage 1 to stage 2
+     - 4.821 ns
+     - 0.149 ns
+   * - stage 2 to stage 3
+     - 5.227 ns
+     - 0.151 ns
+   * - stage 3 to ``pass_out`` (2.8 ns budget)
+     - 0.923 ns
+     - 0.310 ns
+
+At the slow corner a word leaves ``pass_out`` 2.961 ns after the ``clk_ro``
+edge that launches it from stage 3. ``make handoff`` repeats this measurement
+and writes it at the head of the link formatter's pin file.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_core_n``
+     - 100 ns (4 ``clk_sc`` cycles)
+     - everything on ``clk_core``, the configuration and both ends of the
+       register-port handshake
+   * - ``rst_sc_n``
+     - 100 ns (4 ``clk_sc`` cycles)
+     - the ``clk_sc`` side of the register port and both ends of its handshake
+   * - ``rst_ro_n``
+     - 25 ns (4 ``clk_ro`` cycles)
+     - the three pass-through stages
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own clock, so the chip's reset controller need not align
+it to a clock, but the clocks must run while it is held. No release order is
+required. ``reg_ack`` stays low while either side of the register port is in
+reset, so a register access may start once both ``rst_core_n`` and
+``rst_sc_n`` are released. While ``test_mode`` is 1 the reset pins drive the
+block's resets directly.
+
+Changing the fit settings
+-------------------------
+
+The fit settings (``NOISE0`` to ``ZWIN_HI``) are written only while every lane
+is disabled and the block is idle. Otherwise the write is ignored and sets
+``STATUS`` bit 1. The slow-control master changes them as follows:
+
+#. Write 0 to ``CTRL`` to disable every lane.
+#. Read ``STATUS`` until bit 0 (idle) is 1.
+#. Write the fit settings.
+#. Write 0xF to ``CTRL`` to enable the lanes again.
+
+Test
+----
+
+The block has 22 scan chains at its ports. Shift runs at up to 20 MHz on every
+clock with ``scan_en`` and ``test_mode`` at 1. Chains never mix clock domains
+and hold no lock-up latches. The lengths are counted in the final netlists,
+each lane chain passing through the lane's own chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - clock
+     - flip-flops per chain
+   * - 4i to 4i + 3, in ``u_lane<i>``
+     - ``clk_core``
+     - 1,812 (L4)
+   * - 16, 17, 18
+     - ``clk_core``
+     - 1,000 (T3)
+   * - 19
+     - ``clk_core``
+     - 999 (T3)
+   * - 20
+     - ``clk_ro``
+     - 434 (T3)
+   * - 21
+     - ``clk_sc``
+     - 76 (T3)
+
+The longest chain needs 1,812 shift cycles, 90.6 us at 20 MHz.
+
+Antennas at the ports
+---------------------
+
+Every input port drives a buffer inside the block, and every output port is
+driven by one, so no port meets logic directly (sign-off of T3,
+``electrical``). The abstract gives each signal
+pin the gate area (``ANTENNAGATEAREA``) or diffusion area (``ANTENNADIFFAREA``)
+that stands behind it, from 0.1092 to 1.4508 um^2 of gate at the inputs and
+0.7068 to 2.8272 um^2 of diffusion at the outputs (T3). The chip's antenna
+check uses them for the chip wire up to each pin. The metal inside the block
+between the pin and the cell is not given (no ``ANTENNAPARTIALMETALAREA``),
+so that wire rests on the block's own sign-off, which found one net over the
+antenna ratio in T3, inside the block and not at a port. Inputs
+``reg_wdata[31:16]`` have no gate behind them.
+
+Estimates
+---------
+
+The following figures are estimates and are to be replaced by the chip's own
+analysis where it matters:
+
+* power, strap current and IR drop, which are computed at the typical corner
+  only, with the SRAM's typical Liberty model, and which see the lanes only
+  through their own runs (the top's run reads a lane as an abstract with no
+  power),
+* the top's timing views and the ``clk_core`` insertion delay, in which each
+  lane is its abstract and Liberty view of L4 rather than its netlist. The
+  flat run across the top and its lanes found setup -1.623 ns at slow and hold
+  -0.064 ns at fast, and the lanes' registers clocked 0.30 to 0.59 ns before
+  the top's (Vertex-locator track fitter, Targets and results).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from a clean checkout, taking
-each level through its flow first, and puts them in ``build/handoff/vtx_lane``
-and ``build/handoff/vtx_fitter``. Nothing below is committed, because every
-view is rebuilt from the RTL, the constraints and the flow scripts. Once both
-levels pass their hand-off check, ``build/handoff/manifest.sha256`` lists
-every file with its SHA-256.
+``make handoff`` builds the views of both levels and puts them in
+``build/handoff/vtx_lane`` and ``build/handoff/vtx_fitter``. The views are
+written by ``make handoff-lane-views`` and ``make handoff-top-views``, which
+take the final databases named by the flow's variables and build nothing
+else. ``build/handoff/manifest.sha256`` lists every file with its SHA-256,
+after three comment lines that give the checkout (``git rev-parse HEAD``,
+with ``-dirty`` when the tree has changes) and the runs named by
+``HANDOFF_LANE_RUN`` and ``HANDOFF_TOP_RUN`` (``unrecorded`` by default).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``vtx_fitter``
-     - ``vtx_lane``
+     - file (``LEVEL`` is ``vtx_fitter`` or ``vtx_lane``)
      - source
    * - layout
-     - ``vtx_fitter.gds``
-     - ``vtx_lane.gds``
-     - the flow's ``6_final.gds``, the top's with the lane layout merged in
+     - ``LEVEL.gds``
+     - the flow's final GDS, the top's with the lane layout merged in
    * - abstract
-     - ``vtx_fitter.lef``
-     - ``vtx_lane.lef``
-     - written from ``6_final.odb``
-   * - timing, one file per corner
-     - ``vtx_fitter_{slow,typ,fast}.lib``
-     - ``vtx_lane_{slow,typ,fast}.lib``
-     - written from ``6_final.odb`` and ``6_final.spef``
-   * - netlist
-     - ``vtx_fitter.v``
-     - ``vtx_lane.v``
-     - the flow's ``6_final.v``
-   * - parasitics
-     - ``vtx_fitter.spef``
-     - ``vtx_lane.spef``
-     - the flow's ``6_final.spef``
+     - ``LEVEL.lef``
+     - the flow's abstract of the final database; the top's made into the
+       chip's block view as under Placement
+   * - timing, per corner
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - one session per corner on the final database with its SPEF
+   * - functional netlist
+     - ``LEVEL.v``
+     - without fill, decap and antenna cells
+   * - netlist for layout checks
+     - ``LEVEL_physical.v``
+     - every cell, with supply connections
+   * - parasitics, per corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - OpenRCX with the kit's nominal rules, capacitance x 1.12, 1.0 and 0.88
    * - constraints
-     - ``vtx_fitter_func.sdc``, ``vtx_fitter_shift.sdc``
-     - ``vtx_lane_func.sdc``, ``vtx_lane_shift.sdc``
-     - the sign-off constraints of each mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the sign-off constraints, written out as plain commands
    * - pin order
-     - ``vtx_fitter.pins``
-     - ``vtx_lane.pins``
-     - written from ``6_final.odb``
-
-The lane's abstract and timing views are the ones that the top is built with
-(``make lane-views``), and the top's are written the same way. The
-parasitics are extracted by OpenRCX with the kit's rules, which hold a single
-corner, so one SPEF file serves every timing corner.
-
-Timing views
-^^^^^^^^^^^^
+     - ``LEVEL.pins``, and for the top ``vtx_fitter_track_finder.pins``,
+       ``vtx_fitter_cluster_finder.pins``, ``vtx_fitter_link_formatter.pins``,
+       ``vtx_fitter_control.pins``
+     - the final database and the two SDCs
+   * - scan chains
+     - ``LEVEL_scan_chains.txt``
+     - flip-flops per chain, counted in the functional netlist
+   * - port register latency
+     - ``vtx_lane_port_latency.txt``
+     - the lane's clock latency at its stream port registers per corner (mean,
+       minimum, maximum, count)
 
 Each timing view is written in a session with one corner loaded, because with
-several corners loaded the fast view gets the slow corner's clock-to-output,
-which hides hold misses at the level above. The SDC of that session has no
-``set_driving_cell``, which ``write_timing_model`` would otherwise count into
-every arc of the clock port. A view of a routed database is timed with its
-SPEF and propagated clocks.
+several corners loaded the fast view gets the slow corner's clock-to-output.
+Each names its library after its corner (for example ``vtx_fitter_slow``),
+because OpenSTA warns (STA-1140) when a second library of the same name is
+read. The timing views also list ``VDD`` and ``VSS``, as inputs of no
+capacitance and without arcs.
 
-Each file names its library after its corner. OpenSTA warns (STA-1140) when
-a second library of the same name is read, and many tools tell libraries apart
-by name, so the three corners must not share one.
+The SPEF files belong to the functional netlist. The pins of the antenna
+diodes become internal nodes of their nets and keep the diodes' Liberty
+capacitance as ground capacitance.
 
-.. list-table::
-   :header-rows: 1
+Each port budget in the SDC files is given against the clock pin of the
+register whose arrival is nearest the mean arrival of its clock
+(``-reference_pin``), so the files are read with the level's netlist loaded.
 
-   * - corner
-     - library
-     - ``nom_voltage``
-     - ``nom_temperature``
-   * - slow
-     - ``vtx_fitter_slow``, ``vtx_lane_slow``
-     - 1.08 V
-     - 125 C
-   * - typ
-     - ``vtx_fitter_typ``, ``vtx_lane_typ``
-     - 1.20 V
-     - 25 C
-   * - fast
-     - ``vtx_fitter_fast``, ``vtx_lane_fast``
-     - 1.32 V
-     - -40 C
-
-Constraints
-^^^^^^^^^^^
-
-The constraints are the two mode files that sign-off reads, written out again
-on the level's final database with its parasitics, so that they hold plain
-SDC commands. Each port budget is given against the clock pin of the register
-whose arrival is nearest the mean arrival of its clock (``-reference_pin``),
-so the files are read with the level's netlist loaded.
-
-Pin order
-^^^^^^^^^
+Pin order files
+^^^^^^^^^^^^^^^
 
 A pin order file has one line per signal pin, edge by edge. Pins on the west
 and east edges are listed from south to north, pins on the south and north
 edges from west to east. Lines that start with ``#`` are comments, and each
-edge opens with one that gives its pin count. Supply pins are left out, as
-the abstract gives them.
+edge opens with one that gives its pin count. The top's neighbour files hold
+the lines of the pins that face one neighbour, the link formatter's with the
+pass-through measurement at its head.
 
 .. list-table::
    :header-rows: 1
@@ -121,150 +421,53 @@ the abstract gives them.
      - port name with bit index, for example ``cand_data[17]``
    * - layer
      - metal layer of the pin shape
+   * - along_um
+     - centre of the pin along its edge, from the south end of the west and
+       east edges and from the west end of the south and north edges
    * - x_um, y_um
-     - centre of the pin shape from the lower-left corner of the die, for the
-       lane in its own R0 frame
+     - centre of the pin shape from the lower-left corner, for the lane in
+       its own R0 frame
    * - neighbour
      - the block that the pin faces
+   * - func, shift
+     - the budget in that mode, quoted: ``in`` or ``out`` with the delay and
+       clock, ``clock``, ``constant`` with its value, or ``asynchronous`` with
+       its bound, ``1 period bound`` where the bound is a clock period
 
-The top's pins face the blocks of the Neighbours table below
-(``track_finder``, ``cluster_finder``, ``link_formatter``,
-``slow_control_master``, ``clock_controller``, ``reset_controller`` and
-``test_controller``). A lane's pins face the top's own instances:
-``in_*``, ``stat_load`` and ``stat_free`` the dispatcher (``u_dispatcher``),
-``out_*`` the reorder buffer (``u_reorder_buffer``), the other ``stat_*`` and
-``cfg_*`` the register file (``u_reg_file``), ``scan_*`` and ``test_mode`` the
-top's ports (``vtx_fitter_ports``), ``clk_core`` the top's clock tree and
-``rst_core_n`` the core reset synchronizer (``u_core_reset_sync``).
+A lane's pins face the top's own instances: ``in_*``, ``stat_load`` and
+``stat_free`` the dispatcher, ``out_*`` the reorder buffer, the other
+``stat_*`` and ``cfg_*`` the register file, ``scan_*`` and ``test_mode`` the
+top's ports, ``clk_core`` the top's clock tree and ``rst_core_n`` the core
+reset synchronizer.
 
 Checks
 ^^^^^^
 
-Each level's folder is checked before the manifest is written. The check
+Each level's folder is read back before the manifest is written, and the check
 fails on any of the following:
 
-* a view that is missing or empty,
-* an abstract and a pin order file that list different signal pins,
-* a Liberty file at another corner's voltage, without its own library name or
-  without the cell, or one that draws STA-1140 when the three are read
-  together,
-* a view written from another database than the one named for the hand-off,
-* views of a routed database timed without its SPEF,
-* a netlist or SPEF file of another design.
+* a missing or empty view,
+* an abstract pin that is missing, extra or of another direction than the
+  netlist's port, or that lies on another edge than expected (for the top as
+  under Placement, for a lane the southern half of its east edge),
+* supply pins on another layer than TopMetal2 (top) or TopMetal1 (lane), or a
+  top obstruction layer that does not cover the whole outline,
+* a Liberty pin that is missing, extra or of another direction, an input or
+  output other than a clock with no arc or check against a clock (inputs
+  without a load aside), a library at another corner's voltage, without its
+  own name or without the cell,
+* a GDS whose only top cell is not the level or whose extent differs from the
+  abstract's size,
+* an SDC that draws any warning or error in OpenSTA on the functional netlist
+  with the SPEF of every corner,
+* views written from another database than the final one, or timed without
+  its SPEF, a netlist or SPEF of another design, or a lane without its port
+  register latency at every corner.
 
-``make handoff-defects`` shows the check failing on copies of the lane's
-folder with one defect each: three libraries of one name, a missing
-constraint file, views of the routed lane timed with estimated parasitics,
-and views written from the placed database.
-
-``make check-top-layout`` measures the top's routed database together with
-the lane's own (``TOP_LAYOUT_ODB`` and ``TOP_LAYOUT_LANE_ODB`` name others).
-It prints every figure, a ``FAIL`` line for each miss, and exits non-zero on
-a miss or a missing lane, SRAM, port group or database.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - limit
-   * - lane utilization, standard cells and macros over the core, from the
-       lane's database
-     - 47% to 53%, planned 52%
-   * - centre column utilization, cells and SRAMs over the column from the
-       bottom to the top of the core
-     - reported
-   * - plain channel between two lanes
-     - at most 40 um
-   * - channel from a lane to the nearest SRAM or to the die edge
-     - reported, lanes inside the core and overlapping nothing
-   * - signal pin edges
-     - west ``cand_*`` and ``pass_in*``, east ``fit_*`` and ``pass_out*``,
-       south ``reg_*``, ``clk_*``, ``rst_*``, ``scan_*`` and ``test_mode``
-   * - supply pins
-     - ``VDD`` and ``VSS`` on both the west and the east edge
-   * - TopMetal2 spacing (TM2.bR), over every special wire and pin shape on the
-       layer, straps and rings included
-     - 5 um between two lines where one is wider than 5 um and they run side by
-       side for more than 50 um
-
-The lane's utilization is counted without filler cells and must lie in the
-band of the lane's own floorplan check, because the core was sized for 52%
-once the clock tree and timing repair are in. ``make check-top-layout-defects``
-shows the check failing on copies with a pin on the wrong edge, a lane moved
-to open a 60 um channel, a wide TopMetal2 line 3 um beside a strap, a lane
-removed, and a lane database 4,500 buffers fuller.
-
-Clocks and resets
------------------
-
-The three clock ports are independent. No clock is generated or divided inside
-the block, and no clock leaves it. ``clk_core`` reaches the four lanes through
-the top's tree, which allows for the insertion delay of the lanes' own trees as
-their timing views give it.
-
-Each reset may be asserted at any time and must stay low for at least its
-minimum length (``rst_core_n`` and ``rst_sc_n`` 100 ns, ``rst_ro_n`` 25 ns).
-It is released inside the block through a two-stage synchronizer, so the
-chip's reset controller need not align it to a clock. While ``test_mode`` is
-1 the reset pins drive the block's resets directly.
-
-Neighbours
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - interface
-     - neighbour
-     - budget at the port (func)
-   * - west
-     - ``cand_*``
-     - track finder
-     - 3.3 ns in, 3.8 ns out (``cand_ready``)
-   * - west
-     - ``pass_in``
-     - cluster finder
-     - 2.5 ns in
-   * - east
-     - ``fit_*``
-     - output link formatter
-     - 3.8 ns out, 3.3 ns in (``fit_ready``)
-   * - east
-     - ``pass_out``
-     - output link formatter
-     - 2.8 ns out
-   * - south
-     - ``reg_*``
-     - slow-control master
-     - 10 ns in and out
-   * - south
-     - clocks, resets, ``scan_*``, ``test_mode``
-     - clock and test controllers
-     - scan 10 ns in and out
-
-Budgets count from the mean arrival of the port's clock at the block's
-registers. Inputs are characterized with ``sg13g2_buf_4`` as driver and outputs
-with a 10 fF load. The raw cluster stream spends three of its four cycles in
-registers that belong to the neighbours, so the block adds three ``clk_ro``
-stages between ``pass_in`` and ``pass_out`` and no logic.
-
-The pin order files give each signal pin's edge, layer and position in
-micrometres from the lower-left corner, in the order of the edge.
-
-Test
-----
-
-The block has 22 scan chains at its ports: bits 4i to 4i + 3 of ``scan_in`` and
-``scan_out`` belong to lane i, bits 16 to 19 to the top's ``clk_core`` chains,
-bit 20 to its ``clk_ro`` chain and bit 21 to its ``clk_sc`` chain. Shift runs at
-up to 20 MHz with ``scan_en`` and ``test_mode`` at 1. Chains never mix clock
-domains and hold no lock-up latches.
-
-Power
------
-
-The supply pins are ``VDD`` and ``VSS`` on TopMetal2 straps across the die,
-fed from both ends. The static IR-drop budget of 3% per rail is shared as 1.5%
-in the top and 1.5% inside each lane, so the chip grid may not add to the
-block's own drop.
+``make handoff-defects`` shows the check failing on copies of a level's folder
+with one defect each: libraries of one name, a missing constraint file,
+estimated parasitics, views of the placed database, a top pin moved to the
+east edge, a lane pin of the wrong direction, a missing abstract pin, a
+Liberty pin and a pin's arcs removed, a GDS top cell renamed, a shape beyond
+the outline, an SDC naming a missing port, top obstructions short of the
+north edge, ``VDD`` on TopMetal1, and a missing latency corner.

@@ -21,10 +21,17 @@ proc read_text {path} {
 }
 
 # every view
-set views [list $design.gds $design.lef $design.v $design.spef \
-    ${design}_func.sdc ${design}_shift.sdc $design.pins]
+set views [list $design.gds $design.lef $design.v ${design}_physical.v \
+    ${design}_func.sdc ${design}_shift.sdc $design.pins ${design}_scan_chains.txt]
 foreach {corner voltage} $corners {
-    lappend views ${design}_$corner.lib
+    lappend views ${design}_$corner.lib ${design}_$corner.spef
+}
+if {$design eq "vtx_lane"} {
+    lappend views ${design}_port_latency.txt
+} else {
+    foreach neighbour {track_finder cluster_finder link_formatter control} {
+        lappend views ${design}_$neighbour.pins
+    }
 }
 foreach name $views {
     if {![present $name]} {
@@ -113,16 +120,21 @@ foreach log $::env(HANDOFF_ABSTRACT_LOGS) {
     puts "handoff: [file tail $log] from $stem.odb, parasitics [expr {$extracted ? "extracted" : "estimated"}]"
 }
 
-# netlist and parasitics name the design
-if {[present $design.v] && ![regexp -line "^module $design\\s*\\(" [read_text [view $design.v]]]} {
-    lappend failures "$design.v has no module $design"
+# netlists and parasitics name the design
+foreach name [list $design.v ${design}_physical.v] {
+    if {[present $name] && ![regexp -line "^module $design\\s*\\(" [read_text [view $name]]]} {
+        lappend failures "$name has no module $design"
+    }
 }
-if {[present $design.spef]} {
-    set file [open [view $design.spef]]
-    set head [read $file 4096]
-    close $file
-    if {![regexp "\\*DESIGN \"$design\"" $head]} {
-        lappend failures "$design.spef is not extracted from $design"
+foreach {corner voltage} $corners {
+    set name ${design}_$corner.spef
+    if {[present $name]} {
+        set file [open [view $name]]
+        set head [read $file 4096]
+        close $file
+        if {![regexp "\\*DESIGN \"$design\"" $head]} {
+            lappend failures "$name is not extracted from $design"
+        }
     }
 }
 

@@ -35,6 +35,80 @@ if {![dict exists $neighbours $design]} {
 }
 set patterns [dict get $neighbours $design]
 
+# one file per neighbouring block of the chip
+# slow control, clocks, resets and test share the south edge and one file
+set neighbour_files [dict create \
+    vtx_fitter {
+        track_finder        track_finder
+        cluster_finder      cluster_finder
+        link_formatter      link_formatter
+        slow_control_master control
+        clock_controller    control
+        reset_controller    control
+        test_controller     control
+    } \
+    vtx_lane {}]
+
+# budgets by mode
+# The hand-off SDCs hold plain commands, one port each, so the budget of a
+# port is read straight from its lines.
+proc sdc_commands {path} {
+    set file [open $path]
+    set text [string map [list "\\\n" " "] [read $file]]
+    close $file
+    return [split $text "\n"]
+}
+
+proc budgets {path} {
+    set periods {}
+    set result [dict create]
+    foreach line [sdc_commands $path] {
+        if {[regexp {^create_clock .*-period\s+([0-9.]+).*\[get_ports \{([^\}]+)\}\]} $line -> period ports]} {
+            lappend periods $period
+            foreach port $ports {
+                dict set result $port clock "clock"
+            }
+        } elseif {[regexp {^set_(input|output)_delay\s+([0-9.]+)\s+-clock \[get_clocks \{([^\}]+)\}\].*-max.*\[get_ports \{([^\}]+)\}\]} \
+            $line -> direction delay clock ports]} {
+            set word [expr {$direction eq "input" ? "in" : "out"}]
+            foreach port $ports {
+                dict set result $port delay "$word [format %g $delay] ns $clock"
+            }
+        } elseif {[regexp {^set_max_delay .*-from (.*\[get_ports .*)\s+([0-9.]+)\s*$} $line -> from bound]} {
+            foreach {match ports} [regexp -all -inline {\[get_ports \{([^\}]+)\}\]} $from] {
+                foreach port $ports {
+                    dict set result $port bound $bound
+                }
+            }
+        } elseif {[regexp {^set_case_analysis\s+(\S+)\s+\[get_ports \{([^\}]+)\}\]} $line -> value ports]} {
+            foreach port $ports {
+                dict set result $port constant "constant $value"
+            }
+        }
+    }
+    set text [dict create]
+    dict for {port kinds} $result {
+        set parts {}
+        foreach kind {clock delay constant} {
+            if {[dict exists $kinds $kind]} {
+                lappend parts [dict get $kinds $kind]
+            }
+        }
+        if {[dict exists $kinds bound]} {
+            set bound [dict get $kinds bound]
+            set whole [expr {[lsearch -real $periods $bound] >= 0 ? "1 period bound" : "bound"}]
+            lappend parts "asynchronous, $whole ([format %g $bound] ns)"
+        }
+        dict set text $port [join $parts ", "]
+    }
+    return $text
+}
+
+set modes {}
+foreach mode {func shift} {
+    dict set modes $mode [budgets $::env(PIN_ORDER_SDC_[string toupper $mode])]
+}
+
 # signal pins by edge
 set edges [dict create west {} north {} east {} south {}]
 foreach bterm [$block getBTerms] {
@@ -70,29 +144,89 @@ foreach bterm [$block getBTerms] {
     }
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    dict lappend edges $edge [list $name [[$box getTechLayer] getName] $x $y $neighbour]
+    set along [expr {$edge in {west east} ? $y - [$die yMin] / double($dbu) : $x - [$die xMin] / double($dbu)}]
+    set modes_text {}
+    foreach mode {func shift} {
+        set budget "none"
+        if {[dict exists $modes $mode $name]} {
+            set budget [dict get $modes $mode $name]
+        }
+        lappend modes_text $budget
+    }
+    dict lappend edges $edge [list $name [[$box getTechLayer] getName] $along $x $y $neighbour {*}$modes_text]
 }
 
 # one line a pin, west and east from south to north, south and north from
 # west to east
-set file [open $::env(PIN_ORDER_FILE) w]
-puts $file "# $design pin order, written by scripts/pin_order.tcl from [file tail $::env(PIN_ORDER_ODB)]"
-puts $file "# edge index pin layer x_um y_um neighbour"
+set header [list \
+    "# edge index pin layer along_um x_um y_um neighbour func shift" \
+    "# along_um from the south end of the west and east edges and from the west end of the south and north edges" \
+    "# func and shift give the port's budget in that mode from the hand-off SDC"]
+set lines [dict create]
+set counts [dict create]
 set total 0
 dict for {edge pins} $edges {
-    set axis [expr {$edge in {west east} ? 3 : 2}]
-    puts $file "# $edge edge, [llength $pins] pins"
     set index 0
-    foreach pin [lsort -real -index $axis $pins] {
-        lassign $pin name layer x y neighbour
-        puts $file [format "%s %d %s %s %.3f %.3f %s" $edge [incr index] $name $layer $x $y $neighbour]
+    foreach pin [lsort -real -index 2 $pins] {
+        lassign $pin name layer along x y neighbour func shift
+        set line [format "%s %d %s %s %.3f %.3f %.3f %s \"%s\" \"%s\"" \
+            $edge [incr index] $name $layer $along $x $y $neighbour $func $shift]
+        dict lappend lines $edge $line
+        set file_name $neighbour
+        if {[dict exists $neighbour_files $design $neighbour]} {
+            set file_name [dict get $neighbour_files $design $neighbour]
+            dict lappend lines $file_name:$edge $line
+        }
     }
+    dict set counts $edge $index
     puts "pin order: $design $edge edge, $index pins"
     incr total $index
 }
-close $file
-
 if {$total == 0} {
     error "pin order: $design has no signal pins"
 }
+
+set source [file tail $::env(PIN_ORDER_ODB)]
+set file [open $::env(PIN_ORDER_FILE) w]
+puts $file "# $design pin order, from $source"
+puts $file [join $header "\n"]
+foreach edge {west north east south} {
+    puts $file "# $edge edge, [dict get $counts $edge] pins"
+    if {[dict exists $lines $edge]} {
+        puts $file [join [dict get $lines $edge] "\n"]
+    }
+}
+close $file
 puts "pin order: $total pins of $design in $::env(PIN_ORDER_FILE)"
+
+# neighbour files
+set notes {}
+if {[info exists ::env(PIN_ORDER_NOTES)] && $::env(PIN_ORDER_NOTES) ne ""} {
+    foreach {name path} $::env(PIN_ORDER_NOTES) {
+        set handle [open $path]
+        dict set notes $name [split [string trimright [read $handle]] "\n"]
+        close $handle
+    }
+}
+foreach file_name [lsort -unique [dict values [dict get $neighbour_files $design]]] {
+    set path [file join [file dirname $::env(PIN_ORDER_FILE)] ${design}_$file_name.pins]
+    set handle [open $path w]
+    puts $handle "# $design pins facing $file_name, from $source"
+    if {[dict exists $notes $file_name]} {
+        foreach note [dict get $notes $file_name] {
+            puts $handle "# $note"
+        }
+    }
+    puts $handle [join $header "\n"]
+    set count 0
+    foreach edge {west north east south} {
+        if {[dict exists $lines $file_name:$edge]} {
+            set edge_lines [dict get $lines $file_name:$edge]
+            puts $handle "# $edge edge, [llength $edge_lines] pins"
+            puts $handle [join $edge_lines "\n"]
+            incr count [llength $edge_lines]
+        }
+    }
+    close $handle
+    puts "pin order: $count pins facing $file_name in $path"
+}

@@ -81,7 +81,7 @@ CI.
 |---|---|
 | `make lane-eco`, `make top-eco` | each level through synthesis, floorplan, placement, clock tree, routing, GDS and the ECO stage; every stage is saved and redone only when its inputs' content changes |
 | `make lane-views` | the lane's abstract and one Liberty view per corner, each corner in its own session, from the lane's final database and its extracted parasitics |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode and pin orders of both levels in `build/handoff`, with a manifest |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, functional and physical netlists, SDC by mode, scan chain lengths and pin orders of both levels, the neighbours' pin orders and the lane's port register latency in `build/handoff`, with a manifest naming the checkout and the runs (`HANDOFF_LANE_RUN`, `HANDOFF_TOP_RUN`); `make handoff-lane-views` and `make handoff-top-views` write one level's views from its final database without building it |
 | `make scan-shift`, `make four-state` | the scan flush through every chain and the four-state simulation after reset, on the routed netlists (Icarus) |
 | `make flat-timing` | OpenSTA on the top with its four lanes flat, every mode and corner, with sign-off's parasitics of both levels |
 | `make check-top-layout`, `make ir-split`, `make check-lane-cfg`, `make check-withdrawn-final` | utilization, channels, pin edges and TopMetal2 spacing of the top; the IR-drop split between the levels; no lane flip-flop loaded from `cfg_*` alone; no 1024x64 SRAM in any netlist |
