@@ -95,16 +95,37 @@ foreach inst [$block getInsts] {
 # the 20 um between a lane and a turned SRAM is a plain channel. A cell there
 # reaches the column only around the macros, which block the routing layers
 # beside it, and the header decode placed there overflowed global routing.
+# The short rows that cut_rows left in each channel are removed; a placement
+# blockage would do the same, but the placer counts every blockage against
+# the north band's fence as well, which then had no free area left.
+set channels {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram} {
         continue
     }
     set box [$inst getBBox]
     if {[$inst getOrient] eq "R90"} {
-        odb::dbBlockage_create $block [expr {$west + $lane_width}] [$box yMin] [$box xMin] [$box yMax]
+        lappend channels [list [expr {$west + $lane_width}] [$box yMin] [$box xMin] [$box yMax]]
     } else {
-        odb::dbBlockage_create $block [$box xMax] [$box yMin] $east [$box yMax]
+        lappend channels [list [$box xMax] [$box yMin] $east [$box yMax]]
     }
+}
+set removed 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach channel $channels {
+        lassign $channel x_min y_min x_max y_max
+        if {[$row_box xMin] >= $x_min && [$row_box xMax] <= $x_max
+            && [$row_box yMin] >= $y_min && [$row_box yMax] <= $y_max} {
+            odb::dbRow_destroy $row
+            incr removed
+            break
+        }
+    }
+}
+puts "floorplan: $removed rows removed from the channels beside the column's SRAMs"
+if {$removed == 0} {
+    error "floorplan: no row found in the channels beside the column's SRAMs"
 }
 
 # TopMetal1 over the lane columns
