@@ -91,16 +91,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# channels between the lanes and the column's SRAMs
+# channels between the lanes and the queue's banks
 # the 20 um between a lane and a turned SRAM is a plain channel. A cell there
 # reaches the column only around the macros, which block the routing layers
-# beside it, and the header decode placed there overflowed global routing.
-# The short rows that cut_rows left in each channel are removed; a placement
-# blockage would do the same, but the placer counts every blockage against
-# the north band's fence as well, which then had no free area left.
+# beside it, and the header decode placed beside the queue's banks overflowed
+# global routing (run T4). The short rows that cut_rows left in those two
+# channels are removed; a placement blockage would do the same, but the placer
+# counts every blockage against the north band's fence as well. The channels
+# beside the reorder buffer keep their rows: the pass-through registers that
+# the placer puts there routed clean in run T3, and without the rows they
+# crowded the channels' south mouth, where the pass-through turns east along
+# the south band (run T5).
 set channels {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram} {
+    if {[[$inst getMaster] getName] ne $sram || ![string match *u_queue_bank* [$inst getName]]} {
         continue
     }
     set box [$inst getBBox]
@@ -123,9 +127,9 @@ foreach row [$block getRows] {
         }
     }
 }
-puts "floorplan: $removed rows removed from the channels beside the column's SRAMs"
+puts "floorplan: $removed rows removed from the channels beside the queue's banks"
 if {$removed == 0} {
-    error "floorplan: no row found in the channels beside the column's SRAMs"
+    error "floorplan: no row found in the channels beside the queue's banks"
 }
 
 # TopMetal1 over the lane columns
