@@ -76,6 +76,10 @@ $(LANE_VIEW_DIR)/vtx_lane_latency.txt: $(LANE_VIEW_DIR)/vtx_lane.lef
 	mv $@.partial $@
 
 # top stages
+# the lanes' layout merged into the top's GDS is the lane's final one, also
+# when the top was built on views of an earlier lane database
+TOP_LANE_GDS ?= $(LANE_ECO_RESULTS)/6_final.gds
+
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
 	WORK_HOME=$(TOP_WORK) \
@@ -83,7 +87,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	TOP_RTL="$(abspath $(TOP_RTL))" \
 	TOP_SDC=$(abspath $(TOP_SDC)) \
 	LANE_VIEWS=$(LANE_VIEW_DIR) \
-	LANE_GDS=$(LANE_ECO_RESULTS)/6_final.gds \
+	LANE_GDS=$(TOP_LANE_GDS) \
 	OPENROAD_EXE=$(OPENROAD) \
 	OPENSTA_EXE=$(shell command -v sta) \
 	YOSYS_EXE=$(YOSYS)
@@ -141,7 +145,7 @@ top-route: top-cts
 # the lanes' layout is merged into the top's GDS
 top-final: top-route
 	$(TOP_STAGE) final route $(TOP_RESULTS)/6_final.gds \
-		$(TOP_FLOW)/route.mk $(LANE_ECO_RESULTS)/6_final.gds \
+		$(TOP_FLOW)/route.mk $(TOP_LANE_GDS) \
 		-- $(TOP_ORFS) do-finish do-gds
 
 # ECO on the routed top, as on the lane
