@@ -224,9 +224,9 @@ that covers the row. Bench runs are runs of the top-level testbench
      - A context that has finished and waits for the output stage counts as
        busy, so the rings keep turning until its result is taken.
      - lane harness ``retry`` (fails on the earlier RTL with 34 of 80 tracks
-       wrong at ``N_MULT`` = 3); bench ``backpressure`` runs the ``retry``
-       case at the top, which does not reach the failing state (see the
-       README's known gaps)
+       wrong at ``N_MULT`` = 3); bench ``backpressure`` through its ``retry``
+       case (fails on the earlier RTL with 4 or 5 of 96 tracks wrong,
+       depending on the seed)
    * - N5
      - No case had a z window whose lower bound lies above the upper one.
      - minor

@@ -518,11 +518,14 @@ def case_empty_window():
     return beats, EMPTY_WINDOW_WRITES, len(tracks)
 
 
-# Four candidates, one for each lane, every four rounds of slots, each group one hit
-# shorter than the one before, so that the eight contexts of a lane finish in
-# consecutive slots and the lanes finish together. The testbench sends the groups.
-RETRY_GROUPS = 8
+# Passes of three groups of four candidates, one for each lane, each group one hit
+# shorter than the one before. The testbench starts the groups of a pass four rounds
+# and one slot apart, so that contexts 0 to 2 of a lane can finish in consecutive
+# slots of one round, and it starts every pass one slot later in the round.
+RETRY_PASSES = 8
+RETRY_GROUPS = 3
 RETRY_LANES = 4
+RETRY_HITS = 5
 
 
 def case_retry():
@@ -530,11 +533,11 @@ def case_retry():
     ids = Ids(0xE00)
     cfg = vm.DEFAULT_CONFIG
     beats = []
-    for _ in range(2):
+    for _ in range(RETRY_PASSES):
         for group in range(RETRY_GROUPS):
             for _ in range(RETRY_LANES):
-                beats += clean_candidate(rng, ids, 12 - group, cfg)
-    return beats, DEFAULT_WRITES, 2 * RETRY_GROUPS * RETRY_LANES
+                beats += clean_candidate(rng, ids, RETRY_HITS - group, cfg)
+    return beats, DEFAULT_WRITES, RETRY_PASSES * RETRY_GROUPS * RETRY_LANES
 
 
 def case_framing():
