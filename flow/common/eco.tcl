@@ -54,12 +54,18 @@ remove_fillers
 set before [net_pins $block]
 
 # repair against the extracted wires
+# A net that the repair creates has no extracted wire, so the timer sees it
+# without load. Buffers chosen that way on the lane's long operand nets came
+# out up to 1 ns slower once routed, and each round ended worse than it began
+# (run L5). Setup is therefore repaired by sizing and pin swaps alone, which
+# keep every routed wire and so stay true to the extraction, and the
+# electrical repair, which buffers, runs only where a limit is broken.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-# the repaired nets are estimated from placement and come out up to 0.3 ns
-# slower once routed and extracted, so setup keeps that margin
-repair_design -slew_margin 15 -cap_margin 15 -verbose
-repair_timing_helper -setup -setup_margin 0.3
+if {$slew > 0 || $capacitance > 0} {
+    repair_design -slew_margin 15 -cap_margin 15 -verbose
+}
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing_helper -hold -hold_margin 0.05
 
 set_placement_padding -global \
