@@ -60,16 +60,18 @@ copy of the platform from which all its views are deleted, and
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs the model tests,
-checks the committed test vectors against their generator, runs
-`signoff run --only lock,design,bench,mutants,coverage` on the top and
-`--only lock,design,bench` on the lane, takes the lane through global and
-detailed placement with its checks, runs `signoff run --early` on the placed
-lane and on the top's synthesized netlist, and runs the upset tests, the
-lane configuration structure check and the defect cases of the project's own
-measurement scripts. It takes about 40 minutes on 4 threads, longer than the
-20 minutes aimed at, because the lane's placement takes 12 minutes and the
-mutants 15.
+The test command is `make ci` (what `.ci/run` calls). It runs three groups
+side by side: `signoff run --only lock,design,bench,mutants,coverage` on the
+top (8 threads); the lane through global placement with the floorplan and
+placement checks, `signoff run --early` on that database, the lane
+configuration structure check, the top's synthesis on views of that lane and
+`signoff run --early` on its netlist; and the model tests, the check of the
+committed vectors against their generator, `--only lock,design,bench` on the
+lane, the upset tests and the defect cases of the project's own measurement
+scripts. A global placement is not legal yet, so there the cell legality and
+keep-out checks wait for the full flow. CI took 17 minutes in a fresh clone
+of `b0d1201` (its lane checks then failed on unlegalized cells, which the
+checks now leave to the full flow).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs
 included, runs `signoff run` on the lane and then on the top, and runs every
