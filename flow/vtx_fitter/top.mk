@@ -170,3 +170,9 @@ check-top-tmr:
 
 check-top-tm2:
 	DESIGN=$(TOP_RESULTS)/2_floorplan.odb $(OPENROAD) -no_init -exit scripts/check_top_tm2.tcl
+
+# the top's final GDS streamed again with the lane's final layout, for a top
+# that was routed while the lane's ECO still ran
+.PHONY: top-eco-gds
+top-eco-gds:
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
