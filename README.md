@@ -111,10 +111,20 @@ a folder outside the checkout and is never committed.
 
 ## RTL freeze
 
-The RTL is frozen at commit `b241c36`. From then on an RTL change needs a
-reason from a report, a review or a failing test. The outline at freeze,
-derived in the specification, is a lane of 1,625.40 x 1,625.40 um and a die
-of 4,319.04 x 3,454.92 um (14.922 mm^2, 1.250:1).
+The RTL was frozen at `b241c36` and frozen again at `61f41d4` after three
+changes, each with its reason. The lane has three multipliers (`N_MULT` = 3),
+the value in the accepted range nearest the size estimate, since the first
+synthesis gave 48,598 cells at four and 42,444 at three against 17,000; its
+z-window clamp now shares the cycle of zx - P, so every context field is
+written by age 23 and the loop closes within 24 cycles, which elaboration
+checks (design review N1, N2). A context that waits to retry its result now
+keeps the rings turning, after a lane harness case showed stale results sent
+under a retrying context's tag (N4). The input unit's header decode ends at a
+register, after run T3 missed setup by 1.623 ns on that path. From then on an
+RTL change needs a reason from a report, a review or a failing test. The
+outline at freeze, derived in the specification from the `N_MULT` = 3
+netlist, is a lane of 1,564.92 x 1,564.92 um (2.449 mm^2) and a die of
+4,167.84 x 3,333.96 um (13.895 mm^2, 1.250:1).
 
 ## Closed and open
 
