@@ -33,7 +33,7 @@ if {$setup >= 0.05 && $hold >= 0.02 && $slew == 0 && $capacitance == 0} {
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
     close [open $::env(RESULTS_DIR)/6_0_eco_clean w]
-    return
+    exit 0
 }
 
 # connectivity before repair
