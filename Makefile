@@ -100,7 +100,8 @@ lane-final: lane-route
 # results, $(4) its logs and reports, $(5) flow SDC. Each round repairs the
 # routed database of the round before against its own extraction, and the
 # rounds stop once a round finds nothing to repair.
-ECO_ROUNDS = 3
+ECO_ROUNDS ?= 3
+ECO_ELECTRICAL ?= 1
 
 define eco_steps
 	rm -rf $(3) $(4)
@@ -109,7 +110,7 @@ define eco_steps
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		$(1) FLOW_VARIANT=eco NUM_CORES=8 \
 			run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract_$$round || exit 1; \
-		$(1) FLOW_VARIANT=eco NUM_CORES=8 FLOW_CTS_SDC=$(abspath $(5)) ECO_ROUND=$$round \
+		$(1) FLOW_VARIANT=eco NUM_CORES=8 FLOW_CTS_SDC=$(abspath $(5)) ECO_ROUND=$$round ECO_ELECTRICAL=$(ECO_ELECTRICAL) \
 			run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
 		if [ -f $(3)/6_0_eco_clean ]; then break; fi; \
 		if [ $$round -lt $(ECO_ROUNDS) ]; then \

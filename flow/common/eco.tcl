@@ -62,7 +62,10 @@ set before [net_pins $block]
 # electrical repair, which buffers, runs only where a limit is broken.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-if {$slew > 0 || $capacitance > 0} {
+# At the top the electrical repair buffered over 600 nets, and the global
+# route of the 3,417 nets that it and the legalizer touched had not ended
+# after an hour (run T6), so a level can leave that repair out.
+if {($slew > 0 || $capacitance > 0) && $::env(ECO_ELECTRICAL)} {
     repair_design -slew_margin 15 -cap_margin 15 -verbose
 }
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose

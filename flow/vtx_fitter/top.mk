@@ -158,6 +158,11 @@ top-eco: top-final
 	$(TOP_STAGE) eco final $(TOP_ECO_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/common/,eco_extract.tcl eco.tcl) \
 		-- $(MAKE) --no-print-directory top-eco-steps
 
+# The top's ECO repairs timing only, in one round: its electrical repair
+# touched 3,417 nets whose global route had not ended after an hour (run T6),
+# and each further round costs about 25 minutes.
+top-eco-steps: ECO_ELECTRICAL = 0
+top-eco-steps: ECO_ROUNDS = 1
 top-eco-steps:
 	$(call eco_steps,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_DIRS),$(TOP_SDC))
 
