@@ -1,0 +1,34 @@
+Top run T6: the top on L5's lanes, routed; its first ECO stalled
+================================================================
+
+T6 is the top of the frozen RTL (``61f41d4``) on views of lane run L5's
+routed database, with the floorplan after runs T4 and T5: the channels beside
+the queue's banks have no rows, those beside the reorder buffer keep theirs.
+Placement put 1,352 buffers beside the lanes' inputs and read -2.56 ns with
+ideal clocks, on the reorder buffer's write grants. After the tree, the
+clock split took the ``clk_sc`` root and five other nets to a fanout of 8 or
+less, 100 registers moved off trunk nets, and the alignment left every lane's
+port registers within 0.05 ns of the top's facing registers:
+
+.. code-block:: text
+
+   lane_clock: u_lane0 gets sg13g2_buf_4, -0.049 ns left
+   lane_clock: u_lane1 gets sg13g2_buf_16, 0.012 ns left
+   lane_clock: u_lane2 gets sg13g2_buf_2, -0.015 ns left
+   lane_clock: u_lane3 gets sg13g2_buf_4, 0.033 ns left
+
+Repair after the tree and at global route met setup and hold, global routing
+ended with no overflow and detailed routing with no violation and no antenna
+error. The flow's final report, on one nominal extraction, read -0.89 ns.
+
+The ECO read the extracted top at -1.585 ns setup and -0.148 ns hold, with
+386 pins over their slew limit and 219 over their capacitance limit. The
+worst path is the reorder buffer's write data, where two ``sg13g2_nand3_1``
+gates drive 0.24 and 0.21 pF of routed wire; most slew misses are long nets
+from the dispatcher's port registers to the buffers beside the lanes' inputs
+and from the candidate pins to the input unit's beat register. The electrical
+repair buffered the nets, the legalizer moved their neighbours, and the
+incremental global route of the 3,417 touched nets was still in maze routing
+(``GlobalRouter::endIncremental``) after 62 minutes of one thread, so the run
+was stopped. The top's ECO now repairs timing only, by sizing and pin swaps
+and hold buffers, in one round; the slew and capacitance misses stay open.
