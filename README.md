@@ -161,8 +161,18 @@ Known gaps in verification, found while writing the tests:
 
 - Which lane receives a candidate is not visible at the ports, so the bench
   cannot tell a wrong tie-break or lane exclusion from a right one unless
-  throughput changes; the dispatcher's look-ahead depth survives as a mutant
-  for that reason.
+  throughput changes.
+- The dispatcher's fourth word of look-ahead survives as a mutant. A
+  dispatcher with three words drains the queue at the same rate, and differs
+  only after an input write has taken a read's cycle in the bank being read.
+  Its beats then reach a lane a cycle or more later, which moves some tracks
+  at `fit_*` by whole rounds of slots, earlier or later, and the
+  specification states no timing from the queue to a lane that a check
+  could hold.
+- The capture register at a hit-list bank's pins survives as a mutant when it
+  loads at every edge. The macro's outputs change only at a read, so the
+  register differs only before the bank's first read after a reset, and those
+  slots hold no track.
 - No case has an empty z window (lower bound above the upper one).
 - The register port's held request and read data have no reset and come out
   unknown on the first scan unload.
