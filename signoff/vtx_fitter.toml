@@ -6,11 +6,13 @@ patience = 4
 # placement only, names the views of that database
 [vars]
 lane_views = "build/views/6_final"
+# the top's database: its ECO's, or the routed one before it (base)
+top_variant = "eco"
 
 [files]
 synth = "build/vtx_fitter/results/ihp-sg13g2/vtx_fitter/base/1_2_yosys.v"
-odb = "build/vtx_fitter/results/ihp-sg13g2/vtx_fitter/eco/6_final.odb"
-gds = "build/vtx_fitter/results/ihp-sg13g2/vtx_fitter/eco/6_final.gds"
+odb = "build/vtx_fitter/results/ihp-sg13g2/vtx_fitter/$top_variant/6_final.odb"
+gds = "build/vtx_fitter/results/ihp-sg13g2/vtx_fitter/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -79,3 +81,187 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted by the flow after synthesis"
+
+# feed points at both ends of the TopMetal2 straps, written by make power-sources
+[power]
+sources.VDD = [
+    ["TopMetal2", 2.000, 51.340],
+    ["TopMetal2", 2.000, 126.940],
+    ["TopMetal2", 2.000, 202.540],
+    ["TopMetal2", 2.000, 278.140],
+    ["TopMetal2", 2.000, 353.740],
+    ["TopMetal2", 2.000, 429.340],
+    ["TopMetal2", 2.000, 504.940],
+    ["TopMetal2", 2.000, 580.540],
+    ["TopMetal2", 2.000, 656.140],
+    ["TopMetal2", 2.000, 731.740],
+    ["TopMetal2", 2.000, 807.340],
+    ["TopMetal2", 2.000, 882.940],
+    ["TopMetal2", 2.000, 958.540],
+    ["TopMetal2", 2.000, 1034.140],
+    ["TopMetal2", 2.000, 1109.740],
+    ["TopMetal2", 2.000, 1185.340],
+    ["TopMetal2", 2.000, 1260.940],
+    ["TopMetal2", 2.000, 1336.540],
+    ["TopMetal2", 2.000, 1412.140],
+    ["TopMetal2", 2.000, 1487.740],
+    ["TopMetal2", 2.000, 1563.340],
+    ["TopMetal2", 2.000, 1638.940],
+    ["TopMetal2", 2.000, 1714.540],
+    ["TopMetal2", 2.000, 1790.140],
+    ["TopMetal2", 2.000, 1865.740],
+    ["TopMetal2", 2.000, 1941.340],
+    ["TopMetal2", 2.000, 2016.940],
+    ["TopMetal2", 2.000, 2092.540],
+    ["TopMetal2", 2.000, 2168.140],
+    ["TopMetal2", 2.000, 2243.740],
+    ["TopMetal2", 2.000, 2319.340],
+    ["TopMetal2", 2.000, 2394.940],
+    ["TopMetal2", 2.000, 2470.540],
+    ["TopMetal2", 2.000, 2546.140],
+    ["TopMetal2", 2.000, 2621.740],
+    ["TopMetal2", 2.000, 2697.340],
+    ["TopMetal2", 2.000, 2772.940],
+    ["TopMetal2", 2.000, 2848.540],
+    ["TopMetal2", 2.000, 2924.140],
+    ["TopMetal2", 2.000, 2999.740],
+    ["TopMetal2", 2.000, 3075.340],
+    ["TopMetal2", 2.000, 3150.940],
+    ["TopMetal2", 2.000, 3226.540],
+    ["TopMetal2", 2.000, 3302.140],
+    ["TopMetal2", 4165.840, 51.340],
+    ["TopMetal2", 4165.840, 126.940],
+    ["TopMetal2", 4165.840, 202.540],
+    ["TopMetal2", 4165.840, 278.140],
+    ["TopMetal2", 4165.840, 353.740],
+    ["TopMetal2", 4165.840, 429.340],
+    ["TopMetal2", 4165.840, 504.940],
+    ["TopMetal2", 4165.840, 580.540],
+    ["TopMetal2", 4165.840, 656.140],
+    ["TopMetal2", 4165.840, 731.740],
+    ["TopMetal2", 4165.840, 807.340],
+    ["TopMetal2", 4165.840, 882.940],
+    ["TopMetal2", 4165.840, 958.540],
+    ["TopMetal2", 4165.840, 1034.140],
+    ["TopMetal2", 4165.840, 1109.740],
+    ["TopMetal2", 4165.840, 1185.340],
+    ["TopMetal2", 4165.840, 1260.940],
+    ["TopMetal2", 4165.840, 1336.540],
+    ["TopMetal2", 4165.840, 1412.140],
+    ["TopMetal2", 4165.840, 1487.740],
+    ["TopMetal2", 4165.840, 1563.340],
+    ["TopMetal2", 4165.840, 1638.940],
+    ["TopMetal2", 4165.840, 1714.540],
+    ["TopMetal2", 4165.840, 1790.140],
+    ["TopMetal2", 4165.840, 1865.740],
+    ["TopMetal2", 4165.840, 1941.340],
+    ["TopMetal2", 4165.840, 2016.940],
+    ["TopMetal2", 4165.840, 2092.540],
+    ["TopMetal2", 4165.840, 2168.140],
+    ["TopMetal2", 4165.840, 2243.740],
+    ["TopMetal2", 4165.840, 2319.340],
+    ["TopMetal2", 4165.840, 2394.940],
+    ["TopMetal2", 4165.840, 2470.540],
+    ["TopMetal2", 4165.840, 2546.140],
+    ["TopMetal2", 4165.840, 2621.740],
+    ["TopMetal2", 4165.840, 2697.340],
+    ["TopMetal2", 4165.840, 2772.940],
+    ["TopMetal2", 4165.840, 2848.540],
+    ["TopMetal2", 4165.840, 2924.140],
+    ["TopMetal2", 4165.840, 2999.740],
+    ["TopMetal2", 4165.840, 3075.340],
+    ["TopMetal2", 4165.840, 3150.940],
+    ["TopMetal2", 4165.840, 3226.540],
+    ["TopMetal2", 4165.840, 3302.140]
+]
+sources.VSS = [
+    ["TopMetal2", 2.000, 31.340],
+    ["TopMetal2", 2.000, 106.940],
+    ["TopMetal2", 2.000, 182.540],
+    ["TopMetal2", 2.000, 258.140],
+    ["TopMetal2", 2.000, 333.740],
+    ["TopMetal2", 2.000, 409.340],
+    ["TopMetal2", 2.000, 484.940],
+    ["TopMetal2", 2.000, 560.540],
+    ["TopMetal2", 2.000, 636.140],
+    ["TopMetal2", 2.000, 711.740],
+    ["TopMetal2", 2.000, 787.340],
+    ["TopMetal2", 2.000, 862.940],
+    ["TopMetal2", 2.000, 938.540],
+    ["TopMetal2", 2.000, 1014.140],
+    ["TopMetal2", 2.000, 1089.740],
+    ["TopMetal2", 2.000, 1165.340],
+    ["TopMetal2", 2.000, 1240.940],
+    ["TopMetal2", 2.000, 1316.540],
+    ["TopMetal2", 2.000, 1392.140],
+    ["TopMetal2", 2.000, 1467.740],
+    ["TopMetal2", 2.000, 1543.340],
+    ["TopMetal2", 2.000, 1618.940],
+    ["TopMetal2", 2.000, 1694.540],
+    ["TopMetal2", 2.000, 1770.140],
+    ["TopMetal2", 2.000, 1845.740],
+    ["TopMetal2", 2.000, 1921.340],
+    ["TopMetal2", 2.000, 1996.940],
+    ["TopMetal2", 2.000, 2072.540],
+    ["TopMetal2", 2.000, 2148.140],
+    ["TopMetal2", 2.000, 2223.740],
+    ["TopMetal2", 2.000, 2299.340],
+    ["TopMetal2", 2.000, 2374.940],
+    ["TopMetal2", 2.000, 2450.540],
+    ["TopMetal2", 2.000, 2526.140],
+    ["TopMetal2", 2.000, 2601.740],
+    ["TopMetal2", 2.000, 2677.340],
+    ["TopMetal2", 2.000, 2752.940],
+    ["TopMetal2", 2.000, 2828.540],
+    ["TopMetal2", 2.000, 2904.140],
+    ["TopMetal2", 2.000, 2979.740],
+    ["TopMetal2", 2.000, 3055.340],
+    ["TopMetal2", 2.000, 3130.940],
+    ["TopMetal2", 2.000, 3206.540],
+    ["TopMetal2", 2.000, 3282.140],
+    ["TopMetal2", 4165.840, 31.340],
+    ["TopMetal2", 4165.840, 106.940],
+    ["TopMetal2", 4165.840, 182.540],
+    ["TopMetal2", 4165.840, 258.140],
+    ["TopMetal2", 4165.840, 333.740],
+    ["TopMetal2", 4165.840, 409.340],
+    ["TopMetal2", 4165.840, 484.940],
+    ["TopMetal2", 4165.840, 560.540],
+    ["TopMetal2", 4165.840, 636.140],
+    ["TopMetal2", 4165.840, 711.740],
+    ["TopMetal2", 4165.840, 787.340],
+    ["TopMetal2", 4165.840, 862.940],
+    ["TopMetal2", 4165.840, 938.540],
+    ["TopMetal2", 4165.840, 1014.140],
+    ["TopMetal2", 4165.840, 1089.740],
+    ["TopMetal2", 4165.840, 1165.340],
+    ["TopMetal2", 4165.840, 1240.940],
+    ["TopMetal2", 4165.840, 1316.540],
+    ["TopMetal2", 4165.840, 1392.140],
+    ["TopMetal2", 4165.840, 1467.740],
+    ["TopMetal2", 4165.840, 1543.340],
+    ["TopMetal2", 4165.840, 1618.940],
+    ["TopMetal2", 4165.840, 1694.540],
+    ["TopMetal2", 4165.840, 1770.140],
+    ["TopMetal2", 4165.840, 1845.740],
+    ["TopMetal2", 4165.840, 1921.340],
+    ["TopMetal2", 4165.840, 1996.940],
+    ["TopMetal2", 4165.840, 2072.540],
+    ["TopMetal2", 4165.840, 2148.140],
+    ["TopMetal2", 4165.840, 2223.740],
+    ["TopMetal2", 4165.840, 2299.340],
+    ["TopMetal2", 4165.840, 2374.940],
+    ["TopMetal2", 4165.840, 2450.540],
+    ["TopMetal2", 4165.840, 2526.140],
+    ["TopMetal2", 4165.840, 2601.740],
+    ["TopMetal2", 4165.840, 2677.340],
+    ["TopMetal2", 4165.840, 2752.940],
+    ["TopMetal2", 4165.840, 2828.540],
+    ["TopMetal2", 4165.840, 2904.140],
+    ["TopMetal2", 4165.840, 2979.740],
+    ["TopMetal2", 4165.840, 3055.340],
+    ["TopMetal2", 4165.840, 3130.940],
+    ["TopMetal2", 4165.840, 3206.540],
+    ["TopMetal2", 4165.840, 3282.140]
+]
+# end of the feed points
