@@ -84,6 +84,46 @@ Runs
      - 0
      - 0 (sign-off DRC, main rules), LVS clean
      - 4,319.04 x 3,454.92 um, column 32.3%
+   * - :doc:`L5 <lane_l5>`
+     - ``vtx_lane``
+     - ``61f41d4`` (frozen again, ``N_MULT`` = 3)
+     - GDS after the ECO, sign-off
+     - met (ECO round 3 read +0.071)
+     - 0
+     - met at every corner
+     - 0
+     - LVS clean; DRC running at this landing
+     - 1,564.92 um square, 54.65%
+   * - :doc:`T4 <top_t4>`
+     - ``vtx_fitter``
+     - ``61f41d4`` input unit, lanes of L4
+     - global route, stopped
+     - not judged
+     - not judged
+     - not judged
+     - 24
+     - not run
+     - 4,319.04 x 3,454.92 um
+   * - :doc:`T5 <top_t5>`
+     - ``vtx_fitter``
+     - ``61f41d4``, lanes of L5 before its ECO
+     - global route, stopped
+     - 0.000 after the tree (flow)
+     - 0
+     - met after the tree (flow)
+     - 37
+     - not run
+     - 4,167.84 x 3,333.96 um
+   * - :doc:`T6 <top_t6>`
+     - ``vtx_fitter``
+     - ``61f41d4``, lanes of L5
+     - GDS; ECO not finished; sign-off on the routed top
+     - -1.584 (sign-off)
+     - -25.22
+     - -0.056 at slow, -0.120 at fast
+     - 0
+     - 0 (router); decks not run at this landing
+     - 4,167.84 x 3,333.96 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's

@@ -9,41 +9,41 @@ twelve 512x64 single-port SRAMs, after the memory release withdrew the
 1024x64 macro. Hit words carry a (64,57) SEC-DED code and the configuration
 is triplicated.
 
-![Routed top with its four lanes, run T3](runs/images/top_t3_route.png)
+![Routed top with its four lanes, run T6](runs/images/top_t6_route.png)
 
-**Status: not signed off.** Both levels have been routed to GDS and judged by
-`signoff run` in both modes, the lane in one whole run and the top in two
-(every check but the decks, then DRC, LVS and `levels`, which wait for the
-lane's finished run). The items that sign-off or the project's own
-scripts still find open are listed under Closed and open below and in
-`signoff/pending`. The lane is 48,598 cells against an estimate of 17,000,
-because its covariance arithmetic needs four 32x32 multipliers. Figures come
-from the runs named in each row (records in `runs/`), on the RTL frozen at
-commit `b241c36` and the flow of the landing that adds this text.
+**Status: not signed off.** The lane of the RTL frozen at `61f41d4` (three
+multipliers) closes: its whole sign-off run L5 passes every check but those
+still running when this was written (see the table). The top (run T6) is
+routed on those lanes and judged before its ECO, which did not finish: it
+misses setup by 1.584 ns on the reorder buffer's write data, hold by up to
+0.120 ns into the reorder buffer's SRAM, and 386 slew and 219 capacitance
+limits. The items still open are listed under Closed and open below and in
+`signoff/pending`. Figures come from the runs named in each row (records in
+`runs/`) on the flow of the landing that adds this text.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner, routed lane | 8.333 ns, setup and hold met | setup WNS -0.025 ns (1 endpoint), hold met at every corner | L4, sign-off |
-| core clock, slow corner, routed top | 8.333 ns, setup and hold met | setup WNS -1.623 ns, TNS -52.67 ns (59 endpoints, the input unit's header check); hold met at every corner and mode | T3, sign-off |
-| readout, slow control clocks | 160 MHz, 40 MHz | setup and hold met in both modes | T3, sign-off |
-| slew, capacitance, fanout | Liberty limits | lane clean; top 17 slew, 43 capacitance and 1 fanout pins over, and one clock pin at 173.5 ps against the 150 ps clock slew limit | L4, T3, sign-off |
-| fit latency, sustained 12-hit workload | 1,200 cycles | 1,200 cycles, constant | bench `workload` |
-| multipliers per lane | planned 4, accepted 3 to 5 | 4 (the locked 1,200-cycle figure needs `II` = 3); 3 and 5 also build and match the model, 3 at 1,600 cycles and 42,444 cells | specification, lane harness |
-| lane cells | 17,000 estimate, 34,000 ceiling (51,000 in the synthesized netlist) | 48,598 logic cells, 7,248 flip-flops | L4 |
-| lane outline | square, 52% utilization | 1,625.40 um square, 47% placed, 53.18% routed | L4 |
-| top cells of its own | 14,000 estimate, 28,000 ceiling | 17,945 logic cells in the synthesized netlist (sign-off count) | T3 |
-| die | 1.25:1 | 4,319.04 x 3,454.92 um, 14.922 mm^2 | T3 |
-| channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T3, `make check-top-layout` |
-| static IR drop | 1.5% per level, 3% together | VDD: lane 0.135%, top 0.207%, 0.342% together (VSS 0.304%); both fed over all their pin shapes, so the top's figure is optimistic against a feed at the strap ends | L4, T3, `make ir-split` |
-| DRC, LVS | clean, no waiver | clean at both levels: the lane with the kit's extra rules, the top with its main rules and the lanes as black boxes checked in their own run | L4, T3, sign-off |
-| testbench | every run passes | 12 of 12 runs pass on RTL | sign-off `bench` |
-| coverage | 90% of lines and branches | top 98.6% of lines, 97.9% of branches; lane 99.8% and 99.7% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control logic | top 29 of 30, 19 of 20; lane 27 of 30, 16 of 20 | sign-off `mutants` |
-| scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 4 x 1,812 flops, top 22 chains) | `make scan-shift` |
-| four-state after reset | no control output unknown | none unknown over 600 cycles | `make four-state` |
-| flat timing across the hierarchy | every mode and corner met | setup -1.623 ns in `func` at slow, hold -0.064 ns at fast; lane registers clocked 0.30 to 0.59 ns before the top's | `make flat-timing` |
+| core clock, routed lane | 8.333 ns, setup and hold met at the slow corner, hold at the fast one, both modes | met at every corner and mode | L5, sign-off |
+| core clock, routed top | the same | setup WNS -1.584 ns, TNS -25.22 ns (44 endpoints, the reorder buffer's write data); hold -0.056 ns at slow, -0.120 ns at fast (write data into the reorder buffer's SRAM) | T6 before its ECO, sign-off |
+| readout, slow control clocks | 160 MHz, 40 MHz | setup and hold met in both modes | T6, sign-off |
+| slew, capacitance, fanout | Liberty limits | lane clean; top 386 slew and 219 capacitance pins over (long nets from the dispatcher's port registers and the candidate pins), fanout met | L5, T6, sign-off |
+| clock tree | clock-pin slew at most 150 ps at typical; port registers near their mean arrival | met at both levels (the `clk_sc` root split to a fanout of 8, registers on trunk nets moved to leaf buffers) | L5, T6, sign-off `clocks` |
+| fit latency, sustained 12-hit workload | 1,600 cycles (`N_MULT` = 3) | 1,600 cycles, constant | bench `workload` |
+| multipliers per lane | planned 4, accepted 3 to 5 | 3, the value nearest the size estimate; 4 and 5 also build and match the model | specification, lane harness |
+| context loop | closes within 24 cycles | every field written by age 23 at `N_MULT` 3, 4 and 5, checked at elaboration | lane harness |
+| lane cells | 17,000 estimate, 34,000 ceiling | 43,278 logic cells, 6,966 flip-flops | L5 |
+| lane outline | square, 52% utilization, at most 2.642 mm^2 | 1,564.92 um square, 2.449 mm^2 | L5 |
+| die | 1.25:1, at most 14.922 mm^2 | 4,167.84 x 3,333.96 um, 13.895 mm^2 | T6 |
+| channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T6 |
+| static IR drop | 1.5% per level, 3% together | lane and top within 1.5% each (sign-off `ir`); the top fed at both ends of its 88 TopMetal2 straps, the lane over its TopMetal1 pins | L5, T6, sign-off |
+| boundary skew at the lanes' port registers | 0.15 ns | after the tree, every lane within 0.05 ns of the top's facing registers (placement estimate) | T6 flow log |
+| DRC, LVS | clean, no waiver | lane LVS clean; lane DRC and the top's decks were still running at this landing | L5, T6 |
+| testbench | every run passes | 12 of 12 runs pass on RTL and on both netlists of each level | sign-off `bench`, `gatesim` |
+| coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | met at both levels; top 29 of 30 and 19 of 20 (survivors in the known gaps below) | sign-off, CI |
+| scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 1,742, 1,742, 1,741 and 1,741 flops) | `make scan-shift` |
+| four-state after reset | no control output unknown | none unknown | `make four-state`, T6 |
 | withdrawn 1024x64 SRAM | never instanced | not in any synthesized or final netlist | `make check-withdrawn-final` |
 
 ## Memories
