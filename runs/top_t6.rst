@@ -32,3 +32,33 @@ incremental global route of the 3,417 touched nets was still in maze routing
 (``GlobalRouter::endIncremental``) after 62 minutes of one thread, so the run
 was stopped. The top's ECO now repairs timing only, by sizing and pin swaps
 and hold buffers, in one round; the slew and capacitance misses stay open.
+
+Sign-off judged the routed top before its ECO (``-D top_variant=base``),
+every check but the decks and ``levels``, which wait for the lane's finished
+run:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -1.5843 ns, u_reorder_buffer.result_count_q[0]$_DFF_PN0_/Q
+        to u_reorder_buffer.u_write_data.q[81]$_DFF_PN0_/D; 44 of 10712 endpoints miss, by 25.22 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.11984 ns, u_reorder_buffer.u_write_data.q[121]$_DFF_PN0_/Q
+        to u_reorder_buffer.u_rob_bank1.u_macro/A_DIN[57]; 155 of 10703 endpoints miss, by 6.762 ns in all
+   fail slew/func/slow_1p08V_125C: 386 pins over; worst lane_input2138/A 3.275 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 219 pins over; worst u_dispatcher.u_in_data.q[104]$_DFF_PN0_/Q 523.6 fF (at most 300)
+   fail slow_1p08V_125C: 1 of 28769 loaded nets have no or partial parasitics (unrouted or open?): u_reg_file.u_tmr_noise2.copy_c\[8\]
+   SIGNOFF FAIL vtx_fitter (not signed off): 22 passed; failed: antenna, parasitics, clocks;
+        open: slack, electrical; not run: drc, lvs, levels
+
+The antenna and clock checks themselves passed; they fail only because
+``signoff/pending`` still held rows for the antenna net and the clock slew of
+run T3, which this run no longer has, so the rows were removed. Fanout, the
+clock-pin slew at the typical corner and the clock tree's port skew all
+pass, as do placement, routing, the grid, IR drop with the feed at the strap
+ends, power, equivalence, the RTL match, crossings, the bench, coverage,
+mutants and the gate-level runs. The header check of run T3 is gone from the
+worst paths. The hold misses are new: the write data register stands far
+from the reorder buffer's east bank, whose pins need more hold than its
+placement-time estimate gave.
+
+.. image:: images/top_t6_route.png
+   :width: 600
