@@ -56,9 +56,10 @@ clock-pin slew at the typical corner and the clock tree's port skew all
 pass, as do placement, routing, the grid, IR drop with the feed at the strap
 ends, power, equivalence, the RTL match, crossings, the bench, coverage,
 mutants and the gate-level runs. The header check of run T3 is gone from the
-worst paths. The hold misses are new: the write data register stands far
-from the reorder buffer's east bank, whose pins need more hold than its
-placement-time estimate gave.
+worst paths. The hold misses run from the reorder buffer's write data
+register to its east bank's data pins, which the flow's hold repair had met
+against its global-route estimates; the ECO that would have judged them on
+the extracted wires did not finish.
 
 .. image:: images/top_t6_route.png
    :width: 600
