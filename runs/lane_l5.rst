@@ -37,3 +37,58 @@ from a multiplier's result register through ``fanout22165``, a
 third round was stopped. The ECO now repairs setup by sizing and pin swaps
 only, which keep the routed wires, and buffers only where a slew or
 capacitance limit is broken; its rounds run again from the routed database.
+
+The second version's rounds, on the same routed database:
+
+.. code-block:: text
+
+   round 1: setup -0.545 ns, hold -0.163 ns, slew 0, capacitance 0
+   round 2: setup -0.238 ns, hold 0.037 ns, slew 0, capacitance 0
+   round 3: setup 0.071 ns, hold 0.048 ns, slew 0, capacitance 0
+
+Round 1 resized 18 cells and swapped 7 pins for setup and added hold
+buffers; the third round found nothing to repair. Its script then stopped on
+a ``return`` outside a procedure after writing its database, so the report
+and GDS steps of the ECO stage were run by hand with the corrected script and
+the stage's key recorded for it.
+
+Sign-off's whole run then passed:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed, 5208 s
+   SIGNOFF PASS vtx_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L4 (``N_MULT`` = 4)
+     - L5 (``N_MULT`` = 3)
+   * - logic cells, flip-flops
+     - 48,598, 7,248
+     - 43,276, 6,966
+   * - outline, routed utilization
+     - 1,625.40 um, 53.18%
+     - 1,564.92 um, 54.65%
+   * - setup at slow, hold at fast (sign-off)
+     - -0.025 ns, met
+     - +0.071 ns, +0.050 ns
+   * - IR drop (VDD), power at typical
+     - 0.135%
+     - 0.084%, 60.17 mW
+   * - port registers' clock latency at slow, spread
+     - 2.997 ns
+     - 3.163 ns, 0.201 ns
+   * - coverage, mutants
+     - 99.8% / 99.7%, 27 of 30, 16 of 20
+     - 99.8% / 99.7%, 26 of 30, 16 of 20
+
+The routed utilization is above the 47% to 53% band of the floorplan check,
+because the tree, the leaf buffers of the 443 registers that hung on trunk
+nets, and the hold and ECO repairs took more than the 17.5% that the outline
+allows for them.
+
+.. image:: images/lane_l5_route.png
+   :width: 500

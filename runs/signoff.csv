@@ -14,13 +14,18 @@ vtx_fitter,setup_slack_ns,-1.58434
 vtx_fitter,synth_cells,20510
 vtx_fitter,timed_endpoints,30937
 vtx_fitter,wire_length_um,4.97341e+06
-vtx_lane,bench_fit_latency_cycles,1200
-vtx_lane,cell_area_um2,1.06586e+06
-vtx_lane,core_area_um2,2.56871e+06
-vtx_lane,die_area_um2,2.64193e+06
-vtx_lane,hold_slack_ns,0.044014
+vtx_lane,bench_fit_latency_cycles,1600
+vtx_lane,cell_area_um2,999684
+vtx_lane,core_area_um2,2.3785e+06
+vtx_lane,die_area_um2,2.44897e+06
+vtx_lane,excepted_endpoints,13964
+vtx_lane,exceptions,10
+vtx_lane,hold_slack_ns,0.049798
+vtx_lane,max_delays_ns,58.333
+vtx_lane,multicycles,3
 vtx_lane,period_ns,8.333
-vtx_lane,power_mw,72.7469
-vtx_lane,setup_slack_ns,-0.024889
-vtx_lane,synth_cells,100803
-vtx_lane,wire_length_um,3.66118e+06
+vtx_lane,power_mw,60.1668
+vtx_lane,setup_slack_ns,0.071458
+vtx_lane,synth_cells,89943
+vtx_lane,timed_endpoints,42714
+vtx_lane,wire_length_um,3.37695e+06

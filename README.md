@@ -11,21 +11,21 @@ is triplicated.
 
 ![Routed top with its four lanes, run T6](runs/images/top_t6_route.png)
 
-**Status: not signed off.** The lane of the RTL frozen at `61f41d4` (three
-multipliers) closes: its whole sign-off run L5 passes every check but those
-still running when this was written (see the table). The top (run T6) is
-routed on those lanes and judged before its ECO, which did not finish: it
-misses setup by 1.584 ns on the reorder buffer's write data, hold by up to
-0.120 ns into the reorder buffer's SRAM, and 386 slew and 219 capacitance
-limits. The items still open are listed under Closed and open below and in
-`signoff/pending`. Figures come from the runs named in each row (records in
-`runs/`) on the flow of the landing that adds this text.
+**Status: the lane is signed off; the top is not.** The lane of the RTL
+frozen at `61f41d4` (three multipliers) gives SIGNOFF PASS in its whole
+sign-off run L5. The top (run T6) is routed on those lanes and judged before
+its ECO, which did not finish: it misses setup by 1.584 ns on the reorder
+buffer's write data, hold by up to 0.120 ns into the reorder buffer's SRAM,
+and 386 slew and 219 capacitance limits, and its decks and `levels` were
+still running at this landing. The items still open are listed under Closed
+and open below and in `signoff/pending`. Figures come from the runs named in
+each row (records in `runs/`) on the flow of the landing that adds this text.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, routed lane | 8.333 ns, setup and hold met at the slow corner, hold at the fast one, both modes | met at every corner and mode | L5, sign-off |
+| core clock, routed lane | 8.333 ns, setup and hold met at the slow corner, hold at the fast one, both modes | setup +0.071 ns at slow, hold +0.050 ns at fast, met at every corner and mode | L5, sign-off |
 | core clock, routed top | the same | setup WNS -1.584 ns, TNS -25.22 ns (44 endpoints, the reorder buffer's write data); hold -0.056 ns at slow, -0.120 ns at fast (write data into the reorder buffer's SRAM) | T6 before its ECO, sign-off |
 | readout, slow control clocks | 160 MHz, 40 MHz | setup and hold met in both modes | T6, sign-off |
 | slew, capacitance, fanout | Liberty limits | lane clean; top 386 slew and 219 capacitance pins over (long nets from the dispatcher's port registers and the candidate pins), fanout met | L5, T6, sign-off |
@@ -33,17 +33,20 @@ limits. The items still open are listed under Closed and open below and in
 | fit latency, sustained 12-hit workload | 1,600 cycles (`N_MULT` = 3) | 1,600 cycles, constant | bench `workload` |
 | multipliers per lane | planned 4, accepted 3 to 5 | 3, the value nearest the size estimate; 4 and 5 also build and match the model | specification, lane harness |
 | context loop | closes within 24 cycles | every field written by age 23 at `N_MULT` 3, 4 and 5, checked at elaboration | lane harness |
-| lane cells | 17,000 estimate, 34,000 ceiling | 43,278 logic cells, 6,966 flip-flops | L5 |
-| lane outline | square, 52% utilization, at most 2.642 mm^2 | 1,564.92 um square, 2.449 mm^2 | L5 |
+| lane cells | 17,000 estimate, 34,000 ceiling (51,000 in the synthesized netlist) | 43,276 logic cells (sign-off count), 6,966 flip-flops | L5 |
+| top cells of its own | 14,000 estimate, 28,000 ceiling | 18,216 logic cells (sign-off count) | T6 |
+| lane outline | square, 52% utilization, at most 2.642 mm^2 | 1,564.92 um square, 2.449 mm^2, 54.65% routed | L5 |
 | die | 1.25:1, at most 14.922 mm^2 | 4,167.84 x 3,333.96 um, 13.895 mm^2 | T6 |
 | channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T6 |
-| static IR drop | 1.5% per level, 3% together | lane and top within 1.5% each (sign-off `ir`); the top fed at both ends of its 88 TopMetal2 straps, the lane over its TopMetal1 pins | L5, T6, sign-off |
-| boundary skew at the lanes' port registers | 0.15 ns | after the tree, every lane within 0.05 ns of the top's facing registers (placement estimate) | T6 flow log |
-| DRC, LVS | clean, no waiver | lane LVS clean; lane DRC and the top's decks were still running at this landing | L5, T6 |
+| static IR drop | 1.5% per level, 3% together | VDD: lane 0.084%, top 0.352%, 0.436% together (VSS 0.467%); the top fed at both ends of its 88 TopMetal2 straps, the lane over its TopMetal1 pins | L5, T6, `make ir-split` |
+| boundary skew at the lanes' port registers | 0.15 ns | within 0.05 ns after the tree (placement estimate); routed, -0.054 to -0.271 ns at slow (two lanes over) and -0.025 to -0.080 ns at fast | T6, `make flat-timing` |
+| DRC, LVS | clean, no waiver | lane clean (the kit's extra rules); the top's decks were still running at this landing | L5, T6 |
 | testbench | every run passes | 12 of 12 runs pass on RTL and on both netlists of each level | sign-off `bench`, `gatesim` |
-| coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | met at both levels; top 29 of 30 and 19 of 20 (survivors in the known gaps below) | sign-off, CI |
+| coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | top 98.6% and 97.9%, 29 of 30 and 19 of 20; lane 99.8% and 99.7%, 26 of 30 and 16 of 20 | T6, L5, sign-off |
 | scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 1,742, 1,742, 1,741 and 1,741 flops) | `make scan-shift` |
 | four-state after reset | no control output unknown | none unknown | `make four-state`, T6 |
+| flat timing across the hierarchy | every mode and corner met | setup -1.584 ns at slow and hold -0.120 ns at fast, both inside the top (the reorder buffer); paths across the lane boundary and the configuration paths met | `make flat-timing`, T6 with L5 |
+| power, sustained workload, typical corner | no target | lane 60.17 mW, top's own logic 47.86 mW, so about 289 mW for the block; estimates, on the SRAM's typical-only model | L5, T6, sign-off `power` |
 | withdrawn 1024x64 SRAM | never instanced | not in any synthesized or final netlist | `make check-withdrawn-final` |
 
 ## Memories
@@ -128,46 +131,47 @@ netlist, is a lane of 1,564.92 x 1,564.92 um (2.449 mm^2) and a die of
 
 ## Closed and open
 
-Closed: specification, interface and design review (R1 to R14, S1 to S6),
-reference model, RTL of both levels (frozen), testbench passing on RTL with
-90% coverage and the mutant bars met at both levels, constraints by mode,
-both levels through placement, clock tree, routing, ECO and GDS on their
-designed floorplans, hand-off views, the scan flush through every chain and
-the four-state run on the routed netlists, the lane's configuration structure
-check, and CI. The gate-level runs of both levels failed in their whole
-sign-off runs (L4, T3) because a synchronized reset that powered up at 0 saw
-no edge at the bench's reset assertion; with the bench holding the resets
-released for three `clk_sc` cycles first, sign-off's gate-level check passes
-all 24 runs at both levels (run separately after the whole runs). The lane's
-sign-off run passed DRC (with the kit's extra
-rules), LVS, antennas, the power grid, IR drop, slew, capacitance, fanout and
-hold at every corner.
+Closed: specification, interface and design review (R1 to R14, S1 to S6, N1
+to N6), reference model, RTL of both levels (frozen again at `61f41d4`),
+testbench passing on RTL and on both netlists of each level, coverage and the
+mutant bars at both levels, constraints by mode, both levels through
+placement, clock tree, routing and GDS on their designed floorplans, the scan
+flush through every chain and the four-state run on the routed netlists, the
+lane's configuration structure check, the IR split with the top fed at its
+strap ends, and CI. The lane is signed off: run L5 gives SIGNOFF PASS, with
+setup met by 0.071 ns after three judged ECO rounds, DRC with the kit's extra
+rules and LVS clean. In the top's run T6 fanout, clock-pin slew, antennas,
+the clock tree and IR drop now pass, and the input unit's header check of run
+T3 is gone from the worst paths.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Lane setup at the slow corner misses by 0.025 ns on one endpoint (run L4).
-  A second ECO round would take it, but changes the lane's views and so
-  reruns the top.
-- Top setup at the slow corner misses by 1.623 ns on 59 endpoints (run T3),
-  in the input unit's header check into the queue's write pointer (35
-  cells). It needs a pipeline stage in the RTL.
-- The top's slew, capacitance and fanout: 17 pins at the antenna diodes
-  beside the lanes' inputs, 43 on buffers the ECO inserted, and the root of
-  the `clk_sc` tree with a fanout of 16. One clock pin has 173.5 ps of slew
-  at the typical corner against the 150 ps limit. One net breaks the antenna
-  rule.
-- Flat timing of the top with its lanes: -1.623 ns setup at slow, with
-  -1.519 ns from the configuration copies into the lanes, and -0.064 ns hold
-  at fast from a lane's output tag into the reorder buffer; the lanes'
-  registers are clocked 0.30 to 0.59 ns before the top's.
-- The lane's routed utilization is 53.18% against 52% planned and the
+- The top's ECO did not finish. Its electrical repair, and then its sizing
+  alone, each touched over 2,400 nets whose incremental global route was
+  still in maze routing after 40 to 60 minutes (run T6), so sign-off judged
+  the routed top before its ECO.
+- Top setup misses by 1.584 ns on 44 endpoints at the slow corner, on the
+  reorder buffer's write data, where single-drive NAND gates drive 0.2 pF of
+  routed wire; the ECO's sizing had reached -0.137 ns against its extraction.
+  Hold misses by 0.056 ns at slow and 0.120 ns at fast from the write data
+  register into the reorder buffer's east bank.
+- Top slew on 386 pins and capacitance on 219, mostly on long nets from the
+  dispatcher's port registers to the buffers beside the lanes' inputs and
+  from the candidate pins to the input unit.
+- One net of the top, `u_reg_file.u_tmr_noise2.copy_c[8]`, has partial
+  extracted parasitics although routing finds no open; the cause is not
+  known yet.
+- The boundary skew at the slow corner is -0.271 ns at `u_lane1` and
+  -0.156 ns at `u_lane2` against 0.15 ns: the lanes' clock pins are aligned
+  after the tree on placement estimates, and the routed clock nets drifted.
+- The lane's routed utilization is 54.65% against 52% planned and the
   floorplan check's band of 47% to 53%.
-- The IR drop of both levels is judged with the supplies fed over all their
-  pin shapes. Feed points at the ends of the top's TopMetal2 straps, as the
-  power plan has them, are not given to sign-off yet, so the top's 0.207% is
-  optimistic.
-- The top's `levels` check fails, because the lane's whole run L4 is not a
-  PASS (its setup miss above).
+- The top's DRC, LVS and `levels` were not judged at this landing.
+
+The flow's final report reads one nominal extraction for every corner, so
+it is optimistic against sign-off (the top: -0.89 ns against -1.584 ns); the
+ECO's rounds judge on sign-off's corner extraction instead, and there the
+lane's last round read +0.071 ns, as sign-off did.
 
 Known gaps in verification, found while writing the tests:
 
@@ -185,7 +189,6 @@ Known gaps in verification, found while writing the tests:
   loads at every edge. The macro's outputs change only at a read, so the
   register differs only before the bank's first read after a reset, and those
   slots hold no track.
-- No case has an empty z window (lower bound above the upper one).
 - The register port's held request and read data have no reset and come out
   unknown on the first scan unload.
 - The scan flush and the four-state run are zero-delay simulations; shift
