@@ -189,6 +189,12 @@ Known gaps in verification, found while writing the tests:
   loads at every edge. The macro's outputs change only at a read, so the
   register differs only before the bank's first read after a reset, and those
   slots hold no track.
+- At the lane's own level run L5 leaves eight mutants that no test catches
+  yet, and none has a better test so far: a saturation sign compare into
+  chi-square, bit 0 of the slot record's tag, the first stage of the lane's
+  reset synchronizer, a propagate bit of the reciprocal's refinement adder,
+  and in control logic the input unit's free-buffer and header-taken terms
+  and the sequencer's commit phase and finish condition.
 - The register port's held request and read data have no reset and come out
   unknown on the first scan unload.
 - The scan flush and the four-state run are zero-delay simulations; shift
