@@ -1,11 +1,12 @@
 Integration notes
 =================
 
-``vtx_fitter`` is delivered as a hard block of 4,319.04 x 3,454.92 um with its
+``vtx_fitter`` is delivered as a hard block of 4,167.84 x 3,333.96 um with its
 four lanes placed inside it. The chip sees the ports of :doc:`interface`, the
 views listed under Hand-off views, and a supply grid of TopMetal2 straps that
-the chip feeds at both ends. Figures below come from the top's run T3 and the
-lane's run L4 (see the run table) and are to be updated with those runs.
+the chip feeds at both ends. Figures below come from the top's run T6 and the
+lane's run L5 where so marked, and from the earlier runs T3 and L4 where the
+hand-off of the final databases has not been built yet.
 
 Placement
 ---------
@@ -30,7 +31,7 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 10 um wide, across the
-whole width of the block: 45 ``VDD`` and 46 ``VSS`` straps, each net at a pitch
+whole width of the block: 44 ``VDD`` and 44 ``VSS`` straps (T6), each net at a pitch
 of 75.6 um. Every strap is a pin over its whole length and ends at the west
 and east edges, where the chip's grid must feed it. The lanes take their
 supply from these straps through their own TopMetal1 pins.
@@ -47,32 +48,30 @@ take any of the block's 3%.
      - value
      - source
    * - power of the top's own logic and SRAMs
-     - 48.82 mW
-     - sign-off of T3, ``power``, workload test, ``func``, typical corner
+     - 47.86 mW
+     - sign-off of T6, ``power``, workload test, ``func``, typical corner
    * - power of one lane
-     - 72.75 mW
-     - sign-off of L4, ``power``, workload test, ``func``, typical corner
+     - 60.17 mW
+     - sign-off of L5, ``power``, workload test, ``func``, typical corner
    * - block, top and four lanes
-     - 339.81 mW, 283.2 mA at 1.2 V
+     - 288.5 mW, 240.4 mA at 1.2 V
      - sum of the two rows above
    * - current per ``VDD`` strap
-     - 6.29 mA, 3.15 mA at each end
-     - block current over 45 straps, fed equally at both ends
+     - 5.46 mA, 2.73 mA at each end
+     - block current over 44 straps, fed equally at both ends
    * - static IR drop in the top
-     - 0.207% (``VDD``), 0.205% (``VSS``)
-     - sign-off of T3, ``ir``, supplies fed over every pin shape
+     - 0.352% (``VDD``), 0.384% (``VSS``)
+     - sign-off of T6, ``ir``, fed at both ends of every strap
    * - static IR drop in a lane
-     - 0.135%
-     - sign-off of L4, ``ir``
+     - 0.084% (``VDD``), 0.083% (``VSS``)
+     - sign-off of L5, ``ir``
 
 The top's power figure holds no lane power, because the lane's Liberty views
 carry none, so the block total adds the lane's own run four times. Both runs
 time the workload test at the typical corner only, with the SRAM's typical
 Liberty model, and the per-strap current assumes an even share over the
 straps, which the lanes under some straps do not give. All these figures are
-estimates. The IR drop of T3 was computed with the supplies fed over every pin
-shape rather than at the strap ends, so it is optimistic against the feed that
-the chip gives.
+estimates.
 
 Clocks
 ------
@@ -81,42 +80,44 @@ The clock pins are on the south edge. The three clocks are independent, no
 clock is generated or divided inside the block, and no clock leaves it.
 Insertion delay is the mean clock arrival at the port registers, the registers
 that face the ports, and skew is the largest difference of one port register
-from that mean (sign-off of T3, ``clocks``, mode ``func``; ``shift`` gives the
+from that mean (sign-off of T6, ``clocks``, mode ``func``; ``shift`` gives the
 same figures).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - pin (layer, x of T3)
+     - pin (layer, x of T6)
      - port registers
      - corner
      - insertion delay
      - skew
    * - ``clk_core``
-     - Metal2, 2,189.76 um
-     - 275
+     - Metal2, 2,113.92 um
+     - 276
      - slow / typ / fast
-     - 4.610 / 2.934 / 2.031 ns
-     - 0.262 / 0.164 / 0.119 ns
+     - 4.690 / 2.995 / 2.079 ns
+     - 0.232 / 0.159 / 0.134 ns
    * - ``clk_ro``
-     - Metal4, 2,190.72 um
+     - Metal4, 2,114.88 um
      - 288
      - slow / typ / fast
-     - 0.594 / 0.379 / 0.259 ns
-     - 0.015 / 0.013 / 0.012 ns
+     - 0.692 / 0.440 / 0.302 ns
+     - 0.113 / 0.071 / 0.050 ns
    * - ``clk_sc``
-     - Metal2, 2,191.68 um
+     - Metal2, 2,115.84 um
      - 67
      - slow / typ / fast
-     - 0.437 / 0.282 / 0.192 ns
-     - 0.019 / 0.020 / 0.024 ns
+     - 0.462 / 0.292 / 0.197 ns
+     - 0.006 / 0.005 / 0.005 ns
 
 ``clk_core`` reaches the four lanes through the top's tree. The lanes' own
-trees take 2.997 / 1.946 / 1.366 ns (slow / typ / fast) to their stream port
-registers (L4, ``vtx_lane_port_latency.txt``), and the top delays each lane's
+trees take 3.163 / 2.055 / 1.444 ns (slow / typ / fast) to their stream port
+registers (L5, ``vtx_lane_port_latency.txt``), and the top delays each lane's
 clock pin so that these registers meet the top's registers on the other side
-at the mean (Specification, Clocking at the lane boundary).
+at the mean (Specification, Clocking at the lane boundary). In run T6 the
+routed boundary skew is -0.054 to -0.271 ns at the slow corner, above the
+0.15 ns budget on two lanes, and -0.025 to -0.080 ns at the fast corner.
 
 Port budgets
 ------------
