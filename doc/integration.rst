@@ -21,9 +21,9 @@ The abstract obstructs Metal1 to TopMetal1 over the whole outline, and
 TopMetal2 everywhere but on the supply straps, so no chip wire may cross the
 block. Signal pins are 0.2 x 1 um shapes on Metal2 to Metal5 at the outline.
 The block's cells stop 10.08 um inside the west and east edges and 11.34 um
-inside the south and north edges (core area of T3).
+inside the south and north edges (core area of T6).
 
-The outermost straps lie 26.34 um inside the south edge and 16.58 um inside
+The outermost straps lie 26.34 um inside the south edge and 26.82 um inside
 the north edge. Chip TopMetal2 lines wider than 5 um that run beside them for
 more than 50 um must keep the kit's 5 um (TM2.bR) from them.
 
