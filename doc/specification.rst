@@ -401,8 +401,10 @@ At RTL freeze the outline is therefore:
      - 3,333.96 um
      - 13.895 mm^2 (1.250:1)
 
-The lane's utilization is 47% after placement and rises to about 53% with the
-clock tree, hold buffers and the ECO's repairs, against the 52% planned.
+The lane's utilization is 46% after placement (design area over the core, run
+L5) and rises to 54.65% with the clock tree, its leaf buffers, hold buffers
+and the ECO's repairs, against the 52% planned; the 17.5% that the formula
+allows for the tree and repair is short by about 2.6 points of the core.
 
 The north band carries the candidate and fitted-track streams, 131 wires
 each. Over 80 um it gives 166 to 190 tracks on each of Metal3 and Metal5 (at
