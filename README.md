@@ -72,9 +72,8 @@ configuration structure check, the top's synthesis on views of that lane and
 committed vectors against their generator, `--only lock,design,bench` on the
 lane, the upset tests and the defect cases of the project's own measurement
 scripts. A global placement is not legal yet, so there the cell legality and
-keep-out checks wait for the full flow. CI took 17 minutes in a fresh clone
-of `b0d1201` (its lane checks then failed on unlegalized cells, which the
-checks now leave to the full flow).
+keep-out checks wait for the full flow. CI passed all 11 steps in a fresh
+clone of `4cca75a` in about 11 minutes, the top's sign-off group taking 10.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs
 included, runs `signoff run` on the lane and then on the top, and runs every
