@@ -194,6 +194,10 @@ Known gaps in verification, found while writing the tests:
   reset synchronizer, a propagate bit of the reciprocal's refinement adder,
   and in control logic the input unit's free-buffer and header-taken terms
   and the sequencer's commit phase and finish condition.
+- The bench's monitor of the fit settings sees them only through the
+  register port (a read-back must equal the last write made with every lane
+  disabled), because sign-off refuses a bench that reaches the lanes'
+  `cfg_*` ports; a change on those wires between two reads is not seen.
 - The register port's held request and read data have no reset and come out
   unknown on the first scan unload.
 - The scan flush and the four-state run are zero-delay simulations; shift
