@@ -92,7 +92,7 @@ Runs
      - 0
      - met at every corner
      - 0
-     - LVS clean; DRC running at this landing
+     - 0 (sign-off DRC with extra rules), LVS clean
      - 1,564.92 um square, 54.65%
    * - :doc:`T4 <top_t4>`
      - ``vtx_fitter``
@@ -122,7 +122,7 @@ Runs
      - -25.22
      - -0.056 at slow, -0.120 at fast
      - 0
-     - 0 (router); decks not run at this landing
+     - 0 (sign-off DRC, main rules), LVS clean
      - 4,167.84 x 3,333.96 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all

@@ -35,7 +35,9 @@ and hold buffers, in one round; the slew and capacitance misses stay open.
 
 Sign-off judged the routed top before its ECO (``-D top_variant=base``),
 every check but the decks and ``levels``, which wait for the lane's finished
-run:
+run; those passed in a run of their own once the lane's run L5 had passed
+(DRC with the kit's main rules in 2,198 s, the lanes and SRAMs as black
+boxes):
 
 .. code-block:: text
 
@@ -48,10 +50,15 @@ run:
    fail slow_1p08V_125C: 1 of 28769 loaded nets have no or partial parasitics (unrouted or open?): u_reg_file.u_tmr_noise2.copy_c\[8\]
    SIGNOFF FAIL vtx_fitter (not signed off): 22 passed; failed: antenna, parasitics, clocks;
         open: slack, electrical; not run: drc, lvs, levels
+   PASS  lvs          11 of 11 items passed, 880 s
+   PASS  drc          3 of 3 items passed, 2198 s
+   FAIL  levels       1 of 2 items passed
+        fail pending/*: nothing fails under the pending row vtx_fitter:levels: remove the row
 
-The antenna and clock checks themselves passed; they fail only because
-``signoff/pending`` still held rows for the antenna net and the clock slew of
-run T3, which this run no longer has, so the rows were removed. Fanout, the
+The antenna, clock and ``levels`` checks themselves passed; they fail only
+because ``signoff/pending`` still held rows for the antenna net, the clock
+slew and the lane's run of run T3, which this run no longer has, so the rows
+were removed. Fanout, the
 clock-pin slew at the typical corner and the clock tree's port skew all
 pass, as do placement, routing, the grid, IR drop with the feed at the strap
 ends, power, equivalence, the RTL match, crossings, the bench, coverage,

@@ -16,8 +16,7 @@ frozen at `61f41d4` (three multipliers) gives SIGNOFF PASS in its whole
 sign-off run L5. The top (run T6) is routed on those lanes and judged before
 its ECO, which did not finish: it misses setup by 1.584 ns on the reorder
 buffer's write data, hold by up to 0.120 ns into the reorder buffer's SRAM,
-and 386 slew and 219 capacitance limits, and its decks and `levels` were
-still running at this landing. The items still open are listed under Closed
+and 386 slew and 219 capacitance limits. Its DRC, LVS and `levels` pass. The items still open are listed under Closed
 and open below and in `signoff/pending`. Figures come from the runs named in
 each row (records in `runs/`) on the flow of the landing that adds this text.
 
@@ -40,7 +39,7 @@ each row (records in `runs/`) on the flow of the landing that adds this text.
 | channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T6 |
 | static IR drop | 1.5% per level, 3% together | VDD: lane 0.084%, top 0.352%, 0.436% together (VSS 0.467%); the top fed at both ends of its 88 TopMetal2 straps, the lane over its TopMetal1 pins | L5, T6, `make ir-split` |
 | boundary skew at the lanes' port registers | 0.15 ns | within 0.05 ns after the tree (placement estimate); routed, -0.054 to -0.271 ns at slow (two lanes over) and -0.025 to -0.080 ns at fast | T6, `make flat-timing` |
-| DRC, LVS | clean, no waiver | lane clean (the kit's extra rules); the top's decks were still running at this landing | L5, T6 |
+| DRC, LVS | clean, no waiver | clean at both levels: the lane with the kit's extra rules, the top with its main rules and the lanes as black boxes checked in their own run; the top's `levels` passes on the lane's run L5 | L5, T6, sign-off |
 | testbench | every run passes | 12 of 12 runs pass on RTL and on both netlists of each level | sign-off `bench`, `gatesim` |
 | coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | top 98.6% and 97.9%, 29 of 30 and 19 of 20; lane 99.8% and 99.7%, 26 of 30 and 16 of 20 | T6, L5, sign-off |
 | scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 1,742, 1,742, 1,741 and 1,741 flops) | `make scan-shift` |
@@ -141,7 +140,8 @@ strap ends, and CI. The lane is signed off: run L5 gives SIGNOFF PASS, with
 setup met by 0.071 ns after three judged ECO rounds, DRC with the kit's extra
 rules and LVS clean. In the top's run T6 fanout, clock-pin slew, antennas,
 the clock tree and IR drop now pass, and the input unit's header check of run
-T3 is gone from the worst paths.
+T3 is gone from the worst paths. The top's DRC (the kit's main rules), LVS
+and `levels` pass in a run of their own after the lane's whole run.
 
 Open, each listed with its figure in `signoff/pending`:
 
@@ -165,7 +165,6 @@ Open, each listed with its figure in `signoff/pending`:
   after the tree on placement estimates, and the routed clock nets drifted.
 - The lane's routed utilization is 54.65% against 52% planned and the
   floorplan check's band of 47% to 53%.
-- The top's DRC, LVS and `levels` were not judged at this landing.
 
 The flow's final report reads one nominal extraction for every corner, so
 it is optimistic against sign-off (the top: -0.89 ns against -1.584 ns); the
