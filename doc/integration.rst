@@ -250,11 +250,23 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own clock, so the chip's reset controller need not align
-it to a clock, but the clocks must run while it is held. No release order is
-required. ``reg_ack`` stays low while either side of the register port is in
-reset, so a register access may start once both ``rst_core_n`` and
-``rst_sc_n`` are released. While ``test_mode`` is 1 the reset pins drive the
-block's resets directly.
+it to a clock, but the clocks must run while it is held. While ``test_mode``
+is 1 the reset pins drive the block's resets directly.
+
+No release order is required. Each domain leaves reset on its own, and either
+of ``rst_core_n`` and ``rst_sc_n`` holds both ends of the register port, which
+leaves reset after the later of the two. A register request may already be
+raised while a reset is held. It is taken once the port leaves reset, and
+``reg_ack`` stays low until then. ``cand_ready`` and ``fit_valid`` stay low
+until the core is out of reset (Interface and behaviour, Streams), so the
+track finder and the link formatter need no wait of their own. ``rst_ro_n`` affects the
+pass-through alone and may be released at any time.
+
+``rst_core_n`` returns ``CTRL`` to 0xF and the fit settings to their reset
+values, and ``rst_sc_n`` keeps both. Candidates that arrive after a core reset
+are therefore fitted with the reset values until the settings are changed as
+below, and a chip that uses other settings must repeat that sequence after
+every core reset.
 
 Changing the fit settings
 -------------------------
@@ -263,10 +275,26 @@ The fit settings (``NOISE0`` to ``ZWIN_HI``) are written only while every lane
 is disabled and the block is idle. Otherwise the write is ignored and sets
 ``STATUS`` bit 1. The slow-control master changes them as follows:
 
-#. Write 0 to ``CTRL`` to disable every lane.
+#. Read ``CTRL`` and keep its value, then write 0 to ``CTRL`` to disable
+   every lane.
 #. Read ``STATUS`` until bit 0 (idle) is 1.
+#. Write 0x2 to ``STATUS`` to clear a rejection left from earlier.
 #. Write the fit settings.
-#. Write 0xF to ``CTRL`` to enable the lanes again.
+#. Read ``STATUS``. If bit 1 is 1, a setting was rejected and the sequence
+   is repeated from the first step.
+#. Write the kept value to ``CTRL`` (0xF after a core reset) to enable the
+   lanes again.
+
+The block is idle only once the tracks already dispatched have been taken at
+``fit_*``, so a link formatter that holds ``fit_ready`` low keeps the second
+step waiting. While the lanes are disabled the queue goes on taking candidates
+until it holds 512 beats, and ``cand_ready`` then stays low until the lanes
+are enabled again. These candidates are fitted with the new settings. The
+top times the configuration paths into the lanes over two ``clk_core``
+cycles, and every register access takes far longer than that, so the lanes
+may be enabled in the access right after the last settings write. An access
+that a reset of the register port meets gets no acknowledge and is repeated
+(Interface and behaviour, Resets).
 
 Test
 ----
@@ -313,7 +341,8 @@ check uses them for the chip wire up to each pin. The metal inside the block
 between the pin and the cell is not given (no ``ANTENNAPARTIALMETALAREA``),
 so that wire rests on the block's own sign-off, which found one net over the
 antenna ratio in T3, inside the block and not at a port. Inputs
-``reg_wdata[31:16]`` have no gate behind them.
+``reg_wdata[31:16]`` have no gate behind them. The kit's stricter antenna deck
+has not been run on the top's GDS.
 
 Estimates
 ---------
@@ -464,11 +493,3 @@ fails on any of the following:
 * views written from another database than the final one, or timed without
   its SPEF, a netlist or SPEF of another design, or a lane without its port
   register latency at every corner.
-
-``make handoff-defects`` shows the check failing on copies of a level's folder
-with one defect each: libraries of one name, a missing constraint file,
-estimated parasitics, views of the placed database, a top pin moved to the
-east edge, a lane pin of the wrong direction, a missing abstract pin, a
-Liberty pin and a pin's arcs removed, a GDS top cell renamed, a shape beyond
-the outline, an SDC naming a missing port, top obstructions short of the
-north edge, ``VDD`` on TopMetal1, and a missing latency corner.

@@ -568,15 +568,18 @@ Registers
 The register port is a four-phase handshake on ``clk_sc``. The requester
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable,
 and holds them until ``reg_ack`` rises. After a read, ``reg_rdata`` is valid
-while ``reg_ack`` is high. ``reg_rdata`` changes only in the cycle in which
-``reg_ack`` rises, and is 0 from a reset of either domain until the next
-access is acknowledged. The requester then lowers ``reg_req``, and
-``reg_ack`` falls after it. A new request must wait until ``reg_ack`` is low.
+while ``reg_ack`` is high. After a write it holds the value that the addressed
+register had before the write (0 for an address not listed). ``reg_rdata``
+changes only in the cycle in which ``reg_ack`` rises, and is 0 from a reset of
+either domain until the next access is acknowledged. The requester then
+lowers ``reg_req``, and ``reg_ack`` falls after it. A new request must wait until ``reg_ack`` is low.
 Each access crosses into ``clk_core`` and back, so it takes about 12 cycles of
 ``clk_sc``.
 
-Addresses are byte addresses of 32-bit registers. An address not listed reads
-as 0, and a write to it is ignored and acknowledged. Bits not listed read as 0.
+Addresses are byte addresses of 32-bit registers. All 16 address bits are
+decoded, so an address that is not a multiple of 4 (0x0011, for example) is
+not listed. An address not listed reads as 0, and a write to it is ignored and
+acknowledged. Bits not listed read as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -687,17 +690,22 @@ The guarded registers hold the fit settings. A write to one of them is taken
 only while ``CTRL[3:0]`` is 0 and ``STATUS`` bit 0 is 1. Otherwise the write is
 ignored, acknowledged as usual, and sets ``STATUS`` bit 1. So a track is
 always fitted with one setting. To change settings, clear ``CTRL``, read
-``STATUS`` until bit 0 is 1, write, and set ``CTRL`` again.
+``STATUS`` until bit 0 is 1, write, and set ``CTRL`` again. ``CTRL`` resets
+to 0xF, so the first settings after ``rst_core_n`` are written the same way.
+Only a rejected fit-settings write sets ``STATUS`` bit 1.
 
 ``STATUS`` bit 0 is 1 when no lane holds a track, no reorder-buffer slot is
 allocated and the output path is empty. Candidates may still wait in the
 queue, and a header that the dispatcher holds while it waits for a lane does
 not count, so the procedure above cannot hang.
 
-The counters count up by one per event and wrap at 2^32. ``CNT_CORRECTED`` and
-``CNT_UNCORRECTABLE`` count the decodes at the input described under Framing
-and every read of a hit word in a lane. Each hit word is read four times (two forward and two
-backward slots), so one stored word with a single error adds 4.
+The counters count up by one per event and wrap at 2^32. They never
+saturate, cannot be written and are cleared only by ``rst_core_n``. A counter
+takes an event one to three ``clk_core`` cycles after the event is seen at a
+port or in a lane. ``CNT_CORRECTED`` and ``CNT_UNCORRECTABLE`` count the
+decodes at the input described under Framing and every read of a hit word in
+a lane. Each hit word is read four times (two forward and two backward
+slots), so one stored word with a single error adds 4.
 
 Each configuration bit is held in three flip-flops. Each copy has its own
 majority voter over the three copies and loads the voted value every cycle,
@@ -740,6 +748,70 @@ Order where requests meet
    * - register port
      - read and write
      - cannot meet: one access at a time
+   * - register port
+     - a new request (a write, for example) while ``reg_ack`` is still high
+       after a read
+     - not taken: the port keeps ``reg_ack`` high until a ``clk_sc`` edge
+       finds ``reg_req`` low, lowers ``reg_ack`` at the next edge and only
+       then takes a request. ``reg_rdata`` keeps the read data until the next
+       access is acknowledged
+   * - register port
+     - ``reg_write``, ``reg_addr`` or ``reg_wdata`` changed during an access
+     - the port takes them at the ``clk_sc`` edge after the one that first
+       registers ``reg_req`` high, and later changes do not affect the access
+   * - register port
+     - ``reg_req`` lowered before ``reg_ack`` rises
+     - the access is still made, and ``reg_ack`` is then high for one
+       ``clk_sc`` cycle
+   * - register file
+     - write to a counter, to ``STATUS`` bit 0 or to an address not listed
+     - ignored and acknowledged, with ``STATUS`` bit 1 unchanged
+   * - fit settings
+     - write while a lane is enabled or ``STATUS`` bit 0 is 0
+     - rejected as under Registers. ``cfg_*`` keep their values, so tracks
+       in flight finish with the settings they started with
+   * - fit settings
+     - write taken while candidates wait in the queue or the dispatcher holds
+       a header
+     - those candidates are fitted with the new settings
+   * - lane enable (``CTRL``)
+     - write while the dispatcher sends a candidate
+     - a candidate holds its reorder-buffer slot from the header on and is
+       sent whole, whether or not its lane is still enabled. A header refused
+       by its lane goes again to the same lane when no other enabled lane has
+       a free track buffer
+   * - lane enable (``CTRL``)
+     - write that disables the lane chosen for the next candidate
+     - a candidate whose dispatch starts in the first ``clk_core`` cycle after
+       the register file takes the write can still go to that lane. From the
+       write's acknowledge on, a disabled lane gets no new candidate
+   * - lane enable (``CTRL``)
+     - write while a lane holds tracks
+     - the lane finishes them and its results leave at ``fit_*`` in order. A
+       lane enabled again can take the next candidate
+   * - ``STATUS`` bit 0
+     - read while the last track leaves
+     - bit 0 rises one ``clk_core`` cycle after the last beat of the last
+       track is taken at ``fit_*``
+   * - reorder buffer
+     - ``fit_ready`` low while all 256 slots are allocated
+     - ``fit_valid``, ``fit_data`` and ``fit_last`` hold the head beat, at
+       most two more beats wait behind it, and the head read stops. Every
+       lane result still goes into its own slot, so ``fit_ready`` never holds
+       back ``out_ready`` or a lane. The dispatcher allocates no slot, holds
+       the next header and stops reading the queue once its four-word buffer
+       is full. The lanes finish what they hold and fall idle. The queue
+       takes beats until ``cand_ready`` falls as under Framing. Each track that
+       leaves once ``fit_ready`` rises frees a slot for the next candidate
+   * - counters
+     - read in the ``clk_core`` cycle in which a counter changes
+     - the read returns the count before the change, and the next read shows
+       it. All 32 bits are taken in one cycle and held while they cross to
+       ``clk_sc``, so a read never mixes two counts
+   * - counters
+     - events that carry a count past 2^32 - 1
+     - the count wraps modulo 2^32, also when several events in one cycle
+       carry it past, and no counter saturates
 
 Resets
 ------
@@ -764,18 +836,63 @@ the synchronized resets directly.
    * - ``rst_sc_n``
      - 100 ns (4 ``clk_sc`` cycles)
      - the ``clk_sc`` side of the register port and both ends of its handshake;
-       configuration and counters are kept
+       ``CTRL``, ``STATUS``, the fit settings and the counters are kept
    * - ``rst_ro_n``
      - 25 ns (4 ``clk_ro`` cycles)
      - the three pass-through stages, which read 0
 
-No port takes a transfer while the logic behind it is in reset. ``reg_ack``
-stays low while either side of the register port is in reset, and an access
-in flight when a reset arrives is lost without an acknowledge, so the
-requester must drop ``reg_req`` and ask again. The held address and data of
-the register crossing are not reset. Tracks in flight when ``rst_core_n``
-arrives are lost, and a candidate in mid-transfer is dropped up to the next
-header beat.
+No port takes a transfer while the logic behind it is in reset. Tracks in
+flight when ``rst_core_n`` arrives are lost, and a candidate in mid-transfer
+is dropped up to the next header beat.
+
+Either of ``rst_core_n`` and ``rst_sc_n`` resets both ends of the register
+port at once, each end through a synchronizer in its own clock, so the two
+ends never hold the handshake in different phases. ``reg_ack`` and
+``reg_rdata`` are 0 while either end is in reset. The outcome for an access
+that a reset meets is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset arrives
+     - outcome
+   * - while the request waits for the core
+     - the access is lost without an acknowledge and never reaches the
+       register file
+   * - after the register file has taken a write, before ``reg_ack`` rises
+     - no acknowledge. The write stays in effect after ``rst_sc_n`` and is
+       cleared with the rest of the configuration by ``rst_core_n``
+   * - while ``reg_ack`` is high
+     - ``reg_ack`` and ``reg_rdata`` fall, and the access itself is complete
+   * - while ``reg_req`` is held high
+     - the port keeps no record of the access. Once its ``clk_sc`` end leaves
+       reset it takes ``reg_req`` as a new request, with the direction,
+       address and data present then. A fit-settings write repeated in this
+       way after ``rst_core_n`` is rejected and sets ``STATUS`` bit 1,
+       because ``CTRL`` is 0xF again
+
+The requester therefore repeats an access that a reset met, either by
+holding ``reg_req`` or by dropping it and asking again. The held direction,
+address and data of the crossing and its held read data are not reset. Each
+access loads them before they are used, so no value from before a reset
+reaches the register file or ``reg_rdata``.
+
+The ``clk_core`` end of the port leaves reset two ``clk_core`` edges after the
+later of ``rst_core_n`` and ``rst_sc_n`` rises, and the ``clk_sc`` end two
+``clk_sc`` edges after it, so the core end is ready first while both clocks
+run. A request that is already high when the ``clk_sc`` end leaves reset, or
+that rises in its first cycle, is registered at the next ``clk_sc`` edge and
+then handled as any other, so no request is lost. The first access after
+``rst_core_n`` finds ``CTRL`` and the fit settings at their reset values,
+while ``STATUS`` and the counters already follow any candidates taken since
+the release.
+
+Beats that ``cand_*`` takes in the first cycles after ``rst_core_n`` wait in
+the queue until the lanes, which leave their own reset two ``clk_core`` cycles
+after the top, report a free track buffer. ``rst_ro_n`` touches neither the
+register port nor the core. After it, ``pass_out`` stays 0 until the third
+``clk_ro`` edge after the synchronized release, and the first word to come
+through is the one registered at the first edge after the release.
 
 Pass-through
 ------------
@@ -857,3 +974,10 @@ Every lane port but ``cfg_*`` is registered inside the lane. The lane takes a
 candidate only into a free track buffer, and keeps ``in_ready`` low while none
 is free. It chooses the lowest-numbered context with no track, or else the
 lowest-numbered context whose second buffer is free.
+
+The lane stores no ``cfg_*`` value and reads each one in the slots that use
+it, so the ``cfg_*`` inputs must stay constant while ``stat_busy`` is 1 and
+for two cycles before a header is offered on ``in_*``, because the top times
+the paths into them over two cycles. A change while a track is in flight would
+reach that track's later slots and give a result of mixed settings. In
+``vtx_fitter`` the register file's write guard keeps to this rule.
