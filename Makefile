@@ -97,7 +97,7 @@ lane-final: lane-route
 		-- $(LANE_ORFS) do-finish do-gds
 
 # ECO of one level: $(1) flow command, $(2) routed results, $(3) ECO
-# results, $(4) its logs and reports, $(5) flow SDC. Each round repairs the
+# results, $(4) its logs and reports, $(5) flow SDC, $(6) ECO script. Each round repairs the
 # routed database of the round before against its own extraction, and the
 # rounds stop once a round finds nothing to repair.
 ECO_ROUNDS ?= 3
@@ -111,7 +111,7 @@ define eco_steps
 		$(1) FLOW_VARIANT=eco NUM_CORES=8 \
 			run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract_$$round || exit 1; \
 		$(1) FLOW_VARIANT=eco NUM_CORES=8 FLOW_CTS_SDC=$(abspath $(5)) ECO_ROUND=$$round ECO_ELECTRICAL=$(ECO_ELECTRICAL) \
-			run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
+			run RUN_SCRIPT=$(6) RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
 		if [ -f $(3)/6_0_eco_clean ]; then break; fi; \
 		if [ $$round -lt $(ECO_ROUNDS) ]; then \
 			mv $(3)/6_1_fill.odb $(3)/6_final.odb; \
@@ -132,7 +132,7 @@ lane-eco: lane-final
 		-- $(MAKE) --no-print-directory lane-eco-steps
 
 lane-eco-steps:
-	$(call eco_steps,$(LANE_ORFS),$(LANE_RESULTS),$(LANE_ECO_RESULTS),$(LANE_ECO_DIRS),$(LANE_SDC))
+	$(call eco_steps,$(LANE_ORFS),$(LANE_RESULTS),$(LANE_ECO_RESULTS),$(LANE_ECO_DIRS),$(LANE_SDC),$(CURDIR)/flow/common/eco.tcl)
 
 # checks on the placed lane
 LANE_CHECK_ODB = $(LANE_RESULTS)/3_place.odb

@@ -490,9 +490,15 @@ Clocking at the lane boundary
 A stream path across the boundary starts or ends at a port register inside
 the lane (the registers behind ``in_*`` and ahead of ``out_*``). The lane's
 run measures the clock latency at those registers at each corner and passes it
-on with the lane's views. After the top's clock tree is built, each lane's
-clock pin is delayed by buffers until the mean latency of its port registers
-equals the mean latency of the top registers on the other side of its streams.
+on with the lane's views. The latency is timed from the lane's clock pin with
+no driving cell, because the top's own buffer drives that pin and an assumed
+driver would count a second buffer delay. After the top's clock tree is
+built, each lane's clock pin is delayed by buffers until the mean latency of
+its port registers equals the mean latency of the top registers on the other
+side of its streams. The estimate of the placed wires does not hold to the
+routed ones, so each round of the top's ECO measures the same difference on
+the extracted wires and resizes or adds the buffer beside each lane's clock
+pin until it is within 0.04 ns.
 The boundary skew, the difference of those two means, is budgeted at 0.15 ns
 at every corner and mode. This keeps hold from a lane output into the
 reorder buffer above the 50 ps hold uncertainty at the fast corner, where a

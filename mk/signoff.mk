@@ -1,7 +1,8 @@
 # The whole sign-off rebuilds both levels to GDS, judges the lane and then the
 # top with the signoff command, and runs the project's own scripts. It takes
-# hours, so it runs outside CI. Every part runs even after a failure, and the
-# target fails at the end if any part failed.
+# hours, so it runs outside CI. The top is built while the lane's sign-off
+# runs, since it needs only the lane's routed database. Every part runs even
+# after a failure, and the target fails at the end if any part failed.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS = 4
 
@@ -13,7 +14,16 @@ SIGNOFF_DEFECTS = check-defects check-measure-defects scan-shift-defects \
 .PHONY: signoff signoff-lane signoff-top check-withdrawn-final
 signoff:
 	@failed=""; \
-	for part in signoff-lane signoff-top $(SIGNOFF_SCRIPTS) $(SIGNOFF_DEFECTS); do \
+	echo "signoff: lane-eco"; \
+	$(MAKE) --no-print-directory lane-eco || failed="$$failed lane-eco"; \
+	echo "signoff: signoff-lane, log in $(BUILD)/signoff-lane.log"; \
+	mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory signoff-lane > $(BUILD)/signoff-lane.log 2>&1 & lane=$$!; \
+	echo "signoff: top-eco"; \
+	$(MAKE) --no-print-directory top-eco || failed="$$failed top-eco"; \
+	wait $$lane || failed="$$failed signoff-lane"; \
+	cat $(BUILD)/signoff-lane.log; \
+	for part in signoff-top $(SIGNOFF_SCRIPTS) $(SIGNOFF_DEFECTS); do \
 		echo "signoff: $$part"; \
 		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \

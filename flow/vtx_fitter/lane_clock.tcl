@@ -22,6 +22,7 @@ if {![string is double -strict $port_latency]} {
 }
 
 set tolerance 0.04
+set ::lane_clock_gap [dict create]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -29,6 +30,14 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_pin [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
     dict set ::clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
+}
+
+# the flow judges the alignment on placement estimates, the ECO on the
+# extracted wires that it has read, which an estimate would replace
+proc lane_clock_parasitics {} {
+    if {![info exists ::lane_clock_extracted] || !$::lane_clock_extracted} {
+        estimate_parasitics -placement
+    }
 }
 
 proc mean_arrival {pins} {
@@ -92,13 +101,16 @@ proc add_lane_buffer {lane master} {
     insert_buffer -buffer_cell $master -load_pins [get_pins $lane/clk_core] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name lane_clock_delay
-    estimate_parasitics -placement
+    lane_clock_parasitics
 }
 
 # a lane that is clocked late moves up the tree: its clock pin is taken from
 # the input net of the buffer that drives it, while that net has room under
 # the fanout limit of 8
 proc move_lane_up {lane} {
+    if {[info exists ::lane_clock_extracted] && $::lane_clock_extracted} {
+        return 0
+    }
     set driver [lane_clock_driver $lane]
     set inst [[ord::get_db_block] findInst $driver]
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
@@ -117,11 +129,27 @@ proc move_lane_up {lane} {
     set current [[[[ord::get_db_block] findInst $lane] findITerm clk_core] getNet]
     disconnect_pin [$current getName] $lane/clk_core
     connect_pin [$upper getName] $lane/clk_core
-    estimate_parasitics -placement
+    lane_clock_parasitics
     return 1
 }
 
-set candidates {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# the size of a lane's delay buffer that leaves the smallest gap, or none
+# where every size leaves it larger than the gap given
+proc best_size {lane buffer registers latency gap} {
+    set best ""
+    set best_gap $gap
+    foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+        replace_cell $buffer $master
+        lane_clock_parasitics
+        set trial [lane_gap $lane $registers $latency]
+        if {abs($trial) < abs($best_gap)} {
+            set best $master
+            set best_gap $trial
+        }
+    }
+    return [list $best $best_gap]
+}
+
 foreach cell [get_cells -filter "ref_name == vtx_lane"] {
     set lane [get_full_name $cell]
     set registers [top_side $lane]
@@ -131,42 +159,52 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
     set gap [lane_gap $lane $registers $port_latency]
     puts [format "lane_clock: %s port registers %.3f ns before the top's %d facing registers" \
         $lane $gap [llength $registers]]
+    dict set ::lane_clock_gap $lane $gap
+    if {[info exists ::lane_clock_check_only] && $::lane_clock_check_only} {
+        continue
+    }
     set moves 0
     while {$gap < -$tolerance && $moves < 6 && [move_lane_up $lane]} {
         incr moves
         set gap [lane_gap $lane $registers $port_latency]
         puts [format "lane_clock: %s moved up the tree, %.3f ns" $lane $gap]
     }
-    set added {}
+
+    # a lane clocked late through a delay buffer of its own gets that
+    # buffer resized
+    set driver [lane_clock_driver $lane]
+    if {$gap < -$tolerance && [string match lane_clock_delay* $driver]} {
+        set original [[[[ord::get_db_block] findInst $driver] getMaster] getName]
+        lassign [best_size $lane $driver $registers $port_latency $gap] best gap
+        if {$best eq ""} {
+            set best $original
+        }
+        replace_cell $driver $best
+        lane_clock_parasitics
+        set gap [lane_gap $lane $registers $port_latency]
+        puts [format "lane_clock: %s delay buffer %s resized to %s, %.3f ns" $lane $driver $best $gap]
+    }
+
     # each buffer takes the size that leaves the smallest gap, and one that
     # makes the gap larger is taken out again
+    set added {}
     while {$gap > $tolerance && [llength $added] < 12} {
         add_lane_buffer $lane sg13g2_buf_4
         set buffer [lane_clock_driver $lane]
-        set best ""
-        set best_gap $gap
-        foreach master $candidates {
-            replace_cell $buffer $master
-            estimate_parasitics -placement
-            set trial [lane_gap $lane $registers $port_latency]
-            if {abs($trial) < abs($best_gap)} {
-                set best $master
-                set best_gap $trial
-            }
-        }
+        lassign [best_size $lane $buffer $registers $port_latency $gap] best best_gap
         if {$best eq ""} {
             if {![string match lane_clock_delay* $buffer]} {
                 error "lane_clock: $buffer is not a lane clock buffer"
             }
             remove_buffers $buffer
-            estimate_parasitics -placement
+            lane_clock_parasitics
             break
         }
         replace_cell $buffer $best
-        estimate_parasitics -placement
+        lane_clock_parasitics
         lappend added $best
         set gap [lane_gap $lane $registers $port_latency]
     }
-    estimate_parasitics -placement
+    lane_clock_parasitics
     puts [format "lane_clock: %s gets %s, %.3f ns left" $lane [expr {[llength $added] ? $added : "no buffer"}] $gap]
 }

@@ -1,5 +1,12 @@
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 
+# With the electrical margins the global route needs about 48 extra
+# iterations to clear the north band's east end, where the fitted-track bus
+# turns east, and the incremental route after the global-route repair then
+# stops there (GRT-0232, run T7), although that repair changed nothing. The
+# top is repaired instead by the ECO's rounds on the extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # no decap cells in the fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

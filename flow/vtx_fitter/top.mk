@@ -55,13 +55,16 @@ $(LANE_VIEW_DIR)/vtx_lane.lef: $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).odb
 	cp $(LANE_VIEW_RESULTS)/vtx_lane.lef $@
 
 # clock latency at the routed lane's stream port registers, which the top's
-# tree meets at the boundary, one corner a session
+# tree meets at the boundary, one corner a session. It is timed from the SDC
+# without driving cells, as the views are: the top's own buffer drives the
+# lane's clock pin, and a driving cell counted here as well put the lanes'
+# registers 0.04 to 0.18 ns later than flat timing found them (run T6).
 LATENCY_LIBS_slow = sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SRAM)_slow_1p08V_125C.lib
 LATENCY_LIBS_typ = sg13g2_stdcell_typ_1p20V_25C.lib $(TOP_SRAM)_typ_1p20V_25C.lib
 LATENCY_LIBS_fast = sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_SRAM)_fast_1p32V_m55C.lib
 
 define latency_corner
-	LATENCY_DB=$(LANE_VIEW_SOURCE)/6_final.odb LATENCY_SDC=$(LANE_VIEW_SOURCE)/6_final.sdc \
+	LATENCY_DB=$(LANE_VIEW_SOURCE)/6_final.odb LATENCY_SDC=$(LANE_VIEW_RESULTS)/6_final.sdc \
 		LATENCY_SPEF=$(LANE_VIEW_SOURCE)/6_final.spef LATENCY_CORNER=$(1) \
 		LATENCY_LIBS="$(addprefix $(PLATFORM_COPY)/lib/,$(LATENCY_LIBS_$(1)))" \
 		LATENCY_PORTS="in_* out_*" LATENCY_OUT=$(LANE_VIEW_WORK)/latency_$(1).txt \
@@ -155,16 +158,12 @@ TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 
 .PHONY: top-eco top-eco-steps
 top-eco: top-final
-	$(TOP_STAGE) eco final $(TOP_ECO_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/common/,eco_extract.tcl eco.tcl) \
+	$(TOP_STAGE) eco final $(TOP_ECO_RESULTS)/6_final.gds \
+		$(CURDIR)/flow/common/eco_extract.tcl $(addprefix $(TOP_FLOW)/,eco.tcl lane_clock.tcl) \
 		-- $(MAKE) --no-print-directory top-eco-steps
 
-# The top's ECO repairs timing only, in one round: its electrical repair
-# touched 3,417 nets whose global route had not ended after an hour (run T6),
-# and each further round costs about 25 minutes.
-top-eco-steps: ECO_ELECTRICAL = 0
-top-eco-steps: ECO_ROUNDS = 1
 top-eco-steps:
-	$(call eco_steps,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_DIRS),$(TOP_SDC))
+	$(call eco_steps,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_DIRS),$(TOP_SDC),$(TOP_FLOW)/eco.tcl)
 
 # checks on the top
 TMR_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v

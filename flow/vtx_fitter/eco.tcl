@@ -1,0 +1,186 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+# corner parasitics of the routed database, from their own session
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_CTS_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco_fast.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# nets that the extraction sees open
+# The router can join a branch to its net through a pin shape alone, which
+# the extraction does not follow, so a load is left without parasitics (run
+# T6). Such nets are routed again.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set partial {}
+set in_partial 0
+foreach line [split $annotation "\n"] {
+    if {[string match "Found * partially unannotated drivers." $line]} {
+        set in_partial 1
+    } elseif {[string match "Found *" $line]} {
+        set in_partial 0
+    } elseif {$in_partial && [regexp {^ (\S+)$} $line -> driver]} {
+        lappend partial [[sta::sta_to_db_net [get_nets -of_objects [get_pins $driver]]] getName]
+    }
+}
+puts "eco: [llength $partial] nets partly extracted: $partial"
+
+# lane clocks on the extracted wires
+set ::lane_clock_extracted 1
+set ::lane_clock_check_only 1
+source $::env(LANE_CLOCK_TCL)
+set lane_gap 0.0
+dict for {lane gap} $::lane_clock_gap {
+    if {abs($gap) > abs($lane_gap)} {
+        set lane_gap $gap
+    }
+}
+
+# judgement of the round
+set round $::env(ECO_ROUND)
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+set summary [format "round %d: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, lane clock gap %.3f ns, partly extracted nets %d" \
+    $round $setup $hold $slew $capacitance $lane_gap [llength $partial]]
+puts "eco: $summary"
+set handle [open $::env(REPORTS_DIR)/6_0_eco_rounds.txt a]
+puts $handle $summary
+close $handle
+if {$setup >= 0.05 && $hold >= 0.02 && $slew == 0 && $capacitance == 0 && abs($lane_gap) <= 0.04 && [llength $partial] == 0} {
+    puts "eco: clean, nothing to repair"
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    close [open $::env(RESULTS_DIR)/6_0_eco_clean w]
+    exit 0
+}
+
+# state before the repair
+remove_fillers
+set pins_before [dict create]
+foreach net [$block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins_before [$net getName] [lsort $names]
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair against the extracted wires
+# Lane clock buffers stand beside the lane pins, where the new net is a few
+# microns long, so the extraction of the rest stays true. Setup is repaired
+# by sizing and pin swaps, which keep every routed wire, and buffering is
+# left to the electrical repair.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set ::lane_clock_check_only 0
+source $::env(LANE_CLOCK_TCL)
+# A net that this repair creates has no extracted wire, so its driver is
+# chosen for the pin loads alone. Such sg13g2_buf_1 drivers met 0.25 pF and
+# 1.6 ns once routed and cost 0.4 ns of setup in the next round (T6), so the
+# two smallest buffers are left out of it.
+if {($slew > 0 || $capacitance > 0) && $::env(ECO_ELECTRICAL)} {
+    set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+    repair_design -slew_margin 15 -cap_margin 15 -verbose
+    unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+}
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing_helper -hold -hold_margin 0.05
+
+# legalization of new and resized cells alone
+# The legalizer moved over 2,000 unchanged cells around 96 new and resized
+# ones at the top, and the incremental global route of their nets did not
+# end within an hour (run T6). Every other cell is held where it is.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        continue
+    }
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    set status [$inst getPlacementStatus]
+    if {$status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed, moved or were resized lose their wires
+set moved [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        dict set moved $name 1
+    }
+}
+set reroute [dict create]
+foreach name $partial {
+    dict set reroute $name 1
+}
+set touched 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    set names {}
+    set changed [dict exists $reroute $name]
+    foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        lappend names "$inst_name/[[$iterm getMTerm] getName]"
+        if {[dict exists $moved $inst_name]} {
+            set changed 1
+        }
+    }
+    if {!$changed && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [lsort $names]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr touched
+}
+puts "eco: $touched nets rerouted"
+# the overflow iterations are bounded, and any congestion that is left goes
+# to the detailed router
+global_route -end_incremental -congestion_iterations 10 -allow_congestion
+
+# detailed routing of the touched nets, antenna repair as in the flow
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# fill, supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
