@@ -101,6 +101,10 @@
       "tests/cases/seeds.fit.hex",
       "tests/cases/seeds.cfg.hex",
       "tests/cases/seeds.cnt.hex",
+      "tests/cases/refine.cand.hex",
+      "tests/cases/refine.fit.hex",
+      "tests/cases/refine.cfg.hex",
+      "tests/cases/refine.cnt.hex",
       "tests/cases/config.cand.hex",
       "tests/cases/config.fit.hex",
       "tests/cases/config.cfg.hex",

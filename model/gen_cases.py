@@ -1,4 +1,4 @@
-"""Writes tests/cases/NAME.cand.hex, .fit.hex, .cfg.hex and .cnt.hex for NAME in workload, mixed, backpressure, errors, slopes, seeds, config, empty_window, retry, framing, framing_after.
+"""Writes tests/cases/NAME.cand.hex, .fit.hex, .cfg.hex and .cnt.hex for NAME in workload, mixed, backpressure, errors, slopes, seeds, config, empty_window, retry, framing, framing_after, refine.
 
 Deterministic: every case draws from its own fixed seed, using only
 random.Random.random(), whose sequence Python keeps across versions.  Running
@@ -23,7 +23,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_OUT = os.path.join(REPO, "tests", "cases")
 
 CASES = ("workload", "mixed", "backpressure", "errors", "slopes", "seeds", "config",
-         "empty_window", "retry", "framing", "framing_after")
+         "empty_window", "retry", "framing", "framing_after", "refine")
 
 PLANE_COUNT = 65
 PLANE_Z0_MM = -200.0
@@ -516,6 +516,39 @@ def case_empty_window():
         assert res.clamped and res.px.z == cfg.ZHI
         beats += vm.candidate_beats(header_word(len(hits), ids()), hit_words(hits))
     return beats, EMPTY_WINDOW_WRITES, len(tracks)
+
+
+# The Newton step of recip ends with one addition of its second product as a
+# carry-save pair, (y0 * e17) >> 16. Of the 32,768 values of M16 only five make that
+# addition carry from bit 6 through bit 7 into the mantissa's bits, with bit 6 of the
+# two operands different: 0xCDA4, 0xE237, 0xEA28, 0xF415 and 0xF80E (found by running
+# the lane's reciprocal over every M16). S = c00p + V at the first usable hit of each
+# pass, where c00p = SC00, is 16 * (256 * SEED_C00 + VAR), so these settings give
+# M16 = 0xCDA4 in both projections at the seed and at the backward reset of every
+# track. The other settings are written back to their reset values.
+REFINE_M16 = 0xCDA4
+REFINE_WRITES = guarded_writes(NOISE0=0, NOISE1=4096, NOISE2=16384, NOISE3=65535,
+                               VAR_X=9792, VAR_Y=9800, SEED_C00=3252, SEED_C11=1049,
+                               BEAM_X=0, BEAM_Y=0, ZWIN_LO=-4000, ZWIN_HI=4000)
+
+
+def m16_of(value):
+    """M[30:15] of recip's normalization."""
+    value = max(value, 1)
+    return ((value << (vm.clz32(value) - 1)) >> 15) & 0xFFFF
+
+
+def case_refine():
+    rng = Rng(1012)
+    ids = Ids(0xF00)
+    cfg = config_of(REFINE_WRITES)
+    assert m16_of(cfg.SC00 + cfg.VX) == REFINE_M16 and m16_of(cfg.SC00 + cfg.VY) == REFINE_M16
+    beats = []
+    for i in range(10):
+        hits = random_track(rng, 3 + i, cfg)
+        assert sum(m16_of(v) == REFINE_M16 for v in recip_inputs(hits, cfg)) >= 4
+        beats += vm.candidate_beats(header_word(len(hits), ids()), hit_words(hits))
+    return beats, REFINE_WRITES, 10
 
 
 # Passes of three groups of four candidates, one for each lane, each group one hit
