@@ -4,7 +4,7 @@ Integration notes
 ``vtx_fitter`` is delivered as a hard block of 4,167.84 x 3,333.96 um with its
 four lanes placed inside it. The chip sees the ports of :doc:`interface`, the
 views listed under Hand-off views, and a supply grid of TopMetal2 straps that
-the chip feeds at both ends. Figures below come from the top's run T6 and the
+the chip feeds at both ends. Figures below come from the top's run T7 and the
 lane's run L5 where so marked, and from the earlier runs T3 and L4 where the
 hand-off of the final databases has not been built yet.
 
@@ -21,7 +21,7 @@ The abstract obstructs Metal1 to TopMetal1 over the whole outline, and
 TopMetal2 everywhere but on the supply straps, so no chip wire may cross the
 block. Signal pins are 0.2 x 1 um shapes on Metal2 to Metal5 at the outline.
 The block's cells stop 10.08 um inside the west and east edges and 11.34 um
-inside the south and north edges (core area of T6).
+inside the south and north edges (core area of T6 and T7).
 
 The outermost straps lie 26.34 um inside the south edge and 26.82 um inside
 the north edge. Chip TopMetal2 lines wider than 5 um that run beside them for
@@ -31,7 +31,7 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 10 um wide, across the
-whole width of the block: 44 ``VDD`` and 44 ``VSS`` straps (T6), each net at a pitch
+whole width of the block: 44 ``VDD`` and 44 ``VSS`` straps (T7), each net at a pitch
 of 75.6 um. Every strap is a pin over its whole length and ends at the west
 and east edges, where the chip's grid must feed it. The lanes take their
 supply from these straps through their own TopMetal1 pins.
@@ -48,20 +48,20 @@ take any of the block's 3%.
      - value
      - source
    * - power of the top's own logic and SRAMs
-     - 47.86 mW
-     - sign-off of T6, ``power``, workload test, ``func``, typical corner
+     - 48.63 mW
+     - sign-off of T7, ``power``, workload test, ``func``, typical corner
    * - power of one lane
      - 60.17 mW
      - sign-off of L5, ``power``, workload test, ``func``, typical corner
    * - block, top and four lanes
-     - 288.5 mW, 240.4 mA at 1.2 V
+     - 289.3 mW, 241.1 mA at 1.2 V
      - sum of the two rows above
    * - current per ``VDD`` strap
-     - 5.46 mA, 2.73 mA at each end
+     - 5.48 mA, 2.74 mA at each end
      - block current over 44 straps, fed equally at both ends
    * - static IR drop in the top
-     - 0.352% (``VDD``), 0.384% (``VSS``)
-     - sign-off of T6, ``ir``, fed at both ends of every strap
+     - 0.416% (``VDD``), 0.401% (``VSS``)
+     - sign-off of T7, ``ir``, fed at both ends of every strap
    * - static IR drop in a lane
      - 0.084% (``VDD``), 0.083% (``VSS``)
      - sign-off of L5, ``ir``
@@ -80,14 +80,14 @@ The clock pins are on the south edge. The three clocks are independent, no
 clock is generated or divided inside the block, and no clock leaves it.
 Insertion delay is the mean clock arrival at the port registers, the registers
 that face the ports, and skew is the largest difference of one port register
-from that mean (sign-off of T6, ``clocks``, mode ``func``; ``shift`` gives the
+from that mean (sign-off of T7, ``clocks``, mode ``func``; ``shift`` gives the
 same figures).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - pin (layer, x of T6)
+     - pin (layer, x of T7)
      - port registers
      - corner
      - insertion delay
@@ -96,28 +96,31 @@ same figures).
      - Metal2, 2,113.92 um
      - 276
      - slow / typ / fast
-     - 4.690 / 2.995 / 2.079 ns
-     - 0.232 / 0.159 / 0.134 ns
+     - 4.661 / 2.978 / 2.068 ns
+     - 0.198 / 0.133 / 0.088 ns
    * - ``clk_ro``
      - Metal4, 2,114.88 um
      - 288
      - slow / typ / fast
-     - 0.692 / 0.440 / 0.302 ns
-     - 0.113 / 0.071 / 0.050 ns
+     - 0.691 / 0.440 / 0.302 ns
+     - 0.117 / 0.073 / 0.050 ns
    * - ``clk_sc``
      - Metal2, 2,115.84 um
      - 67
      - slow / typ / fast
-     - 0.462 / 0.292 / 0.197 ns
-     - 0.006 / 0.005 / 0.005 ns
+     - 0.461 / 0.291 / 0.196 ns
+     - 0.005 / 0.005 / 0.005 ns
 
 ``clk_core`` reaches the four lanes through the top's tree. The lanes' own
-trees take 3.163 / 2.055 / 1.444 ns (slow / typ / fast) to their stream port
-registers (L5, ``vtx_lane_port_latency.txt``), and the top delays each lane's
-clock pin so that these registers meet the top's registers on the other side
-at the mean (Specification, Clocking at the lane boundary). In run T6 the
-routed boundary skew is -0.054 to -0.271 ns at the slow corner, above the
-0.15 ns budget on two lanes, and -0.025 to -0.080 ns at the fast corner.
+trees take 2.922 / 1.916 / 1.364 ns (slow / typ / fast) from an ideal edge at
+the lane pin to their stream port registers (L5,
+``vtx_lane_port_latency.txt``), and the top delays each lane's clock pin so
+that these registers meet the top's registers on the other side at the mean
+(Specification, Clocking at the lane boundary). The lane's latency rises with
+the slew at its clock pin (3.084 ns at slow with 0.44 ns), which the
+alignment does not yet take into account, so flat timing of run T7 finds the
+lanes' port registers +0.128 to +0.260 ns after the top's at the slow corner,
+above the 0.15 ns budget on three lanes.
 
 Port budgets
 ------------
@@ -312,21 +315,21 @@ each lane chain passing through the lane's own chain.
      - flip-flops per chain
    * - 4i to 4i + 3, in ``u_lane<i>``
      - ``clk_core``
-     - 1,812 (L4)
+     - 1,742, 1,742, 1,741, 1,741 (L5)
    * - 16, 17, 18
      - ``clk_core``
-     - 1,000 (T3)
+     - 1,003 (T7)
    * - 19
      - ``clk_core``
-     - 999 (T3)
+     - 1,002 (T7)
    * - 20
      - ``clk_ro``
-     - 434 (T3)
+     - 434 (T7)
    * - 21
      - ``clk_sc``
-     - 76 (T3)
+     - 76 (T7)
 
-The longest chain needs 1,812 shift cycles, 90.6 us at 20 MHz.
+The longest chain needs 1,742 shift cycles, 87.1 us at 20 MHz.
 
 Antennas at the ports
 ---------------------
@@ -339,8 +342,9 @@ that stands behind it, from 0.1092 to 1.4508 um^2 of gate at the inputs and
 0.7068 to 2.8272 um^2 of diffusion at the outputs (T3). The chip's antenna
 check uses them for the chip wire up to each pin. The metal inside the block
 between the pin and the cell is not given (no ``ANTENNAPARTIALMETALAREA``),
-so that wire rests on the block's own sign-off, which found one net over the
-antenna ratio in T3, inside the block and not at a port. Inputs
+so that wire rests on the block's own sign-off, whose antenna check passes in
+T7 (the lanes' inputs are not checked there, for want of antenna areas in the
+lane's abstract, and carry a diode beside each pin). Inputs
 ``reg_wdata[31:16]`` have no gate behind them. The kit's stricter antenna deck
 has not been run on the top's GDS.
 
@@ -355,10 +359,11 @@ analysis where it matters:
   through their own runs (the top's run reads a lane as an abstract with no
   power),
 * the top's timing views and the ``clk_core`` insertion delay, in which each
-  lane is its abstract and Liberty view of L4 rather than its netlist. The
-  flat run across the top and its lanes found setup -1.623 ns at slow and hold
-  -0.064 ns at fast, and the lanes' registers clocked 0.30 to 0.59 ns before
-  the top's (Vertex-locator track fitter, Targets and results).
+  lane is its abstract and Liberty view of L5 rather than its netlist. The
+  flat run across the top and its lanes of T7 found setup -1.373 ns at slow,
+  as the top's own run, hold met, and the lanes' port registers clocked
+  +0.128 to +0.260 ns after the top's at slow (Vertex-locator track fitter,
+  Targets and results).
 
 Hand-off views
 --------------

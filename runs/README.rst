@@ -124,6 +124,16 @@ Runs
      - 0
      - 0 (sign-off DRC, main rules), LVS clean
      - 4,167.84 x 3,333.96 um
+   * - :doc:`T7 <top_t7>`
+     - ``vtx_fitter``
+     - ``61f41d4``, lanes of L5, flow of ``c76b989``
+     - GDS after three ECO rounds; sign-off
+     - -1.373 (sign-off)
+     - -1.386
+     - +0.045
+     - 0
+     - see the record
+     - 4,167.84 x 3,333.96 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's

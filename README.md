@@ -9,43 +9,47 @@ twelve 512x64 single-port SRAMs, after the memory release withdrew the
 1024x64 macro. Hit words carry a (64,57) SEC-DED code and the configuration
 is triplicated.
 
-![Routed top with its four lanes, run T6](runs/images/top_t6_route.png)
+![Routed top with its four lanes, run T7](runs/images/top_t7_route.png)
 
 **Status: the lane is signed off; the top is not.** The lane of the RTL
 frozen at `61f41d4` (three multipliers) gives SIGNOFF PASS in its whole
-sign-off run L5. The top (run T6) is routed on those lanes and judged before
-its ECO, which did not finish: it misses setup by 1.584 ns on the reorder
-buffer's write data, hold by up to 0.120 ns into the reorder buffer's SRAM,
-and 386 slew and 219 capacitance limits. Its DRC, LVS and `levels` pass. The items still open are listed under Closed
-and open below and in `signoff/pending`. Figures come from the runs named in
-each row (records in `runs/`) on the flow of the landing that adds this text.
+sign-off run L5, repeated on the same database with the bench of `f2cff56`.
+The top (run T7, flow of `c76b989`) is routed on those lanes and has been
+through its ECO: it misses setup by 1.373 ns on 2 endpoints (a voted
+configuration bit into the voter mismatch register) and the capacitance
+limit on 4 output buffers by 2%, and flat timing finds the lanes' port
+registers clocked 0.13 to 0.26 ns after the top's at the slow corner against
+0.15 ns. Hold, slew, fanout, parasitics and every other check of the top's
+own run pass. The items still open are listed under Closed and open below
+and in `signoff/pending`. Figures come from the runs named in each row
+(records in `runs/`).
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
 | core clock, routed lane | 8.333 ns, setup and hold met at the slow corner, hold at the fast one, both modes | setup +0.071 ns at slow, hold +0.050 ns at fast, met at every corner and mode | L5, sign-off |
-| core clock, routed top | the same | setup WNS -1.584 ns, TNS -25.22 ns (44 endpoints, the reorder buffer's write data); hold -0.056 ns at slow, -0.120 ns at fast (write data into the reorder buffer's SRAM) | T6 before its ECO, sign-off |
-| readout, slow control clocks | 160 MHz, 40 MHz | setup and hold met in both modes | T6, sign-off |
-| slew, capacitance, fanout | Liberty limits | lane clean; top 386 slew and 219 capacitance pins over (long nets from the dispatcher's port registers and the candidate pins), fanout met | L5, T6, sign-off |
-| clock tree | clock-pin slew at most 150 ps at typical; port registers near their mean arrival | met at both levels (the `clk_sc` root split to a fanout of 8, registers on trunk nets moved to leaf buffers) | L5, T6, sign-off `clocks` |
+| core clock, routed top | the same | setup WNS -1.373 ns, TNS -1.386 ns (2 endpoints, a voted configuration bit into the voter mismatch register); hold +0.045 ns, met at every corner and mode | T7 after its ECO, sign-off |
+| readout, slow control clocks | 160 MHz, 40 MHz | setup and hold met in both modes | T7, sign-off |
+| slew, capacitance, fanout | Liberty limits | lane clean; top slew and fanout met, capacitance over on 4 `fit_data` output buffers (up to 610.7 fF against 600) | L5, T7, sign-off |
+| clock tree | clock-pin slew at most 150 ps at typical; port registers near their mean arrival | met at both levels (top: 51.9 ps at typical, port skew 0.198 ns at slow against 0.5) | L5, T7, sign-off `clocks` |
 | fit latency, sustained 12-hit workload | 1,600 cycles (`N_MULT` = 3) | 1,600 cycles, constant | bench `workload` |
 | multipliers per lane | planned 4, accepted 3 to 5 | 3, the value nearest the size estimate; 4 and 5 also build and match the model | specification, lane harness |
 | context loop | closes within 24 cycles | every field written by age 23 at `N_MULT` 3, 4 and 5, checked at elaboration | lane harness |
 | lane cells | 17,000 estimate, 34,000 ceiling (51,000 in the synthesized netlist) | 43,276 logic cells (sign-off count), 6,966 flip-flops | L5 |
-| top cells of its own | 14,000 estimate, 28,000 ceiling | 18,216 logic cells (sign-off count) | T6 |
+| top cells of its own | 14,000 estimate, 28,000 ceiling | 20,510 synthesized cells (sign-off count) | T7 |
 | lane outline | square, 52% utilization, at most 2.642 mm^2 | 1,564.92 um square, 2.449 mm^2, 54.65% routed | L5 |
-| die | 1.25:1, at most 14.922 mm^2 | 4,167.84 x 3,333.96 um, 13.895 mm^2 | T6 |
-| channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T6 |
+| die | 1.25:1, at most 14.922 mm^2 | 4,167.84 x 3,333.96 um, 13.895 mm^2 | T7 |
+| channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T7 |
 | static IR drop | 1.5% per level, 3% together | VDD: lane 0.084%, top 0.352%, 0.436% together (VSS 0.467%); the top fed at both ends of its 88 TopMetal2 straps, the lane over its TopMetal1 pins | L5, T6, `make ir-split` |
-| boundary skew at the lanes' port registers | 0.15 ns | within 0.05 ns after the tree (placement estimate); routed, -0.054 to -0.271 ns at slow (two lanes over) and -0.025 to -0.080 ns at fast | T6, `make flat-timing` |
+| boundary skew at the lanes' port registers | 0.15 ns | within 0.06 ns on the top's own extraction after the ECO; flat, +0.128 to +0.260 ns at slow (three lanes over), within budget at fast | T7 with L5, `make flat-timing` |
 | DRC, LVS | clean, no waiver | clean at both levels: the lane with the kit's extra rules, the top with its main rules and the lanes as black boxes checked in their own run; the top's `levels` passes on the lane's run L5 | L5, T6, sign-off |
 | testbench | every run passes | 12 of 12 runs pass on RTL and on both netlists of each level | sign-off `bench`, `gatesim` |
-| coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | top 98.6% and 97.9%, 29 of 30 and 19 of 20; lane 99.8% and 99.7%, 26 of 30 and 16 of 20 | T6, L5, sign-off |
+| coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | top 98.6% and 97.9%, 29 of 30 and 19 of 20; lane 28 of 30 and 18 of 20 with the tests of `f2cff56` (26 and 16 in L5) | T7, L5, sign-off |
 | scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 1,742, 1,742, 1,741 and 1,741 flops) | `make scan-shift` |
 | four-state after reset | no control output unknown | none unknown | `make four-state`, T6 |
-| flat timing across the hierarchy | every mode and corner met | setup -1.584 ns at slow and hold -0.120 ns at fast, both inside the top (the reorder buffer); paths across the lane boundary and the configuration paths met | `make flat-timing`, T6 with L5 |
-| power, sustained workload, typical corner | no target | lane 60.17 mW, top's own logic 47.86 mW, so about 289 mW for the block; estimates, on the SRAM's typical-only model | L5, T6, sign-off `power` |
+| flat timing across the hierarchy | every mode and corner met | setup -1.373 ns at slow inside the top (the voter mismatch register), hold met (+0.172 ns at slow); paths across the lane boundary met | `make flat-timing`, T7 with L5 |
+| power, sustained workload, typical corner | no target | lane 60.17 mW, top's own logic 48.63 mW, so about 289 mW for the block; estimates, on the SRAM's typical-only model | L5, T7, sign-off `power` |
 | withdrawn 1024x64 SRAM | never instanced | not in any synthesized or final netlist | `make check-withdrawn-final` |
 
 ## Memories
@@ -138,36 +142,34 @@ flush through every chain and the four-state run on the routed netlists, the
 lane's configuration structure check, the IR split with the top fed at its
 strap ends, and CI. The lane is signed off: run L5 gives SIGNOFF PASS, with
 setup met by 0.071 ns after three judged ECO rounds, DRC with the kit's extra
-rules and LVS clean. In the top's run T6 fanout, clock-pin slew, antennas,
-the clock tree and IR drop now pass, and the input unit's header check of run
-T3 is gone from the worst paths. The top's DRC (the kit's main rules), LVS
-and `levels` pass in a run of their own after the lane's whole run.
+rules and LVS clean. The top's ECO now finishes (three judged rounds, 27
+minutes), and in run T7 its hold, slew, fanout, antennas, parasitics, clock
+tree and IR drop pass; the reorder buffer's write data of run T6 meets.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The top's ECO did not finish. Its electrical repair, and then its sizing
-  alone, each touched over 2,400 nets whose incremental global route was
-  still in maze routing after 40 to 60 minutes (run T6), so sign-off judged
-  the routed top before its ECO.
-- Top setup misses by 1.584 ns on 44 endpoints at the slow corner, on the
-  reorder buffer's write data, where single-drive NAND gates drive 0.2 pF of
-  routed wire; the ECO's sizing had reached -0.137 ns against its extraction.
-  Hold misses by 0.056 ns at slow and 0.120 ns at fast from the write data
-  register into the reorder buffer's east bank.
-- Top slew on 386 pins and capacitance on 219, mostly on long nets from the
-  dispatcher's port registers to the buffers beside the lanes' inputs and
-  from the candidate pins to the input unit.
-- One net of the top, `u_reg_file.u_tmr_noise2.copy_c[8]`, has partial
-  extracted parasitics although routing finds no open; the cause is not
-  known yet.
-- The boundary skew at the slow corner is -0.271 ns at `u_lane1` and
-  -0.156 ns at `u_lane2` against 0.15 ns: the lanes' clock pins are aligned
-  after the tree on placement estimates, and the routed clock nets drifted.
+- Top setup misses by 1.373 ns on 2 endpoints at the slow corner: a voted
+  configuration bit, which drives the lanes' `cfg_*` wires, into the voter
+  mismatch register. The ECO's hold and electrical repairs put an
+  `sg13g2_dlygate4sd3_1` and an `sg13g2_buf_1` on those wires, judged without
+  the new nets' wires, and they drive 0.24 to 0.29 pF once routed. The ECO's
+  rounds do not converge for the same reason (setup -0.987, -1.349, -0.918 ns
+  at the start of rounds 1 to 3), and its exclusion of the smallest buffers
+  had no effect (run T7).
+- Top capacitance over the limit on 4 `sg13g2_buf_2` output buffers of
+  `fit_data`, by up to 2%.
+- The boundary skew at the slow corner: flat timing finds the lanes' port
+  registers 0.13 to 0.26 ns after the top's, against 0.15 ns, while the
+  top's own extraction put them within 0.06 ns. The lanes' internal latency
+  rises with the slew at their clock pin, which the `sg13g2_buf_2` beside
+  the pin makes 0.44 ns at slow: the lane's latency is 2.922 ns with an ideal
+  edge and 3.084 ns with 0.44 ns, and the alignment uses the first.
 - The lane's routed utilization is 54.65% against 52% planned and the
   floorplan check's band of 47% to 53%.
 
 The flow's final report reads one nominal extraction for every corner, so
-it is optimistic against sign-off (the top: -0.89 ns against -1.584 ns); the
+it is optimistic against sign-off (the top of T7: -0.38 ns against -0.987 ns
+on the ECO's first extraction); the
 ECO's rounds judge on sign-off's corner extraction instead, and there the
 lane's last round read +0.071 ns, as sign-off did.
 
@@ -187,12 +189,22 @@ Known gaps in verification, found while writing the tests:
   loads at every edge. The macro's outputs change only at a read, so the
   register differs only before the bank's first read after a reset, and those
   slots hold no track.
-- At the lane's own level run L5 leaves eight mutants that no test catches
-  yet, and none has a better test so far: a saturation sign compare into
-  chi-square, bit 0 of the slot record's tag, the first stage of the lane's
-  reset synchronizer, a propagate bit of the reciprocal's refinement adder,
-  and in control logic the input unit's free-buffer and header-taken terms
-  and the sequencer's commit phase and finish condition.
+- At the lane's own level four mutants survive the tests added after run
+  L5. Two are argued equivalent: the sign compare into chi-square differs
+  only for a negative product, and the product is never negative because
+  the reciprocal is zero-extended and multiplies a residual by its own
+  weighted copy; bit 0 of the slot record's tag only adds chi-square writes
+  in forward slots, and chi-square is cleared at the first used backward hit
+  before anything reads it. The input unit's free-buffer and header-taken
+  terms change only the lane's `stat_free` in the two cycles after a header
+  is taken, and this top's dispatcher keeps the lane it just served out of
+  its choice for four cycles, so no port shows them; sign-off refuses a bench
+  that reaches the lane's `stat_free` pin.
+- The tests that catch the reset-synchronizer, commit-phase and
+  front-buffer mutants hold their candidates at delays found by trial at
+  `N_MULT` = 3 (the retry pass 208 and 212 cycles after the reset, the second
+  group 390 cycles after the first); a change of the slot timing can move
+  them out of the windows that catch the mutants.
 - The bench's monitor of the fit settings sees them only through the
   register port (a read-back must equal the last write made with every lane
   disabled), because sign-off refuses a bench that reaches the lanes'
