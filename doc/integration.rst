@@ -5,8 +5,8 @@ Integration notes
 four lanes placed inside it. The chip sees the ports of :doc:`interface`, the
 views listed under Hand-off views, and a supply grid of TopMetal2 straps that
 the chip feeds at both ends. Figures below come from the top's run T7 and the
-lane's run L5 where so marked, and from the earlier runs T3 and L4 where the
-hand-off of the final databases has not been built yet.
+lane's run L5, and from the hand-off views built from their final databases
+(commit ``025398c``), except where an earlier run is named.
 
 Placement
 ---------
@@ -205,8 +205,8 @@ nothing, because no writable field lies there.
 
 The pass-through registers ``pass_in`` in three ``clk_ro`` stages and adds no
 logic, so a word launched by the cluster finder's register is captured by the
-link formatter's register four ``clk_ro`` cycles (25 ns) later. T3 meets this
-at every corner with its extracted parasitics:
+link formatter's register four ``clk_ro`` cycles (25 ns) later. T7 meets this
+at every corner with its extracted parasitics (hand-off of T7):
 
 .. list-table::
    :header-rows: 1
@@ -215,19 +215,19 @@ at every corner with its extracted parasitics:
      - slow setup slack
      - fast hold slack
    * - ``pass_in`` (2.5 ns budget) to stage 1
-     - 1.722 ns
+     - 1.892 ns
      - 0.158 ns
    * - stage 1 to stage 2
-     - 4.821 ns
-     - 0.149 ns
+     - 4.550 ns
+     - 0.141 ns
    * - stage 2 to stage 3
-     - 5.227 ns
-     - 0.151 ns
+     - 4.738 ns
+     - 0.124 ns
    * - stage 3 to ``pass_out`` (2.8 ns budget)
-     - 0.923 ns
-     - 0.310 ns
+     - 1.280 ns
+     - 0.260 ns
 
-At the slow corner a word leaves ``pass_out`` 2.961 ns after the ``clk_ro``
+At the slow corner a word leaves ``pass_out`` 2.705 ns after the ``clk_ro``
 edge that launches it from stage 3. ``make handoff`` repeats this measurement
 and writes it at the head of the link formatter's pin file.
 
@@ -335,11 +335,11 @@ Antennas at the ports
 ---------------------
 
 Every input port drives a buffer inside the block, and every output port is
-driven by one, so no port meets logic directly (sign-off of T3,
-``electrical``). The abstract gives each signal
-pin the gate area (``ANTENNAGATEAREA``) or diffusion area (``ANTENNADIFFAREA``)
-that stands behind it, from 0.1092 to 1.4508 um^2 of gate at the inputs and
-0.7068 to 2.8272 um^2 of diffusion at the outputs (T3). The chip's antenna
+driven by one, so no port meets logic directly (final netlist of T7). The
+abstract gives each signal pin the gate area (``ANTENNAGATEAREA``) or
+diffusion area (``ANTENNADIFFAREA``) that stands behind it, from 0.1092 to
+1.4508 um^2 of gate at the inputs and 0.7068 to 8.0616 um^2 of diffusion at
+the outputs (hand-off of T7). The chip's antenna
 check uses them for the chip wire up to each pin. The metal inside the block
 between the pin and the cell is not given (no ``ANTENNAPARTIALMETALAREA``),
 so that wire rests on the block's own sign-off, whose antenna check passes in
