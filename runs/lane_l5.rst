@@ -92,3 +92,28 @@ allows for them.
 
 .. image:: images/lane_l5_route.png
    :width: 500
+
+Repeated run
+------------
+
+The lane's ECO stage was run again from the committed flow (its key had not
+been recorded when the stage was finished by hand) and wrote the same
+database, byte for byte (``6_final.odb``, SHA-256 ``9c8e6e20...``); the GDS
+differs only in its stream date. Sign-off's whole run was then repeated on
+that database with the bench of ``f2cff56``, which holds the tests for four
+of the survivors above:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 344 s
+   PASS  mutants      2 of 2 items passed, 3636 s
+   PASS  drc          3 of 3 items passed, 5034 s
+   SIGNOFF PASS vtx_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure is as before except the mutants, 28 of 30 and 18 of 20. The
+survivors are the chi-square sign compare and bit 0 of the slot record's tag,
+which are argued equivalent, and the input unit's free-buffer and
+header-taken terms, which change only ``stat_free`` within the dispatcher's
+guard (Vertex-locator track fitter, Closed and open). The port latency of the
+views is now timed without the SDC's driving cell: 2.922 / 1.916 / 1.364 ns at
+slow / typ / fast.

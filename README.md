@@ -41,13 +41,13 @@ and in `signoff/pending`. Figures come from the runs named in each row
 | lane outline | square, 52% utilization, at most 2.642 mm^2 | 1,564.92 um square, 2.449 mm^2, 54.65% routed | L5 |
 | die | 1.25:1, at most 14.922 mm^2 | 4,167.84 x 3,333.96 um, 13.895 mm^2 | T7 |
 | channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T7 |
-| static IR drop | 1.5% per level, 3% together | VDD: lane 0.084%, top 0.352%, 0.436% together (VSS 0.467%); the top fed at both ends of its 88 TopMetal2 straps, the lane over its TopMetal1 pins | L5, T6, `make ir-split` |
+| static IR drop | 1.5% per level, 3% together | VDD: lane 0.084%, top 0.416%, 0.500% together (VSS 0.484%); the top fed at both ends of its 88 TopMetal2 straps, the lane over its TopMetal1 pins | L5, T7, `make ir-split` |
 | boundary skew at the lanes' port registers | 0.15 ns | within 0.06 ns on the top's own extraction after the ECO; flat, +0.128 to +0.260 ns at slow (three lanes over), within budget at fast | T7 with L5, `make flat-timing` |
 | DRC, LVS | clean, no waiver | clean at both levels: the lane with the kit's extra rules, the top with its main rules and the lanes as black boxes checked in their own run; the top's `levels` passes on the lane's run L5 | L5, T6, sign-off |
 | testbench | every run passes | 12 of 12 runs pass on RTL and on both netlists of each level | sign-off `bench`, `gatesim` |
 | coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | top 98.6% and 97.9%, 29 of 30 and 19 of 20; lane 28 of 30 and 18 of 20 with the tests of `f2cff56` (26 and 16 in L5) | T7, L5, sign-off |
 | scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 1,742, 1,742, 1,741 and 1,741 flops) | `make scan-shift` |
-| four-state after reset | no control output unknown | none unknown | `make four-state`, T6 |
+| four-state after reset | no control output unknown | none unknown | `make four-state`, T7 |
 | flat timing across the hierarchy | every mode and corner met | setup -1.373 ns at slow inside the top (the voter mismatch register), hold met (+0.172 ns at slow); paths across the lane boundary met | `make flat-timing`, T7 with L5 |
 | power, sustained workload, typical corner | no target | lane 60.17 mW, top's own logic 48.63 mW, so about 289 mW for the block; estimates, on the SRAM's typical-only model | L5, T7, sign-off `power` |
 | withdrawn 1024x64 SRAM | never instanced | not in any synthesized or final netlist | `make check-withdrawn-final` |
@@ -76,13 +76,15 @@ committed vectors against their generator, `--only lock,design,bench` on the
 lane, the upset tests and the defect cases of the project's own measurement
 scripts. A global placement is not legal yet, so there the cell legality and
 keep-out checks wait for the full flow. CI passed all 11 steps in a fresh
-clone of `4cca75a` in about 11 minutes, the top's sign-off group taking 10.
+clone of `f2c7170` in about 14 minutes, the top's sign-off group taking 12.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs
-included, runs `signoff run` on the lane and then on the top, and runs every
-script below with its defect cases. It takes several hours (the two
-levels' flows about two, their sign-off runs about three) and runs outside
-CI.
+included, runs `signoff run` on the lane while the top is built, then on the
+top, and runs every script below with its defect cases. It takes several
+hours (the lane's flow and ECO about 1.7, its sign-off run about 1.5 with
+the kit's extra DRC rules, the top's flow and ECO about 1.2 and its sign-off
+run about 1) and runs outside CI. The top's DRC needs about 20 GB, so it
+must not share the machine with another large job.
 
 | target | does |
 |---|---|
