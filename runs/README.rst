@@ -132,7 +132,7 @@ Runs
      - -1.386
      - +0.045
      - 0
-     - see the record
+     - 0 (sign-off DRC, main rules), LVS clean
      - 4,167.84 x 3,333.96 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all

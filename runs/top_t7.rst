@@ -87,6 +87,16 @@ Every check but the decks and ``levels`` ran on the ECO's database:
         fail pending/*: nothing fails under the pending row vtx_fitter:parasitics: remove the row
    FAIL  record       13 of 16 items passed
 
+DRC, LVS and ``levels`` ran in runs of their own once the lane's repeated
+run had passed; a first DRC run beside the lane's sign-off was stopped by the
+kernel for want of memory (the top's tiled deck held 20 GB):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1851 s
+   PASS  lvs          11 of 11 items passed, 651 s
+   PASS  levels       1 of 1 items passed, 0 s
+
 Hold now meets at every corner (+0.045 ns), slew and fanout meet, the reorder
 buffer's write data meets, and every net has its parasitics, so the pending
 row for them was removed. The one setup path left starts at a voted

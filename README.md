@@ -43,7 +43,7 @@ and in `signoff/pending`. Figures come from the runs named in each row
 | channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T7 |
 | static IR drop | 1.5% per level, 3% together | VDD: lane 0.084%, top 0.416%, 0.500% together (VSS 0.484%); the top fed at both ends of its 88 TopMetal2 straps, the lane over its TopMetal1 pins | L5, T7, `make ir-split` |
 | boundary skew at the lanes' port registers | 0.15 ns | within 0.06 ns on the top's own extraction after the ECO; flat, +0.128 to +0.260 ns at slow (three lanes over), within budget at fast | T7 with L5, `make flat-timing` |
-| DRC, LVS | clean, no waiver | clean at both levels: the lane with the kit's extra rules, the top with its main rules and the lanes as black boxes checked in their own run; the top's `levels` passes on the lane's run L5 | L5, T6, sign-off |
+| DRC, LVS | clean, no waiver | clean at both levels: the lane with the kit's extra rules (L5, repeated), the top with its main rules and the lanes as black boxes checked in their own run; the top's `levels` passes on the lane's repeated run | L5, T7, sign-off |
 | testbench | every run passes | 12 of 12 runs pass on RTL and on both netlists of each level | sign-off `bench`, `gatesim` |
 | coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | top 98.6% and 97.9%, 29 of 30 and 19 of 20; lane 28 of 30 and 18 of 20 with the tests of `f2cff56` (26 and 16 in L5) | T7, L5, sign-off |
 | scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 1,742, 1,742, 1,741 and 1,741 flops) | `make scan-shift` |
@@ -146,7 +146,8 @@ strap ends, and CI. The lane is signed off: run L5 gives SIGNOFF PASS, with
 setup met by 0.071 ns after three judged ECO rounds, DRC with the kit's extra
 rules and LVS clean. The top's ECO now finishes (three judged rounds, 27
 minutes), and in run T7 its hold, slew, fanout, antennas, parasitics, clock
-tree and IR drop pass; the reorder buffer's write data of run T6 meets.
+tree and IR drop pass; the reorder buffer's write data of run T6 meets. Its
+DRC (main rules), LVS and `levels` pass in runs of their own.
 
 Open, each listed with its figure in `signoff/pending`:
 
