@@ -147,7 +147,12 @@ setup met by 0.071 ns after three judged ECO rounds, DRC with the kit's extra
 rules and LVS clean. The top's ECO now finishes (three judged rounds, 27
 minutes), and in run T7 its hold, slew, fanout, antennas, parasitics, clock
 tree and IR drop pass; the reorder buffer's write data of run T6 meets. Its
-DRC (main rules), LVS and `levels` pass in runs of their own.
+DRC (main rules), LVS and `levels` pass in runs of their own. The hand-off
+views of both levels were built by `make handoff` from the final databases
+of L5 and T7 at `025398c` and pass their read-back check; they are not
+signed off, and no release has been made: the release run from a fresh
+clone (`make signoff`, `make handoff` and both `--release` runs) is still to
+be done.
 
 Open, each listed with its figure in `signoff/pending`:
 
