@@ -76,7 +76,7 @@ committed vectors against their generator, `--only lock,design,bench` on the
 lane, the upset tests and the defect cases of the project's own measurement
 scripts. A global placement is not legal yet, so there the cell legality and
 keep-out checks wait for the full flow. CI passed all 11 steps in a fresh
-clone of `f2c7170` in about 14 minutes, the top's sign-off group taking 12.
+clone of `280b05c` in about 14 minutes, the top's sign-off group taking 12.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs
 included, runs `signoff run` on the lane while the top is built, then on the
