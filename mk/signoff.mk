@@ -5,6 +5,9 @@
 # after a failure, and the target fails at the end if any part failed.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_JOBS = 4
+# a release is made with SIGNOFF_FLAGS=--release, which judges both levels
+# against the release bars in the same runs
+SIGNOFF_FLAGS ?=
 
 SIGNOFF_SCRIPTS = check-withdrawn-final check-lane-cfg scan-shift four-state \
 	flat-timing ir-split check-top-layout handoff
@@ -31,10 +34,10 @@ signoff:
 	echo "signoff: every part passed"
 
 signoff-lane: lane-eco
-	signoff run signoff/vtx_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vtx_lane
+	signoff run signoff/vtx_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vtx_lane
 
 signoff-top: lane-views top-eco check-power-sources
-	signoff run signoff/vtx_fitter.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vtx_fitter
+	signoff run signoff/vtx_fitter.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vtx_fitter
 
 # The top is fed at both ends of its TopMetal2 straps. The feed points are
 # taken from the final database into the top's sign-off configuration by
