@@ -492,7 +492,11 @@ the lane (the registers behind ``in_*`` and ahead of ``out_*``). The lane's
 run measures the clock latency at those registers at each corner and passes it
 on with the lane's views. The latency is timed from the lane's clock pin with
 no driving cell, because the top's own buffer drives that pin and an assumed
-driver would count a second buffer delay. After the top's clock tree is
+driver would count a second buffer delay. It rises with the transition at
+that pin (at the slow corner 2.922 ns for an ideal edge and 3.086 ns for a
+0.45 ns edge in L5), so it is given for transitions of 0 to 0.6 ns, and the
+top takes it at the transition that its tree delivers to each lane, between
+the rows linearly. After the top's clock tree is
 built, each lane's clock pin is delayed by buffers until the mean latency of
 its port registers equals the mean latency of the top registers on the other
 side of its streams. The estimate of the placed wires does not hold to the

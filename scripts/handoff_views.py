@@ -274,13 +274,23 @@ def main():
         if view(name):
             for line in open(view(name)):
                 fields = line.split()
-                if len(fields) == 5 and not line.startswith("#"):
-                    rows[fields[0]] = fields[1:]
+                if len(fields) != 6:
+                    failures.append(f"{name} has an unreadable line: {line.strip()}")
+                    continue
+                try:
+                    transition = float(fields[1])
+                    float(fields[2])
+                except ValueError:
+                    failures.append(f"{name} has an unreadable line: {line.strip()}")
+                    continue
+                rows.setdefault(fields[0], {})[transition] = fields[2:]
         for corner in CORNERS:
-            if corner not in rows:
-                failures.append(f"{name} gives no port register latency at the {corner} corner")
+            if 0.0 not in rows.get(corner, {}):
+                failures.append(f"{name} gives no port register latency at the {corner} corner for an ideal edge")
             else:
-                print(f"handoff: {name} {corner} mean {rows[corner][0]} ns over {rows[corner][3]} registers")
+                ideal = rows[corner][0.0]
+                print(f"handoff: {name} {corner} mean {ideal[0]} ns over {ideal[3]} registers with an ideal edge, "
+                      f"{len(rows[corner])} transitions")
 
     for failure in failures:
         print(f"FAIL: {failure}")

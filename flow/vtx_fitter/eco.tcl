@@ -11,6 +11,8 @@ read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco_fast.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
 # nets that the extraction sees open
 # The router can join a branch to its net through a pin shape alone, which
@@ -63,6 +65,14 @@ if {$setup >= 0.05 && $hold >= 0.02 && $slew == 0 && $capacitance == 0 && abs($l
     exit 0
 }
 
+# the last round judges the edits of the one before and changes nothing
+if {[info exists ::env(ECO_JUDGE_ROUND)] && $round == $::env(ECO_JUDGE_ROUND)} {
+    puts "eco: round $round judges the last edits and leaves them as they are"
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit 0
+}
+
 # state before the repair
 remove_fillers
 set pins_before [dict create]
@@ -79,6 +89,128 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# drivers of the nets over a slew or capacitance limit
+proc electrical_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} [string trim $line] -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            set pin [get_ports -quiet $name]
+        }
+        if {![llength $pin]} {
+            error "eco: $name of the limit report is neither a pin nor a port"
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
+    return [lsort -unique $drivers]
+}
+
+# the next drive strength of a cell's own function that is not left out of
+# the flow, or nothing
+proc next_size {master} {
+    if {![regexp {^(.+)_([0-9]+)$} $master -> base drive]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet */${base}_*] {
+        set candidate [get_name $cell]
+        if {![regexp {_([0-9]+)$} $candidate -> size] || "${base}_$size" ne $candidate || $size <= $drive} {
+            continue
+        }
+        set excluded 0
+        foreach pattern [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}] {
+            if {[string match $pattern $candidate]} {
+                set excluded 1
+            }
+        }
+        if {!$excluded && ($best eq "" || $size < $best_size)} {
+            set best $candidate
+            set best_size $size
+        }
+    }
+    return $best
+}
+
+proc size_up {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    set best [next_size $master]
+    if {$best eq ""} {
+        puts "eco: $name ($master) is at its strongest"
+        return 0
+    }
+    replace_cell $name $best
+    puts "eco: $name $master -> $best"
+    return 1
+}
+
+# strong buffers behind gates that cannot be sized up
+# A failing path can run through a gate with no larger size that drives a
+# long routed net (an sg13g2_nand3_1 into 0.17 pF with a 2.4 ns edge in T8).
+# An sg13g2_buf_8 beside the gate takes over the net's loads, so the gate
+# drives a few microns only. The buffer's new net has no extracted wire yet:
+# it is given the old net's extracted wire capacitance until the next round
+# extracts it.
+proc buffer_weak_drivers {} {
+    set registers [dict create]
+    foreach cell [all_registers -cells] {
+        dict set registers [get_full_name $cell] 1
+    }
+    set drivers [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.05] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.6} {
+                continue
+            }
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell] != 1 || [dict exists $registers [get_full_name $cell]]} {
+                continue
+            }
+            set master [get_property $cell ref_name]
+            if {![string match sg13g2_* $master] || [regexp {^sg13g2_(buf|inv|dlygate|clkbuf)} $master]} {
+                continue
+            }
+            if {[next_size $master] ne ""} {
+                continue
+            }
+            dict set drivers [get_full_name $pin] 1
+        }
+    }
+    set count 0
+    foreach name [dict keys $drivers] {
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        if {[llength [get_ports -quiet -of_objects $net]]} {
+            continue
+        }
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set wire [$net wire_capacitance [sta::cmd_scene] max]
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        lassign [$inst getLocation] x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set name_stem "eco_drive_$::env(ECO_ROUND)_$count"
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name_stem -net_name ${name_stem}_net
+        set buffer_net [get_nets -of_objects [lindex $loads 0]]
+        set_load [sta::capacitance_sta_ui $wire] $buffer_net
+        lappend ::drive_nets [get_full_name $buffer_net]
+        puts [format "eco: %s (%s) gets an sg13g2_buf_8 for %d loads and %.3f pF of wire" \
+            $name [[$inst getMaster] getName] [llength $loads] [expr {$wire * 1e12}]]
+        incr count
+    }
+    return $count
+}
+
 # repair against the extracted wires
 # Lane clock buffers stand beside the lane pins, where the new net is a few
 # microns long, so the extraction of the rest stays true. Setup is repaired
@@ -88,15 +220,26 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set ::lane_clock_check_only 0
 source $::env(LANE_CLOCK_TCL)
-# A net that this repair creates has no extracted wire, so its driver is
-# chosen for the pin loads alone. Such sg13g2_buf_1 drivers met 0.25 pF and
-# 1.6 ns once routed and cost 0.4 ns of setup in the next round (T6), so the
-# two smallest buffers are left out of it.
+# A buffer that repair_design adds drives a new net without extracted wire,
+# so it is chosen for the pin loads alone. In T7 an sg13g2_buf_1 and an
+# sg13g2_dlygate4sd3_1 that it added met 0.24 and 0.29 pF once routed and
+# cost 1.4 ns of setup. Each driver over a limit is taken one drive strength
+# up instead, which keeps every routed wire.
 if {($slew > 0 || $capacitance > 0) && $::env(ECO_ELECTRICAL)} {
-    set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
-    repair_design -slew_margin 15 -cap_margin 15 -verbose
-    unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+    set sized 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set drivers [electrical_drivers]
+        if {![llength $drivers]} {
+            break
+        }
+        foreach driver $drivers {
+            incr sized [size_up $driver]
+        }
+    }
+    puts "eco: $sized drivers sized up for slew and capacitance"
 }
+set ::drive_nets {}
+puts "eco: [buffer_weak_drivers] gates get a buffer for their net"
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing_helper -hold -hold_margin 0.05
 
@@ -176,6 +319,11 @@ while {[check_antennas] && $rounds < 3} {
     incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# the extraction of the next round replaces the wire loads set above
+foreach net $::drive_nets {
+    set_load 0 [get_nets $net]
+}
 
 # fill, supplies
 filler_placement $::env(FILL_CELLS)

@@ -9,16 +9,36 @@ set latency_file $::env(LANE_LATENCY_FILE)
 if {![file readable $latency_file]} {
     error "lane_clock: $latency_file is missing"
 }
-set port_latency ""
+# slow-corner latency of the port registers against the transition at the
+# lane's clock pin, in rising order of transition
+set ::latency_table {}
 set handle [open $latency_file]
 foreach line [split [read $handle] "\n"] {
     if {[lindex $line 0] eq "slow"} {
-        set port_latency [lindex $line 1]
+        lassign $line corner transition mean
+        if {![string is double -strict $transition] || ![string is double -strict $mean]} {
+            error "lane_clock: unreadable line in $latency_file: $line"
+        }
+        lappend ::latency_table [list $transition $mean]
     }
 }
 close $handle
-if {![string is double -strict $port_latency]} {
-    error "lane_clock: no slow-corner port latency in $latency_file"
+set ::latency_table [lsort -real -index 0 $::latency_table]
+if {[llength $::latency_table] < 2} {
+    error "lane_clock: fewer than two slow-corner rows in $latency_file"
+}
+
+# linear between the rows, and along the last segment beyond them
+proc port_latency {transition} {
+    set rows $::latency_table
+    set index 1
+    while {$index < [llength $rows] - 1 && $transition > [lindex $rows $index 0]} {
+        incr index
+    }
+    lassign [lindex $rows [expr {$index - 1}]] low_transition low_latency
+    lassign [lindex $rows $index] high_transition high_latency
+    set fraction [expr {($transition - $low_transition) / ($high_transition - $low_transition)}]
+    return [expr {$low_latency + $fraction * ($high_latency - $low_latency)}]
 }
 
 set tolerance 0.04
@@ -69,8 +89,11 @@ proc top_side {lane} {
     return [lsort -unique $pins]
 }
 
-proc lane_gap {lane registers latency} {
-    set arrival [get_property [get_pins $lane/clk_core] arrival_max_rise]
+# the lane's latency is taken at the transition that its clock pin sees
+proc lane_gap {lane registers} {
+    set pin [get_pins $lane/clk_core]
+    set arrival [get_property $pin arrival_max_rise]
+    set latency [port_latency [get_property $pin slew_max_rise]]
     return [expr {[mean_arrival $registers] - ($arrival + $latency)}]
 }
 
@@ -135,13 +158,13 @@ proc move_lane_up {lane} {
 
 # the size of a lane's delay buffer that leaves the smallest gap, or none
 # where every size leaves it larger than the gap given
-proc best_size {lane buffer registers latency gap} {
+proc best_size {lane buffer registers gap} {
     set best ""
     set best_gap $gap
     foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
         replace_cell $buffer $master
         lane_clock_parasitics
-        set trial [lane_gap $lane $registers $latency]
+        set trial [lane_gap $lane $registers]
         if {abs($trial) < abs($best_gap)} {
             set best $master
             set best_gap $trial
@@ -156,7 +179,7 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
     if {[llength $registers] < 100} {
         error "lane_clock: only [llength $registers] top registers face $lane"
     }
-    set gap [lane_gap $lane $registers $port_latency]
+    set gap [lane_gap $lane $registers]
     puts [format "lane_clock: %s port registers %.3f ns before the top's %d facing registers" \
         $lane $gap [llength $registers]]
     dict set ::lane_clock_gap $lane $gap
@@ -166,7 +189,7 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
     set moves 0
     while {$gap < -$tolerance && $moves < 6 && [move_lane_up $lane]} {
         incr moves
-        set gap [lane_gap $lane $registers $port_latency]
+        set gap [lane_gap $lane $registers]
         puts [format "lane_clock: %s moved up the tree, %.3f ns" $lane $gap]
     }
 
@@ -175,13 +198,13 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
     set driver [lane_clock_driver $lane]
     if {$gap < -$tolerance && [string match lane_clock_delay* $driver]} {
         set original [[[[ord::get_db_block] findInst $driver] getMaster] getName]
-        lassign [best_size $lane $driver $registers $port_latency $gap] best gap
+        lassign [best_size $lane $driver $registers $gap] best gap
         if {$best eq ""} {
             set best $original
         }
         replace_cell $driver $best
         lane_clock_parasitics
-        set gap [lane_gap $lane $registers $port_latency]
+        set gap [lane_gap $lane $registers]
         puts [format "lane_clock: %s delay buffer %s resized to %s, %.3f ns" $lane $driver $best $gap]
     }
 
@@ -191,7 +214,7 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
     while {$gap > $tolerance && [llength $added] < 12} {
         add_lane_buffer $lane sg13g2_buf_4
         set buffer [lane_clock_driver $lane]
-        lassign [best_size $lane $buffer $registers $port_latency $gap] best best_gap
+        lassign [best_size $lane $buffer $registers $gap] best best_gap
         if {$best eq ""} {
             if {![string match lane_clock_delay* $buffer]} {
                 error "lane_clock: $buffer is not a lane clock buffer"
@@ -203,7 +226,7 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
         replace_cell $buffer $best
         lane_clock_parasitics
         lappend added $best
-        set gap [lane_gap $lane $registers $port_latency]
+        set gap [lane_gap $lane $registers]
     }
     lane_clock_parasitics
     puts [format "lane_clock: %s gets %s, %.3f ns left" $lane [expr {[llength $added] ? $added : "no buffer"}] $gap]

@@ -7,6 +7,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 # top is repaired instead by the ECO's rounds on the extracted wires.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The same spot kept one Metal5 overflow after the stock 30 iterations once
+# the lane clock buffers moved (run T8), so the router gets 60.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+
 # no decap cells in the fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -63,8 +63,10 @@ LATENCY_LIBS_slow = sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SRAM)_slow_1p08V_12
 LATENCY_LIBS_typ = sg13g2_stdcell_typ_1p20V_25C.lib $(TOP_SRAM)_typ_1p20V_25C.lib
 LATENCY_LIBS_fast = sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_SRAM)_fast_1p32V_m55C.lib
 
+LATENCY_SLEWS = 0 0.05 0.1 0.2 0.3 0.45 0.6
+
 define latency_corner
-	LATENCY_DB=$(LANE_VIEW_SOURCE)/6_final.odb LATENCY_SDC=$(LANE_VIEW_RESULTS)/6_final.sdc \
+	LATENCY_SLEWS="$(LATENCY_SLEWS)" LATENCY_DB=$(LANE_VIEW_SOURCE)/6_final.odb LATENCY_SDC=$(LANE_VIEW_RESULTS)/6_final.sdc \
 		LATENCY_SPEF=$(LANE_VIEW_SOURCE)/6_final.spef LATENCY_CORNER=$(1) \
 		LATENCY_LIBS="$(addprefix $(PLATFORM_COPY)/lib/,$(LATENCY_LIBS_$(1)))" \
 		LATENCY_PORTS="in_* out_*" LATENCY_OUT=$(LANE_VIEW_WORK)/latency_$(1).txt \
@@ -73,7 +75,7 @@ define latency_corner
 
 endef
 
-$(LANE_VIEW_DIR)/vtx_lane_latency.txt: $(LANE_VIEW_DIR)/vtx_lane.lef
+$(LANE_VIEW_DIR)/vtx_lane_latency.txt: $(LANE_VIEW_DIR)/vtx_lane.lef scripts/port_latency.tcl
 	rm -f $@ $@.partial
 	$(foreach corner,slow typ fast,$(call latency_corner,$(corner)))
 	mv $@.partial $@
@@ -162,6 +164,9 @@ top-eco: top-final
 		$(CURDIR)/flow/common/eco_extract.tcl $(addprefix $(TOP_FLOW)/,eco.tcl lane_clock.tcl) \
 		-- $(MAKE) --no-print-directory top-eco-steps
 
+# four rounds of repair, and a fifth that judges the last edits
+top-eco-steps: ECO_ROUNDS = 5
+top-eco-steps: export ECO_JUDGE_ROUND = 5
 top-eco-steps:
 	$(call eco_steps,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_DIRS),$(TOP_SDC),$(TOP_FLOW)/eco.tcl)
 
