@@ -52,8 +52,8 @@ $(PLATFORM_COPY)/manifest.sha256:
 
 $(LANE_KEYS)/tools.txt: FORCE
 	@mkdir -p $(LANE_KEYS)
-	@{ $(OPENROAD) -version; $(YOSYS) -V; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { $(OPENROAD) -version; $(YOSYS) -V; } > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # lane stages
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final

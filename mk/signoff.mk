@@ -14,14 +14,14 @@ SIGNOFF_SCRIPTS = check-withdrawn-final check-lane-cfg scan-shift four-state \
 SIGNOFF_DEFECTS = check-defects check-measure-defects scan-shift-defects \
 	four-state-defects check-top-layout-defects handoff-defects
 
-.PHONY: signoff signoff-lane signoff-top check-withdrawn-final
+.PHONY: signoff signoff-lane signoff-lane-run signoff-top check-withdrawn-final
 signoff:
 	@failed=""; \
 	echo "signoff: lane-eco"; \
 	$(MAKE) --no-print-directory lane-eco || failed="$$failed lane-eco"; \
 	echo "signoff: signoff-lane, log in $(BUILD)/signoff-lane.log"; \
 	mkdir -p $(BUILD); \
-	$(MAKE) --no-print-directory signoff-lane > $(BUILD)/signoff-lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory signoff-lane-run > $(BUILD)/signoff-lane.log 2>&1 & lane=$$!; \
 	echo "signoff: top-eco"; \
 	$(MAKE) --no-print-directory top-eco || failed="$$failed top-eco"; \
 	wait $$lane || failed="$$failed signoff-lane"; \
@@ -33,7 +33,14 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
+# The whole sign-off runs the lane's judgement beside the top's build with
+# no prerequisites, since two makes checking the lane's stages at once both
+# wrote its tools key, and the lane's run stopped there (fresh clone of
+# d6b180a).
 signoff-lane: lane-eco
+	$(MAKE) --no-print-directory signoff-lane-run
+
+signoff-lane-run:
 	signoff run signoff/vtx_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/vtx_lane
 
 signoff-top: lane-views top-eco check-power-sources

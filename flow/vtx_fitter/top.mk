@@ -101,8 +101,8 @@ TOP_STAGE = scripts/flow_stage.sh $(TOP_KEYS)
 
 $(TOP_KEYS)/tools.txt: FORCE
 	@mkdir -p $(TOP_KEYS)
-	@{ $(OPENROAD) -version; $(YOSYS) -V; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { $(OPENROAD) -version; $(YOSYS) -V; } > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 top-synth: lane-views $(TOP_KEYS)/tools.txt
