@@ -134,6 +134,16 @@ Runs
      - 0
      - 0 (sign-off DRC, main rules), LVS clean
      - 4,167.84 x 3,333.96 um
+   * - :doc:`T8 <top_t8>`
+     - ``vtx_fitter``
+     - ``61f41d4``, lanes of L5, flow of ``f16c0a7``
+     - GDS after four ECO rounds and a judging round; sign-off
+     - +0.095 (sign-off)
+     - 0
+     - +0.048
+     - 0
+     - 0 (sign-off DRC, main rules), LVS clean
+     - 4,167.84 x 3,333.96 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's
