@@ -4,9 +4,9 @@ Integration notes
 ``vtx_fitter`` is delivered as a hard block of 4,167.84 x 3,333.96 um with its
 four lanes placed inside it. The chip sees the ports of :doc:`interface`, the
 views listed under Hand-off views, and a supply grid of TopMetal2 straps that
-the chip feeds at both ends. Figures below come from the top's run T7 and the
+the chip feeds at both ends. Figures below come from the top's run T8 and the
 lane's run L5, and from the hand-off views built from their final databases
-(commit ``025398c``), except where an earlier run is named.
+(the flow of commit ``f16c0a7``), except where an earlier run is named.
 
 Placement
 ---------
@@ -21,7 +21,7 @@ The abstract obstructs Metal1 to TopMetal1 over the whole outline, and
 TopMetal2 everywhere but on the supply straps, so no chip wire may cross the
 block. Signal pins are 0.2 x 1 um shapes on Metal2 to Metal5 at the outline.
 The block's cells stop 10.08 um inside the west and east edges and 11.34 um
-inside the south and north edges (core area of T6 and T7).
+inside the south and north edges (core area of T6 to T8).
 
 The outermost straps lie 26.34 um inside the south edge and 26.82 um inside
 the north edge. Chip TopMetal2 lines wider than 5 um that run beside them for
@@ -31,7 +31,7 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 10 um wide, across the
-whole width of the block: 44 ``VDD`` and 44 ``VSS`` straps (T7), each net at a pitch
+whole width of the block: 44 ``VDD`` and 44 ``VSS`` straps (T8), each net at a pitch
 of 75.6 um. Every strap is a pin over its whole length and ends at the west
 and east edges, where the chip's grid must feed it. The lanes take their
 supply from these straps through their own TopMetal1 pins.
@@ -48,20 +48,20 @@ take any of the block's 3%.
      - value
      - source
    * - power of the top's own logic and SRAMs
-     - 48.63 mW
-     - sign-off of T7, ``power``, workload test, ``func``, typical corner
+     - 48.69 mW
+     - sign-off of T8, ``power``, workload test, ``func``, typical corner
    * - power of one lane
      - 60.17 mW
      - sign-off of L5, ``power``, workload test, ``func``, typical corner
    * - block, top and four lanes
-     - 289.3 mW, 241.1 mA at 1.2 V
+     - 289.4 mW, 241.1 mA at 1.2 V
      - sum of the two rows above
    * - current per ``VDD`` strap
      - 5.48 mA, 2.74 mA at each end
      - block current over 44 straps, fed equally at both ends
    * - static IR drop in the top
-     - 0.416% (``VDD``), 0.401% (``VSS``)
-     - sign-off of T7, ``ir``, fed at both ends of every strap
+     - 0.544% (``VDD``), 0.549% (``VSS``)
+     - sign-off of T8, ``ir``, fed at both ends of every strap
    * - static IR drop in a lane
      - 0.084% (``VDD``), 0.083% (``VSS``)
      - sign-off of L5, ``ir``
@@ -80,14 +80,14 @@ The clock pins are on the south edge. The three clocks are independent, no
 clock is generated or divided inside the block, and no clock leaves it.
 Insertion delay is the mean clock arrival at the port registers, the registers
 that face the ports, and skew is the largest difference of one port register
-from that mean (sign-off of T7, ``clocks``, mode ``func``; ``shift`` gives the
+from that mean (sign-off of T8, ``clocks``, mode ``func``; ``shift`` gives the
 same figures).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - pin (layer, x of T7)
+     - pin (layer, x of T8)
      - port registers
      - corner
      - insertion delay
@@ -96,31 +96,30 @@ same figures).
      - Metal2, 2,113.92 um
      - 276
      - slow / typ / fast
-     - 4.661 / 2.978 / 2.068 ns
-     - 0.198 / 0.133 / 0.088 ns
+     - 4.643 / 2.965 / 2.058 ns
+     - 0.218 / 0.145 / 0.095 ns
    * - ``clk_ro``
      - Metal4, 2,114.88 um
      - 288
      - slow / typ / fast
-     - 0.691 / 0.440 / 0.302 ns
-     - 0.117 / 0.073 / 0.050 ns
+     - 0.695 / 0.442 / 0.302 ns
+     - 0.115 / 0.072 / 0.049 ns
    * - ``clk_sc``
      - Metal2, 2,115.84 um
      - 67
      - slow / typ / fast
      - 0.461 / 0.291 / 0.196 ns
-     - 0.005 / 0.005 / 0.005 ns
+     - 0.006 / 0.006 / 0.006 ns
 
 ``clk_core`` reaches the four lanes through the top's tree. The lanes' own
 trees take 2.922 / 1.916 / 1.364 ns (slow / typ / fast) from an ideal edge at
-the lane pin to their stream port registers (L5,
-``vtx_lane_port_latency.txt``), and the top delays each lane's clock pin so
-that these registers meet the top's registers on the other side at the mean
-(Specification, Clocking at the lane boundary). The lane's latency rises with
-the slew at its clock pin (3.084 ns at slow with 0.44 ns), which the
-alignment does not yet take into account, so flat timing of run T7 finds the
-lanes' port registers +0.128 to +0.260 ns after the top's at the slow corner,
-above the 0.15 ns budget on three lanes.
+the lane pin to their stream port registers, rising with the transition at
+the pin (3.086 ns at slow for 0.45 ns), as ``vtx_lane_port_latency.txt``
+gives for each corner and transition (L5). The top delays each lane's clock
+pin so that these registers meet the top's registers on the other side at
+the mean (Specification, Clocking at the lane boundary). Flat timing of run
+T8 finds the lanes' port registers 0.023 to 0.055 ns after the top's at the
+slow corner, within the 0.15 ns budget at every corner.
 
 Port budgets
 ------------
@@ -205,8 +204,8 @@ nothing, because no writable field lies there.
 
 The pass-through registers ``pass_in`` in three ``clk_ro`` stages and adds no
 logic, so a word launched by the cluster finder's register is captured by the
-link formatter's register four ``clk_ro`` cycles (25 ns) later. T7 meets this
-at every corner with its extracted parasitics (hand-off of T7):
+link formatter's register four ``clk_ro`` cycles (25 ns) later. T8 meets this
+at every corner with its extracted parasitics (hand-off of T8):
 
 .. list-table::
    :header-rows: 1
@@ -215,19 +214,19 @@ at every corner with its extracted parasitics (hand-off of T7):
      - slow setup slack
      - fast hold slack
    * - ``pass_in`` (2.5 ns budget) to stage 1
-     - 1.892 ns
-     - 0.158 ns
+     - 1.845 ns
+     - 0.150 ns
    * - stage 1 to stage 2
-     - 4.550 ns
-     - 0.141 ns
+     - 4.732 ns
+     - 0.144 ns
    * - stage 2 to stage 3
-     - 4.738 ns
-     - 0.124 ns
+     - 4.788 ns
+     - 0.122 ns
    * - stage 3 to ``pass_out`` (2.8 ns budget)
-     - 1.280 ns
-     - 0.260 ns
+     - 1.269 ns
+     - 0.250 ns
 
-At the slow corner a word leaves ``pass_out`` 2.705 ns after the ``clk_ro``
+At the slow corner a word leaves ``pass_out`` 2.720 ns after the ``clk_ro``
 edge that launches it from stage 3. ``make handoff`` repeats this measurement
 and writes it at the head of the link formatter's pin file.
 
@@ -318,16 +317,16 @@ each lane chain passing through the lane's own chain.
      - 1,742, 1,742, 1,741, 1,741 (L5)
    * - 16, 17, 18
      - ``clk_core``
-     - 1,003 (T7)
+     - 1,003 (T8)
    * - 19
      - ``clk_core``
-     - 1,002 (T7)
+     - 1,002 (T8)
    * - 20
      - ``clk_ro``
-     - 434 (T7)
+     - 434 (T8)
    * - 21
      - ``clk_sc``
-     - 76 (T7)
+     - 76 (T8)
 
 The longest chain needs 1,742 shift cycles, 87.1 us at 20 MHz.
 
@@ -335,15 +334,15 @@ Antennas at the ports
 ---------------------
 
 Every input port drives a buffer inside the block, and every output port is
-driven by one, so no port meets logic directly (final netlist of T7). The
+driven by one, so no port meets logic directly (final netlist of T8). The
 abstract gives each signal pin the gate area (``ANTENNAGATEAREA``) or
 diffusion area (``ANTENNADIFFAREA``) that stands behind it, from 0.1092 to
-1.4508 um^2 of gate at the inputs and 0.7068 to 8.0616 um^2 of diffusion at
-the outputs (hand-off of T7). The chip's antenna
+1.4508 um^2 of gate at the inputs and 0.7068 to 4.0308 um^2 of diffusion at
+the outputs (hand-off of T8). The chip's antenna
 check uses them for the chip wire up to each pin. The metal inside the block
 between the pin and the cell is not given (no ``ANTENNAPARTIALMETALAREA``),
 so that wire rests on the block's own sign-off, whose antenna check passes in
-T7 (the lanes' inputs are not checked there, for want of antenna areas in the
+T8 (the lanes' inputs are not checked there, for want of antenna areas in the
 lane's abstract, and carry a diode beside each pin). Inputs
 ``reg_wdata[31:16]`` have no gate behind them. The kit's stricter antenna deck
 has not been run on the top's GDS.
@@ -360,10 +359,9 @@ analysis where it matters:
   power),
 * the top's timing views and the ``clk_core`` insertion delay, in which each
   lane is its abstract and Liberty view of L5 rather than its netlist. The
-  flat run across the top and its lanes of T7 found setup -1.373 ns at slow,
-  as the top's own run, hold met, and the lanes' port registers clocked
-  +0.128 to +0.260 ns after the top's at slow (Vertex-locator track fitter,
-  Targets and results).
+  flat run across the top and its lanes of T8 found setup +0.076 ns and hold
+  +0.163 ns at slow, and the lanes' port registers clocked +0.023 to +0.055 ns
+  after the top's at slow (Vertex-locator track fitter, Targets and results).
 
 Hand-off views
 --------------
@@ -415,8 +413,9 @@ with ``-dirty`` when the tree has changes) and the runs named by
      - flip-flops per chain, counted in the functional netlist
    * - port register latency
      - ``vtx_lane_port_latency.txt``
-     - the lane's clock latency at its stream port registers per corner (mean,
-       minimum, maximum, count)
+     - the lane's clock latency at its stream port registers, a row for each
+       corner and clock-pin transition (corner, transition, mean, minimum,
+       maximum, count)
 
 Each timing view is written in a session with one corner loaded, because with
 several corners loaded the fast view gets the slow corner's clock-to-output.

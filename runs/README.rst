@@ -134,6 +134,16 @@ Runs
      - 0
      - 0 (sign-off DRC, main rules), LVS clean
      - 4,167.84 x 3,333.96 um
+   * - :doc:`release run <release_d6b180a>`
+     - both, fresh clone of ``d6b180a``
+     - ``61f41d4``, flow of T7
+     - GDS after the ECOs, top sign-off (the lane's did not run)
+     - -1.373 (sign-off)
+     - -1.386
+     - +0.045
+     - 0
+     - not judged (the lanes were read flat)
+     - 4,167.84 x 3,333.96 um
    * - :doc:`T8 <top_t8>`
      - ``vtx_fitter``
      - ``61f41d4``, lanes of L5, flow of ``f16c0a7``

@@ -103,7 +103,15 @@ which nothing fails under any more, and ``record`` on T7's figures:
    SIGNOFF FAIL vtx_fitter (not signed off): 28 passed; failed: slack, electrical, record; not applicable: frozen, rebuilt, faults
 
 With the two rows removed, a second whole run with ``--record`` wrote the
-figures to ``runs/signoff.csv`` (its verdict is given in the README).
+figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1359 s
+   PASS  drc          3 of 3 items passed, 3069 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vtx_fitter: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Setup meets by 0.095 ns at slow (the reorder buffer's head pointer into its
 count), hold by 0.048 ns at fast. The worst capacitance is 591.9 fF against

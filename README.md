@@ -9,47 +9,47 @@ twelve 512x64 single-port SRAMs, after the memory release withdrew the
 1024x64 macro. Hit words carry a (64,57) SEC-DED code and the configuration
 is triplicated.
 
-![Routed top with its four lanes, run T7](runs/images/top_t7_route.png)
+![Routed top with its four lanes, run T8](runs/images/top_t8_route.png)
 
-**Status: the lane is signed off; the top is not.** The lane of the RTL
-frozen at `61f41d4` (three multipliers) gives SIGNOFF PASS in its whole
-sign-off run L5, repeated on the same database with the bench of `f2cff56`.
-The top (run T7, flow of `c76b989`) is routed on those lanes and has been
-through its ECO: it misses setup by 1.373 ns on 2 endpoints (a voted
-configuration bit into the voter mismatch register) and the capacitance
-limit on 4 output buffers by 2%, and flat timing finds the lanes' port
-registers clocked 0.13 to 0.26 ns after the top's at the slow corner against
-0.15 ns. Hold, slew, fanout, parasitics and every other check of the top's
-own run pass. The items still open are listed under Closed and open below
-and in `signoff/pending`. Figures come from the runs named in each row
-(records in `runs/`).
+**Status: both levels pass their own sign-off runs; the design is not yet
+signed off.** The lane of the RTL frozen at `61f41d4` (three multipliers)
+gives SIGNOFF PASS in run L5. The top, routed on those lanes with the flow of
+`f16c0a7` (run T8), meets setup by 0.095 ns and hold by 0.048 ns after its
+ECO, with no slew, capacitance or fanout miss, and gives SIGNOFF PASS in a
+whole sign-off run of every check (the run that recorded its figures); flat timing across the top and its lanes meets every
+mode and corner with the boundary skew within 0.06 ns. Two items stay open:
+the lane's routed utilization (54.65% against the floorplan check's 47% to
+53%), which fails `make check-top-layout`, and a `make signoff` from a fresh
+clone of the T8 flow, which has not been run. The fresh-clone release run
+that was made, of `d6b180a` (the flow of T7), is recorded under Release.
+Figures come from the runs named in each row (records in `runs/`).
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
 | core clock, routed lane | 8.333 ns, setup and hold met at the slow corner, hold at the fast one, both modes | setup +0.071 ns at slow, hold +0.050 ns at fast, met at every corner and mode | L5, sign-off |
-| core clock, routed top | the same | setup WNS -1.373 ns, TNS -1.386 ns (2 endpoints, a voted configuration bit into the voter mismatch register); hold +0.045 ns, met at every corner and mode | T7 after its ECO, sign-off |
-| readout, slow control clocks | 160 MHz, 40 MHz | setup and hold met in both modes | T7, sign-off |
-| slew, capacitance, fanout | Liberty limits | lane clean; top slew and fanout met, capacitance over on 4 `fit_data` output buffers (up to 610.7 fF against 600) | L5, T7, sign-off |
-| clock tree | clock-pin slew at most 150 ps at typical; port registers near their mean arrival | met at both levels (top: 51.9 ps at typical, port skew 0.198 ns at slow against 0.5) | L5, T7, sign-off `clocks` |
+| core clock, routed top | the same | setup +0.095 ns at slow, hold +0.048 ns at fast, met at every corner and mode | T8 after its ECO, sign-off |
+| readout, slow control clocks | 160 MHz, 40 MHz | setup and hold met in both modes | T8, sign-off |
+| slew, capacitance, fanout | Liberty limits | met at both levels (top: worst capacitance 591.9 fF against 600 on a `fit_data` output buffer, worst slew 2.341 ns against 2.507) | L5, T8, sign-off |
+| clock tree | clock-pin slew at most 150 ps at typical; port registers near their mean arrival | met at both levels (top: 63.6 ps at typical, port skew 0.218 ns at slow against 0.5) | L5, T8, sign-off `clocks` |
 | fit latency, sustained 12-hit workload | 1,600 cycles (`N_MULT` = 3) | 1,600 cycles, constant | bench `workload` |
 | multipliers per lane | planned 4, accepted 3 to 5 | 3, the value nearest the size estimate; 4 and 5 also build and match the model | specification, lane harness |
 | context loop | closes within 24 cycles | every field written by age 23 at `N_MULT` 3, 4 and 5, checked at elaboration | lane harness |
 | lane cells | 17,000 estimate, 34,000 ceiling (51,000 in the synthesized netlist) | 43,276 logic cells (sign-off count), 6,966 flip-flops | L5 |
-| top cells of its own | 14,000 estimate, 28,000 ceiling | 20,510 synthesized cells (sign-off count) | T7 |
+| top cells of its own | 14,000 estimate, 28,000 ceiling | 20,510 synthesized cells (sign-off count) | T8 |
 | lane outline | square, 52% utilization, at most 2.642 mm^2 | 1,564.92 um square, 2.449 mm^2, 54.65% routed | L5 |
-| die | 1.25:1, at most 14.922 mm^2 | 4,167.84 x 3,333.96 um, 13.895 mm^2 | T7 |
-| channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T7 |
-| static IR drop | 1.5% per level, 3% together | VDD: lane 0.084%, top 0.416%, 0.500% together (VSS 0.484%); the top fed at both ends of its 88 TopMetal2 straps, the lane over its TopMetal1 pins | L5, T7, `make ir-split` |
-| boundary skew at the lanes' port registers | 0.15 ns | within 0.06 ns on the top's own extraction after the ECO; flat, +0.128 to +0.260 ns at slow (three lanes over), within budget at fast | T7 with L5, `make flat-timing` |
-| DRC, LVS | clean, no waiver | clean at both levels: the lane with the kit's extra rules (L5, repeated), the top with its main rules and the lanes as black boxes checked in their own run; the top's `levels` passes on the lane's repeated run | L5, T7, sign-off |
+| die | 1.25:1, at most 14.922 mm^2 | 4,167.84 x 3,333.96 um, 13.895 mm^2 | T8 |
+| channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T8 |
+| static IR drop | 1.5% per level, 3% together | VDD: lane 0.084%, top 0.544%, 0.628% together (VSS 0.632%); the top fed at both ends of its 88 TopMetal2 straps, the lane over its TopMetal1 pins | L5, T8, `make ir-split` |
+| boundary skew at the lanes' port registers | 0.15 ns | flat, +0.023 to +0.055 ns at slow and within 0.06 ns at fast, in both modes | T8 with L5, `make flat-timing` |
+| DRC, LVS | clean, no waiver | clean at both levels: the lane with the kit's extra rules (L5, repeated), the top with its main rules and the lanes as black boxes checked in their own run; the top's `levels` passes on the lane's repeated run | L5, T8, sign-off |
 | testbench | every run passes | 12 of 12 runs pass on RTL and on both netlists of each level | sign-off `bench`, `gatesim` |
-| coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | top 98.6% and 97.9%, 29 of 30 and 19 of 20; lane 28 of 30 and 18 of 20 with the tests of `f2cff56` (26 and 16 in L5) | T7, L5, sign-off |
-| scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 1,742, 1,742, 1,741 and 1,741 flops) | `make scan-shift` |
-| four-state after reset | no control output unknown | none unknown | `make four-state`, T7 |
-| flat timing across the hierarchy | every mode and corner met | setup -1.373 ns at slow inside the top (the voter mismatch register), hold met (+0.172 ns at slow); paths across the lane boundary met | `make flat-timing`, T7 with L5 |
-| power, sustained workload, typical corner | no target | lane 60.17 mW, top's own logic 48.63 mW, so about 289 mW for the block; estimates, on the SRAM's typical-only model | L5, T7, sign-off `power` |
+| coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | top 98.6% and 97.9%, 29 of 30 and 19 of 20; lane 28 of 30 and 18 of 20 with the tests of `f2cff56` (26 and 16 in L5) | T8, L5, sign-off |
+| scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 1,742, 1,742, 1,741 and 1,741 flops) | `make scan-shift`, T8 with L5 |
+| four-state after reset | no control output unknown | none unknown | `make four-state`, T8 |
+| flat timing across the hierarchy | every mode and corner met | setup +0.076 ns and hold +0.163 ns at slow, met at every corner and mode | `make flat-timing`, T8 with L5 |
+| power, sustained workload, typical corner | no target | lane 60.17 mW, top's own logic 48.69 mW, 289.4 mW for the block; estimates, on the SRAM's typical-only model | L5, T8, sign-off `power` |
 | withdrawn 1024x64 SRAM | never instanced | not in any synthesized or final netlist | `make check-withdrawn-final` |
 
 ## Memories
@@ -76,21 +76,25 @@ committed vectors against their generator, `--only lock,design,bench` on the
 lane, the upset tests and the defect cases of the project's own measurement
 scripts. A global placement is not legal yet, so there the cell legality and
 keep-out checks wait for the full flow. CI passed all 11 steps in a fresh
-clone of `280b05c` in about 14 minutes, the top's sign-off group taking 12.
+clone of `b9f1392` in 12 minutes, most of them in the top's sign-off group.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs
 included, runs `signoff run` on the lane while the top is built, then on the
 top, and runs every script below with its defect cases. It takes several
-hours (the lane's flow and ECO about 1.7, its sign-off run about 1.5 with
-the kit's extra DRC rules, the top's flow and ECO about 1.2 and its sign-off
-run about 1) and runs outside CI. The top's DRC needs about 20 GB, so it
-must not share the machine with another large job.
+hours and runs outside CI. In the fresh-clone run of `d6b180a`, beside other
+work on the machine, the lane's flow and ECO took 1.4 hours, the top's 1.3
+and the top's sign-off run 1.4; the lane's sign-off run takes about 1.5 with
+the kit's extra DRC rules, in parallel with the top's build. The top's DRC needs about 20 GB, so it
+must not share the machine with another large job. A release is made from a
+fresh clone with an empty build folder by `make signoff
+SIGNOFF_FLAGS=--release`, which judges both levels against the release bars
+in the same runs and builds the hand-off.
 
 | target | does |
 |---|---|
 | `make lane-eco`, `make top-eco` | each level through synthesis, floorplan, placement, clock tree, routing, GDS and the ECO stage; every stage is saved and redone only when its inputs' content changes |
 | `make lane-views` | the lane's abstract and one Liberty view per corner, each corner in its own session, from the lane's final database and its extracted parasitics |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, functional and physical netlists, SDC by mode, scan chain lengths and pin orders of both levels, the neighbours' pin orders and the lane's port register latency in `build/handoff`, with a manifest naming the checkout and the runs (`HANDOFF_LANE_RUN`, `HANDOFF_TOP_RUN`); `make handoff-lane-views` and `make handoff-top-views` write one level's views from its final database without building it |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, functional and physical netlists, SDC by mode, scan chain lengths and pin orders of both levels, the neighbours' pin orders and the lane's port register latency for each corner and clock-pin transition in `build/handoff`, with a manifest naming the checkout and the runs (`HANDOFF_LANE_RUN`, `HANDOFF_TOP_RUN`); `make handoff-lane-views` and `make handoff-top-views` write one level's views from its final database without building it |
 | `make scan-shift`, `make four-state` | the scan flush through every chain and the four-state simulation after reset, on the routed netlists (Icarus) |
 | `make flat-timing` | OpenSTA on the top with its four lanes flat, every mode and corner, with sign-off's parasitics of both levels |
 | `make check-top-layout`, `make ir-split`, `make check-lane-cfg`, `make check-withdrawn-final` | utilization, channels, pin edges and TopMetal2 spacing of the top; the IR-drop split between the levels; no lane flip-flop loaded from `cfg_*` alone; no 1024x64 SRAM in any netlist |
@@ -115,6 +119,18 @@ a folder outside the checkout and is never committed.
 | `flow/`, `scripts/`, `Makefile` | OpenROAD-flow-scripts settings and hooks, checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `runs/` | run table and records |
+
+## Release
+
+Release 1.0 has not been made. It is to be made from a fresh clone of the
+T8 flow with an empty build folder by `make signoff SIGNOFF_FLAGS=--release`,
+which also builds the hand-off; any item still open then stands in its
+release notes with its pending row. The one release run made so far, of `d6b180a` (the
+flow of T7), rebuilt the lane bit for bit and the top round for round in
+2 hours 43 minutes, and failed: the top missed setup as T7 did, and the
+lane's sign-off, which `make signoff` runs beside the top's build, stopped on
+a race between the two makes, which `9cb92a3` removes (record in
+`runs/release_d6b180a.rst`).
 
 ## RTL freeze
 
@@ -142,44 +158,31 @@ mutant bars at both levels, constraints by mode, both levels through
 placement, clock tree, routing and GDS on their designed floorplans, the scan
 flush through every chain and the four-state run on the routed netlists, the
 lane's configuration structure check, the IR split with the top fed at its
-strap ends, and CI. The lane is signed off: run L5 gives SIGNOFF PASS, with
-setup met by 0.071 ns after three judged ECO rounds, DRC with the kit's extra
-rules and LVS clean. The top's ECO now finishes (three judged rounds, 27
-minutes), and in run T7 its hold, slew, fanout, antennas, parasitics, clock
-tree and IR drop pass; the reorder buffer's write data of run T6 meets. Its
-DRC (main rules), LVS and `levels` pass in runs of their own. The hand-off
-views of both levels were built by `make handoff` from the final databases
-of L5 and T7 at `025398c` and pass their read-back check; they are not
-signed off, and no release has been made: the release run from a fresh
-clone (`make signoff`, `make handoff` and both `--release` runs) is still to
-be done.
+strap ends, and CI. The lane is signed off in run L5 (SIGNOFF PASS, setup met
+by 0.071 ns, DRC with the kit's extra rules and LVS clean), and a fresh clone
+rebuilt its database bit for bit. The top of run T8 passes every check of its
+whole sign-off run, DRC (main rules), LVS and `levels` included; its ECO ran
+four judged rounds and a fifth that found nothing to repair. Flat timing
+meets at every corner and mode and the boundary skew is within its budget.
+The hand-off views of both levels are built by `make handoff` from the final
+databases of L5 and T8 and pass their read-back check.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Top setup misses by 1.373 ns on 2 endpoints at the slow corner: a voted
-  configuration bit, which drives the lanes' `cfg_*` wires, into the voter
-  mismatch register. The ECO's hold and electrical repairs put an
-  `sg13g2_dlygate4sd3_1` and an `sg13g2_buf_1` on those wires, judged without
-  the new nets' wires, and they drive 0.24 to 0.29 pF once routed. The ECO's
-  rounds do not converge for the same reason (setup -0.987, -1.349, -0.918 ns
-  at the start of rounds 1 to 3), and its exclusion of the smallest buffers
-  had no effect (run T7).
-- Top capacitance over the limit on 4 `sg13g2_buf_2` output buffers of
-  `fit_data`, by up to 2%.
-- The boundary skew at the slow corner: flat timing finds the lanes' port
-  registers 0.13 to 0.26 ns after the top's, against 0.15 ns, while the
-  top's own extraction put them within 0.06 ns. The lanes' internal latency
-  rises with the slew at their clock pin, which the `sg13g2_buf_2` beside
-  the pin makes 0.44 ns at slow: the lane's latency is 2.922 ns with an ideal
-  edge and 3.084 ns with 0.44 ns, and the alignment uses the first.
 - The lane's routed utilization is 54.65% against 52% planned and the
-  floorplan check's band of 47% to 53%.
+  floorplan check's band of 47% to 53% (`make check-top-layout` fails on
+  it). Taking it into the band means a larger lane outline and die, so a new
+  lane run and a new top run.
+- `make signoff` has not been run from a fresh clone of the T8 flow, so
+  T8's figures come from the stages that its commit rebuilt on the saved
+  stages of T7 (its synthesis, floorplan and placement are T7's, whose inputs
+  are unchanged). Release 1.0 waits for that run.
 
 The flow's final report reads one nominal extraction for every corner, so
-it is optimistic against sign-off (the top of T7: -0.38 ns against -0.987 ns
-on the ECO's first extraction); the
-ECO's rounds judge on sign-off's corner extraction instead, and there the
-lane's last round read +0.071 ns, as sign-off did.
+it is optimistic against sign-off (the top of T8: -1.44 ns against -2.251 ns
+on the ECO's first extraction); the ECO's rounds judge on sign-off's corner
+extraction instead, and there both levels' last rounds read what sign-off
+read (+0.071 ns in the lane, +0.105 against +0.095 ns in the top).
 
 Known gaps in verification, found while writing the tests:
 
