@@ -16,8 +16,9 @@ signed off.** The lane of the RTL frozen at `61f41d4` (three multipliers)
 gives SIGNOFF PASS in run L5. The top, routed on those lanes with the flow of
 `f16c0a7` (run T8), meets setup by 0.095 ns and hold by 0.048 ns after its
 ECO, with no slew, capacitance or fanout miss, and gives SIGNOFF PASS in a
-whole sign-off run of every check (the run that recorded its figures); flat timing across the top and its lanes meets every
-mode and corner with the boundary skew within 0.06 ns. Two items stay open:
+whole sign-off run of every check (the run that recorded its figures). Flat
+timing across the top and its lanes meets every mode and corner, with the
+boundary skew within 0.06 ns. Two items stay open:
 the lane's routed utilization (54.65% against the floorplan check's 47% to
 53%), which fails `make check-top-layout`, and a `make signoff` from a fresh
 clone of the T8 flow, which has not been run. The fresh-clone release run
@@ -76,7 +77,7 @@ committed vectors against their generator, `--only lock,design,bench` on the
 lane, the upset tests and the defect cases of the project's own measurement
 scripts. A global placement is not legal yet, so there the cell legality and
 keep-out checks wait for the full flow. CI passed all 11 steps in a fresh
-clone of `b9f1392` in 12 minutes, most of them in the top's sign-off group.
+clone of `e5fcbde` in 12 minutes, most of them in the top's sign-off group.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs
 included, runs `signoff run` on the lane while the top is built, then on the
