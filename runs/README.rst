@@ -154,6 +154,16 @@ Runs
      - 0
      - 0 (sign-off DRC, main rules), LVS clean
      - 4,167.84 x 3,333.96 um
+   * - :doc:`release 1.0 <release_fbc5757>`
+     - both, fresh clone of ``fbc5757``
+     - ``61f41d4``, flow of L5 and T8
+     - GDS after the ECOs, both sign-off runs against the release bars, scripts, hand-off
+     - +0.071 lane, +0.095 top (sign-off)
+     - 0
+     - +0.050 lane, +0.048 top
+     - 0
+     - 0 at both levels, LVS clean
+     - 1,564.92 um lanes, 4,167.84 x 3,333.96 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's

@@ -11,19 +11,19 @@ is triplicated.
 
 ![Routed top with its four lanes, run T8](runs/images/top_t8_route.png)
 
-**Status: both levels pass their own sign-off runs; the design is not yet
-signed off.** The lane of the RTL frozen at `61f41d4` (three multipliers)
-gives SIGNOFF PASS in run L5. The top, routed on those lanes with the flow of
-`f16c0a7` (run T8), meets setup by 0.095 ns and hold by 0.048 ns after its
-ECO, with no slew, capacitance or fanout miss, and gives SIGNOFF PASS in a
-whole sign-off run of every check (the run that recorded its figures). Flat
-timing across the top and its lanes meets every mode and corner, with the
-boundary skew within 0.06 ns. Two items stay open:
-the lane's routed utilization (54.65% against the floorplan check's 47% to
-53%), which fails `make check-top-layout`, and a `make signoff` from a fresh
-clone of the T8 flow, which has not been run. The fresh-clone release run
-that was made, of `d6b180a` (the flow of T7), is recorded under Release.
-Figures come from the runs named in each row (records in `runs/`).
+**Status: release 1.0 (`fbc5757`) gives SIGNOFF PASS at both levels against
+the release bars, in one `make signoff SIGNOFF_FLAGS=--release` from a fresh
+clone with an empty build folder; the design is not signed off as a whole,
+because one project script, `make check-top-layout`, fails on the lane's
+routed utilization (54.65% against 47% to 53%, pending row
+`lane_utilization`).** The lane is that of the RTL frozen at `61f41d4` (three
+multipliers, run L5); the top is routed on it with the flow of `f16c0a7`
+(run T8) and meets setup by 0.095 ns and hold by 0.048 ns after its ECO, with
+no slew, capacitance or fanout miss. Flat timing across the top and its lanes
+meets every mode and corner, with the boundary skew within 0.06 ns. Every
+other script of `make signoff` passes. Figures come from the runs named in
+each row (records in `runs/`), and the release run read every one of them
+again.
 
 ## Targets and results
 
@@ -82,11 +82,11 @@ clone of `e5fcbde` in 12 minutes, most of them in the top's sign-off group.
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs
 included, runs `signoff run` on the lane while the top is built, then on the
 top, and runs every script below with its defect cases. It takes several
-hours and runs outside CI. In the fresh-clone run of `d6b180a`, beside other
-work on the machine, the lane's flow and ECO took 1.4 hours, the top's 1.3
-and the top's sign-off run 1.4; the lane's sign-off run takes about 1.5 with
-the kit's extra DRC rules, in parallel with the top's build. The top's DRC needs about 20 GB, so it
-must not share the machine with another large job. A release is made from a
+hours and runs outside CI. In the release run of `fbc5757`, beside one other
+lane run, it took 276 minutes: the lane's flow and ECO 94 minutes, the top's
+90 with the lane's sign-off run (38 minutes) beside them, the top's sign-off
+run 45 and the scripts with their defect cases 47. The top's DRC needs about
+20 GB, so it must not share the machine with another large job. A release is made from a
 fresh clone with an empty build folder by `make signoff
 SIGNOFF_FLAGS=--release`, which judges both levels against the release bars
 in the same runs and builds the hand-off.
@@ -123,15 +123,16 @@ a folder outside the checkout and is never committed.
 
 ## Release
 
-Release 1.0 has not been made. It is to be made from a fresh clone of the
-T8 flow with an empty build folder by `make signoff SIGNOFF_FLAGS=--release`,
-which also builds the hand-off; any item still open then stands in its
-release notes with its pending row. The one release run made so far, of `d6b180a` (the
-flow of T7), rebuilt the lane bit for bit and the top round for round in
-2 hours 43 minutes, and failed: the top missed setup as T7 did, and the
-lane's sign-off, which `make signoff` runs beside the top's build, stopped on
-a race between the two makes, which `9cb92a3` removes (record in
-`runs/release_d6b180a.rst`).
+Release 1.0 is commit `fbc5757`. It was made from a fresh clone with an empty
+build folder by `make signoff SIGNOFF_FLAGS=--release`, which rebuilt both
+levels to the databases of L5 and T8 (lane and top ECOs round for round),
+judged both against the release bars (SIGNOFF PASS `vtx_lane` and
+`vtx_fitter`), ran every project script with its defect cases and built the
+hand-off (record in `runs/release_fbc5757.rst`). It is released with one
+item open, the lane's routed utilization (54.65%, pending row
+`lane_utilization`), on which `make check-top-layout` fails. The earlier
+release run of `d6b180a` failed and is recorded in
+`runs/release_d6b180a.rst`.
 
 ## RTL freeze
 
@@ -166,7 +167,10 @@ whole sign-off run, DRC (main rules), LVS and `levels` included; its ECO ran
 four judged rounds and a fifth that found nothing to repair. Flat timing
 meets at every corner and mode and the boundary skew is within its budget.
 The hand-off views of both levels are built by `make handoff` from the final
-databases of L5 and T8 and pass their read-back check.
+databases of L5 and T8 and pass their read-back check. A
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of `fbc5757`
+rebuilt both levels to those databases, gave SIGNOFF PASS at both against
+the release bars and passed every other script (release 1.0).
 
 Open, each listed with its figure in `signoff/pending`:
 
@@ -174,10 +178,6 @@ Open, each listed with its figure in `signoff/pending`:
   floorplan check's band of 47% to 53% (`make check-top-layout` fails on
   it). Taking it into the band means a larger lane outline and die, so a new
   lane run and a new top run.
-- `make signoff` has not been run from a fresh clone of the T8 flow, so
-  T8's figures come from the stages that its commit rebuilt on the saved
-  stages of T7 (its synthesis, floorplan and placement are T7's, whose inputs
-  are unchanged). Release 1.0 waits for that run.
 
 The flow's final report reads one nominal extraction for every corner, so
 it is optimistic against sign-off (the top of T8: -1.44 ns against -2.251 ns
