@@ -99,8 +99,10 @@ lane-final: lane-route
 # ECO of one level: $(1) flow command, $(2) routed results, $(3) ECO
 # results, $(4) its logs and reports, $(5) flow SDC, $(6) ECO script. Each round repairs the
 # routed database of the round before against its own extraction, and the
-# rounds stop once a round finds nothing to repair.
-ECO_ROUNDS ?= 3
+# rounds stop once a round finds nothing to repair. The lane of L6 still
+# missed hold by 0.005 ns at a bank input after three, where a hold buffer of
+# round 3 met its margin on the estimated wire and lost it once routed.
+ECO_ROUNDS ?= 5
 ECO_ELECTRICAL ?= 1
 
 define eco_steps

@@ -352,20 +352,22 @@ Sizes
 
 SG13G2 flip-flops all have a reset, the smallest scan flip-flop is 63.5 um^2,
 and there is no full-adder cell, so a synthesized lane averages about 25 um^2
-a cell, and the clock tree and repair add 15 to 20%. The lane is square at 52%
-utilization, counted as standard cells and macros over the core area:
+a cell. The lane is square at 52% utilization, counted as standard cells and
+macros over the core area once routed, so the core must also hold the clock
+tree and the timing repair. The plan allowed 15 to 20% for them, and the
+routed lane of run L5 took 26% (999,684 um^2 of cells against 794,054 um^2
+synthesized), so the outline uses 26%:
 
 .. math::
 
-   s = \sqrt{(1.175 \cdot A_{cells} + 2 \cdot 150102\ \mu m^2) / 0.52}
+   s = \sqrt{(1.26 \cdot A_{cells} + 2 \cdot 150102\ \mu m^2) / 0.52}
 
-With 17,000 cells of 25 um^2 this gives about 1.25 mm. The lane outline is set
+With 17,000 cells of 25 um^2 this gives about 1.3 mm. The lane outline is set
 from the first synthesized netlist, and the die follows from it: the height is
 two lanes, the centre gap and the two 80 um bands, and the width follows from
-the 1.25:1 outline, which leaves the centre column. With 1.25 mm lanes the die
-is about 3.35 x 2.68 mm and the column about 0.8 mm wide. The column must hold
-two rotated macros side by side (2 x 191.34 um) with room for the logic
-between their pin edges.
+the 1.25:1 outline, which leaves the centre column. The column must hold two
+rotated macros side by side (2 x 191.34 um) with room for the logic between
+their pin edges.
 
 The first synthesized netlists were far larger than the estimate, because
 the 32-bit covariance arithmetic needs 32x32 multipliers (about 5,800 cells
@@ -373,17 +375,18 @@ each) and the context state holds about 3,500 flip-flops. At ``N_MULT = 4``
 the lane held 48,598 logic cells and at ``N_MULT = 3`` 42,444, so
 ``N_MULT`` is 3, the value in its accepted range that comes nearest the
 estimate, and the planned size is the synthesized one. Nothing was added or
-removed to move the count. The lane of run L5, on the RTL frozen again after
-that change, has 43,278 logic cells and 6,966 flip-flops. The flow derives its
-outline from the netlist by the formula above, with each flip-flop counted at
-its scan flip-flop's area, and rounds the core up to whole multiples of
-30.24 um (63 sites of 0.48 um and 8 rows of 3.78 um). That gives a core of
-1,542.24 um and, with three rows of margin, a lane of 1,564.92 um square. The
-top's die then is two lanes, a 20.16 um gap, two 80.64 um bands and three
-rows of margin at each edge, 3,333.96 um high, and 1.25 times that rounded up
-to whole sites, 4,167.84 um wide, with a centre column of 1,017.84 um.
+removed to move the count. The frozen RTL synthesizes to 43,278 logic cells
+and 6,966 flip-flops. The flow derives the outline from the netlist by the
+formula above, with each flip-flop counted at its scan flip-flop's area, and
+rounds the core to the nearest whole multiple of 30.24 um (63 sites of
+0.48 um and 8 rows of 3.78 um). The formula gives 1,581.57 um, so the core is
+1,572.48 um and, with three rows of margin, the lane is 1,595.16 um square.
+The top's die is two lanes, a 20.16 um
+gap, two 80.64 um bands and three rows of margin at each edge, 3,394.44 um
+high, and 1.25 times that rounded up to whole sites, 4,243.20 um wide, with a
+centre column of 1,032.72 um.
 
-At RTL freeze the outline is therefore:
+The outline is therefore:
 
 .. list-table::
    :header-rows: 1
@@ -393,18 +396,18 @@ At RTL freeze the outline is therefore:
      - height
      - area
    * - ``vtx_lane``
-     - 1,564.92 um
-     - 1,564.92 um
-     - 2.449 mm^2
+     - 1,595.16 um
+     - 1,595.16 um
+     - 2.545 mm^2
    * - ``vtx_fitter``
-     - 4,167.84 um
-     - 3,333.96 um
-     - 13.895 mm^2 (1.250:1)
+     - 4,243.20 um
+     - 3,394.44 um
+     - 14.403 mm^2 (1.250:1)
 
-The lane's utilization is 46% after placement (design area over the core, run
-L5) and rises to 54.65% with the clock tree, its leaf buffers, hold buffers
-and the ECO's repairs, against the 52% planned; the 17.5% that the formula
-allows for the tree and repair is short by about 2.6 points of the core.
+The placed lane fills 46.2% of its core and the routed lane 52.7% (run L6),
+against 52% planned. Until run L6 the core was 1,542.24 um, with 17.5%
+allowed for the tree and repair, and the routed lane of L5 filled 54.65% of
+it.
 
 The north band carries the candidate and fitted-track streams, 131 wires
 each. Over 80 um it gives 166 to 190 tracks on each of Metal3 and Metal5 (at

@@ -11,8 +11,8 @@ set core [$block getCoreArea]
 
 # utilization
 # the core is sized for 52% once the clock tree and timing repair have added
-# 17.5% to the synthesized cells. placement has added part of that, so the
-# placed lane lies between 47% and 53%.
+# 26% to the synthesized cells, which alone fill 44% of it. placement has
+# added part of that, so the placed lane lies between 44% and 53%.
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
@@ -29,8 +29,8 @@ set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
     [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
     [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] $utilization]
-if {$utilization < 47 || $utilization > 53} {
-    lappend failures [format "utilization %.1f%% lies outside 47%% to 53%%" $utilization]
+if {$utilization < 44 || $utilization > 53} {
+    lappend failures [format "utilization %.1f%% lies outside 44%% to 53%%" $utilization]
 }
 if {[$die dx] != [$die dy] || [$core dx] != [$core dy]} {
     lappend failures "die or core is not square"

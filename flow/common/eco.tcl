@@ -53,6 +53,37 @@ proc net_pins {block} {
 remove_fillers
 set before [net_pins $block]
 
+# hold at the bank inputs
+# The hold repair counted a bank input as met, and changed nothing, where the
+# extraction had it missing hold (run L6: A_DIN[35] of bank 0 at -0.022 ns in
+# rounds 2 to 5). Such a pin gets a delay cell beside its driver, where its
+# setup slack leaves room for it.
+set late {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.02] {
+    lappend late [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+}
+set delayed 0
+foreach {name slack} $late {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        continue
+    }
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {![$master isBlock] || [get_property $pin slack_max] < 1.0} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+    lassign [$driver getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set name_stem "eco_hold_$::env(ECO_ROUND)_$delayed"
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name_stem -net_name ${name_stem}_net
+    puts [format "eco: %s at %.3f ns hold gets a delay cell" $name $slack]
+    incr delayed
+}
+
 # repair against the extracted wires
 # A net that the repair creates has no extracted wire, so the timer sees it
 # without load. Buffers chosen that way on the lane's long operand nets came

@@ -1,13 +1,15 @@
 # the lane is square at 52% utilization, counted as standard cells and macros
-# over the core. the cells count as synthesized, without the buffers that ABC
-# leaves and with every flip-flop at the area of its scan twin, plus 17.5% for
-# the clock tree and timing repair:
+# over the core once routed. the cells count as synthesized, without the
+# buffers that ABC leaves and with every flip-flop at the area of its scan
+# twin, plus 26% for the clock tree and timing repair, which is what they took
+# in run L5:
 #
-#   side = sqrt((1.175 * cells + macros) / 0.52)
+#   side = sqrt((1.26 * cells + macros) / 0.52)
 #
-# rounded up to a whole number of sites and rows
+# rounded to the nearest whole number of sites and rows, which comes nearest
+# to 52%
 set utilization 0.52
-set growth 1.175
+set growth 1.26
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -39,7 +41,7 @@ foreach inst [$block getInsts] {
 # the side is a whole number of sites (0.48 um) and rows (3.78 um)
 set step 30.24
 set core_area [expr {($growth * $cell_area + $macro_area) / $utilization}]
-set side [expr {ceil(sqrt($core_area) / $step) * $step}]
+set side [expr {round(sqrt($core_area) / $step) * $step}]
 
 # the core starts on a site (0.48 um) and a row (3.78 um) of the die's own
 # grid, which the tracks share, and the die stays square
