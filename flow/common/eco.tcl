@@ -53,11 +53,23 @@ proc net_pins {block} {
 remove_fillers
 set before [net_pins $block]
 
+# repair against the extracted wires
+# A net that the repair creates has no extracted wire, so the timer sees it
+# without load. Buffers chosen that way on the lane's long operand nets came
+# out up to 1 ns slower once routed, and each round ended worse than it began
+# (run L5). Setup is therefore repaired by sizing and pin swaps alone, which
+# keep every routed wire and so stay true to the extraction, and the
+# electrical repair, which buffers, runs only where a limit is broken.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 # hold at the bank inputs
 # The hold repair counted a bank input as met, and changed nothing, where the
 # extraction had it missing hold (run L6: A_DIN[35] of bank 0 at -0.022 ns in
 # rounds 2 to 5). Such a pin gets a delay cell beside its driver, where its
-# setup slack leaves room for it.
+# setup slack leaves room for it. The cells are inserted after the
+# incremental global route has started, since a net created before it got no
+# route (run L6: nine open nets at the bank's pins).
 set late {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.02] {
     lappend late [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
@@ -84,15 +96,6 @@ foreach {name slack} $late {
     incr delayed
 }
 
-# repair against the extracted wires
-# A net that the repair creates has no extracted wire, so the timer sees it
-# without load. Buffers chosen that way on the lane's long operand nets came
-# out up to 1 ns slower once routed, and each round ended worse than it began
-# (run L5). Setup is therefore repaired by sizing and pin swaps alone, which
-# keep every routed wire and so stay true to the extraction, and the
-# electrical repair, which buffers, runs only where a limit is broken.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 # At the top the electrical repair buffered over 600 nets, and the global
 # route of the 3,417 nets that it and the legalizer touched had not ended
 # after an hour (run T6), so a level can leave that repair out.
