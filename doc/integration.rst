@@ -4,9 +4,12 @@ Integration notes
 ``vtx_fitter`` is delivered as a hard block of 4,167.84 x 3,333.96 um with its
 four lanes placed inside it. The chip sees the ports of :doc:`interface`, the
 views listed under Hand-off views, and a supply grid of TopMetal2 straps that
-the chip feeds at both ends. Figures below come from the top's run T8 and the
-lane's run L5, and from the hand-off views built from their final databases
-(the flow of commit ``f16c0a7``), except where an earlier run is named.
+the chip feeds at both ends. These notes describe release 1.0 (commit
+``fbc5757``). Figures below come from the top's run T8 and the lane's run L5,
+and from the hand-off views built from their final databases (the flow of
+commit ``f16c0a7``), except where an earlier run is named. A later flow
+gives the block a larger outline, 4,243.20 x 3,394.44 um, which is not yet
+released.
 
 Placement
 ---------

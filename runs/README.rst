@@ -164,6 +164,26 @@ Runs
      - 0
      - 0 at both levels, LVS clean
      - 1,564.92 um lanes, 4,167.84 x 3,333.96 um
+   * - :doc:`L6 <lane_l6>`
+     - ``vtx_lane``
+     - ``61f41d4``, flow of ``123188d``
+     - GDS after three ECO rounds, sign-off
+     - +0.072 (sign-off, 9 open nets without parasitics)
+     - 0
+     - +0.050
+     - 0
+     - 0 (sign-off DRC with extra rules); 9 open nets, LVS fails on them
+     - 1,595.16 um square, 52.7%
+   * - :doc:`T9 <top_t9>`
+     - ``vtx_fitter``
+     - ``61f41d4``, lanes of L6, flow of ``123188d``
+     - GDS after four ECO rounds and a judging round; sign-off not run
+     - +0.091 (ECO's last round)
+     - 0
+     - +0.050
+     - 0
+     - 0 (detailed route); sign-off DRC not run
+     - 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's

@@ -129,50 +129,52 @@ sources.VDD = [
     ["TopMetal2", 2.000, 3150.940],
     ["TopMetal2", 2.000, 3226.540],
     ["TopMetal2", 2.000, 3302.140],
-    ["TopMetal2", 4165.840, 51.340],
-    ["TopMetal2", 4165.840, 126.940],
-    ["TopMetal2", 4165.840, 202.540],
-    ["TopMetal2", 4165.840, 278.140],
-    ["TopMetal2", 4165.840, 353.740],
-    ["TopMetal2", 4165.840, 429.340],
-    ["TopMetal2", 4165.840, 504.940],
-    ["TopMetal2", 4165.840, 580.540],
-    ["TopMetal2", 4165.840, 656.140],
-    ["TopMetal2", 4165.840, 731.740],
-    ["TopMetal2", 4165.840, 807.340],
-    ["TopMetal2", 4165.840, 882.940],
-    ["TopMetal2", 4165.840, 958.540],
-    ["TopMetal2", 4165.840, 1034.140],
-    ["TopMetal2", 4165.840, 1109.740],
-    ["TopMetal2", 4165.840, 1185.340],
-    ["TopMetal2", 4165.840, 1260.940],
-    ["TopMetal2", 4165.840, 1336.540],
-    ["TopMetal2", 4165.840, 1412.140],
-    ["TopMetal2", 4165.840, 1487.740],
-    ["TopMetal2", 4165.840, 1563.340],
-    ["TopMetal2", 4165.840, 1638.940],
-    ["TopMetal2", 4165.840, 1714.540],
-    ["TopMetal2", 4165.840, 1790.140],
-    ["TopMetal2", 4165.840, 1865.740],
-    ["TopMetal2", 4165.840, 1941.340],
-    ["TopMetal2", 4165.840, 2016.940],
-    ["TopMetal2", 4165.840, 2092.540],
-    ["TopMetal2", 4165.840, 2168.140],
-    ["TopMetal2", 4165.840, 2243.740],
-    ["TopMetal2", 4165.840, 2319.340],
-    ["TopMetal2", 4165.840, 2394.940],
-    ["TopMetal2", 4165.840, 2470.540],
-    ["TopMetal2", 4165.840, 2546.140],
-    ["TopMetal2", 4165.840, 2621.740],
-    ["TopMetal2", 4165.840, 2697.340],
-    ["TopMetal2", 4165.840, 2772.940],
-    ["TopMetal2", 4165.840, 2848.540],
-    ["TopMetal2", 4165.840, 2924.140],
-    ["TopMetal2", 4165.840, 2999.740],
-    ["TopMetal2", 4165.840, 3075.340],
-    ["TopMetal2", 4165.840, 3150.940],
-    ["TopMetal2", 4165.840, 3226.540],
-    ["TopMetal2", 4165.840, 3302.140]
+    ["TopMetal2", 2.000, 3377.740],
+    ["TopMetal2", 4241.200, 51.340],
+    ["TopMetal2", 4241.200, 126.940],
+    ["TopMetal2", 4241.200, 202.540],
+    ["TopMetal2", 4241.200, 278.140],
+    ["TopMetal2", 4241.200, 353.740],
+    ["TopMetal2", 4241.200, 429.340],
+    ["TopMetal2", 4241.200, 504.940],
+    ["TopMetal2", 4241.200, 580.540],
+    ["TopMetal2", 4241.200, 656.140],
+    ["TopMetal2", 4241.200, 731.740],
+    ["TopMetal2", 4241.200, 807.340],
+    ["TopMetal2", 4241.200, 882.940],
+    ["TopMetal2", 4241.200, 958.540],
+    ["TopMetal2", 4241.200, 1034.140],
+    ["TopMetal2", 4241.200, 1109.740],
+    ["TopMetal2", 4241.200, 1185.340],
+    ["TopMetal2", 4241.200, 1260.940],
+    ["TopMetal2", 4241.200, 1336.540],
+    ["TopMetal2", 4241.200, 1412.140],
+    ["TopMetal2", 4241.200, 1487.740],
+    ["TopMetal2", 4241.200, 1563.340],
+    ["TopMetal2", 4241.200, 1638.940],
+    ["TopMetal2", 4241.200, 1714.540],
+    ["TopMetal2", 4241.200, 1790.140],
+    ["TopMetal2", 4241.200, 1865.740],
+    ["TopMetal2", 4241.200, 1941.340],
+    ["TopMetal2", 4241.200, 2016.940],
+    ["TopMetal2", 4241.200, 2092.540],
+    ["TopMetal2", 4241.200, 2168.140],
+    ["TopMetal2", 4241.200, 2243.740],
+    ["TopMetal2", 4241.200, 2319.340],
+    ["TopMetal2", 4241.200, 2394.940],
+    ["TopMetal2", 4241.200, 2470.540],
+    ["TopMetal2", 4241.200, 2546.140],
+    ["TopMetal2", 4241.200, 2621.740],
+    ["TopMetal2", 4241.200, 2697.340],
+    ["TopMetal2", 4241.200, 2772.940],
+    ["TopMetal2", 4241.200, 2848.540],
+    ["TopMetal2", 4241.200, 2924.140],
+    ["TopMetal2", 4241.200, 2999.740],
+    ["TopMetal2", 4241.200, 3075.340],
+    ["TopMetal2", 4241.200, 3150.940],
+    ["TopMetal2", 4241.200, 3226.540],
+    ["TopMetal2", 4241.200, 3302.140],
+    ["TopMetal2", 4241.200, 3377.740]
 ]
 sources.VSS = [
     ["TopMetal2", 2.000, 31.340],
@@ -219,49 +221,51 @@ sources.VSS = [
     ["TopMetal2", 2.000, 3130.940],
     ["TopMetal2", 2.000, 3206.540],
     ["TopMetal2", 2.000, 3282.140],
-    ["TopMetal2", 4165.840, 31.340],
-    ["TopMetal2", 4165.840, 106.940],
-    ["TopMetal2", 4165.840, 182.540],
-    ["TopMetal2", 4165.840, 258.140],
-    ["TopMetal2", 4165.840, 333.740],
-    ["TopMetal2", 4165.840, 409.340],
-    ["TopMetal2", 4165.840, 484.940],
-    ["TopMetal2", 4165.840, 560.540],
-    ["TopMetal2", 4165.840, 636.140],
-    ["TopMetal2", 4165.840, 711.740],
-    ["TopMetal2", 4165.840, 787.340],
-    ["TopMetal2", 4165.840, 862.940],
-    ["TopMetal2", 4165.840, 938.540],
-    ["TopMetal2", 4165.840, 1014.140],
-    ["TopMetal2", 4165.840, 1089.740],
-    ["TopMetal2", 4165.840, 1165.340],
-    ["TopMetal2", 4165.840, 1240.940],
-    ["TopMetal2", 4165.840, 1316.540],
-    ["TopMetal2", 4165.840, 1392.140],
-    ["TopMetal2", 4165.840, 1467.740],
-    ["TopMetal2", 4165.840, 1543.340],
-    ["TopMetal2", 4165.840, 1618.940],
-    ["TopMetal2", 4165.840, 1694.540],
-    ["TopMetal2", 4165.840, 1770.140],
-    ["TopMetal2", 4165.840, 1845.740],
-    ["TopMetal2", 4165.840, 1921.340],
-    ["TopMetal2", 4165.840, 1996.940],
-    ["TopMetal2", 4165.840, 2072.540],
-    ["TopMetal2", 4165.840, 2148.140],
-    ["TopMetal2", 4165.840, 2223.740],
-    ["TopMetal2", 4165.840, 2299.340],
-    ["TopMetal2", 4165.840, 2374.940],
-    ["TopMetal2", 4165.840, 2450.540],
-    ["TopMetal2", 4165.840, 2526.140],
-    ["TopMetal2", 4165.840, 2601.740],
-    ["TopMetal2", 4165.840, 2677.340],
-    ["TopMetal2", 4165.840, 2752.940],
-    ["TopMetal2", 4165.840, 2828.540],
-    ["TopMetal2", 4165.840, 2904.140],
-    ["TopMetal2", 4165.840, 2979.740],
-    ["TopMetal2", 4165.840, 3055.340],
-    ["TopMetal2", 4165.840, 3130.940],
-    ["TopMetal2", 4165.840, 3206.540],
-    ["TopMetal2", 4165.840, 3282.140]
+    ["TopMetal2", 2.000, 3357.740],
+    ["TopMetal2", 4241.200, 31.340],
+    ["TopMetal2", 4241.200, 106.940],
+    ["TopMetal2", 4241.200, 182.540],
+    ["TopMetal2", 4241.200, 258.140],
+    ["TopMetal2", 4241.200, 333.740],
+    ["TopMetal2", 4241.200, 409.340],
+    ["TopMetal2", 4241.200, 484.940],
+    ["TopMetal2", 4241.200, 560.540],
+    ["TopMetal2", 4241.200, 636.140],
+    ["TopMetal2", 4241.200, 711.740],
+    ["TopMetal2", 4241.200, 787.340],
+    ["TopMetal2", 4241.200, 862.940],
+    ["TopMetal2", 4241.200, 938.540],
+    ["TopMetal2", 4241.200, 1014.140],
+    ["TopMetal2", 4241.200, 1089.740],
+    ["TopMetal2", 4241.200, 1165.340],
+    ["TopMetal2", 4241.200, 1240.940],
+    ["TopMetal2", 4241.200, 1316.540],
+    ["TopMetal2", 4241.200, 1392.140],
+    ["TopMetal2", 4241.200, 1467.740],
+    ["TopMetal2", 4241.200, 1543.340],
+    ["TopMetal2", 4241.200, 1618.940],
+    ["TopMetal2", 4241.200, 1694.540],
+    ["TopMetal2", 4241.200, 1770.140],
+    ["TopMetal2", 4241.200, 1845.740],
+    ["TopMetal2", 4241.200, 1921.340],
+    ["TopMetal2", 4241.200, 1996.940],
+    ["TopMetal2", 4241.200, 2072.540],
+    ["TopMetal2", 4241.200, 2148.140],
+    ["TopMetal2", 4241.200, 2223.740],
+    ["TopMetal2", 4241.200, 2299.340],
+    ["TopMetal2", 4241.200, 2374.940],
+    ["TopMetal2", 4241.200, 2450.540],
+    ["TopMetal2", 4241.200, 2526.140],
+    ["TopMetal2", 4241.200, 2601.740],
+    ["TopMetal2", 4241.200, 2677.340],
+    ["TopMetal2", 4241.200, 2752.940],
+    ["TopMetal2", 4241.200, 2828.540],
+    ["TopMetal2", 4241.200, 2904.140],
+    ["TopMetal2", 4241.200, 2979.740],
+    ["TopMetal2", 4241.200, 3055.340],
+    ["TopMetal2", 4241.200, 3130.940],
+    ["TopMetal2", 4241.200, 3206.540],
+    ["TopMetal2", 4241.200, 3282.140],
+    ["TopMetal2", 4241.200, 3357.740]
 ]
 # end of the feed points

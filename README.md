@@ -25,6 +25,17 @@ other script of `make signoff` passes. Figures come from the runs named in
 each row (records in `runs/`), and the release run read every one of them
 again.
 
+The head of `main` has moved on from the release. It derives the lane's
+outline for the 26% that L5's tree and repair took (1,595.16 um square
+instead of 1,564.92 um, die 4,243.20 x 3,394.44 um), so that the routed lane
+fills 52.7% of its core (run L6) and `make check-top-layout` passes on the
+top routed on it (run T9). The lane's sign-off run of L6 failed on nine open
+nets from delay cells that its ECO inserted, on one clock pin's slew at the
+typical corner, and on its recorded areas (pending rows `vtx_lane:*`); the
+ECO's order is corrected but not yet rerun through sign-off, and the top's
+sign-off of T9 waits for a passing lane. The tables below are those of
+release 1.0 unless a row names L6 or T9.
+
 ## Targets and results
 
 | target | specification | result | run |
@@ -39,8 +50,8 @@ again.
 | context loop | closes within 24 cycles | every field written by age 23 at `N_MULT` 3, 4 and 5, checked at elaboration | lane harness |
 | lane cells | 17,000 estimate, 34,000 ceiling (51,000 in the synthesized netlist) | 43,276 logic cells (sign-off count), 6,966 flip-flops | L5 |
 | top cells of its own | 14,000 estimate, 28,000 ceiling | 20,510 synthesized cells (sign-off count) | T8 |
-| lane outline | square, 52% utilization, at most 2.642 mm^2 | 1,564.92 um square, 2.449 mm^2, 54.65% routed | L5 |
-| die | 1.25:1, at most 14.922 mm^2 | 4,167.84 x 3,333.96 um, 13.895 mm^2 | T8 |
+| lane outline | square, 52% utilization, at most 2.642 mm^2 | release 1.0: 1,564.92 um square, 2.449 mm^2, 54.65% routed; head: 1,595.16 um square, 2.545 mm^2, 52.7% routed | L5, L6 |
+| die | 1.25:1, at most 14.922 mm^2 | release 1.0: 4,167.84 x 3,333.96 um, 13.895 mm^2; head: 4,243.20 x 3,394.44 um, 14.403 mm^2 | T8, T9 |
 | channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T8 |
 | static IR drop | 1.5% per level, 3% together | VDD: lane 0.084%, top 0.544%, 0.628% together (VSS 0.632%); the top fed at both ends of its 88 TopMetal2 straps, the lane over its TopMetal1 pins | L5, T8, `make ir-split` |
 | boundary skew at the lanes' port registers | 0.15 ns | flat, +0.023 to +0.055 ns at slow and within 0.06 ns at fast, in both modes | T8 with L5, `make flat-timing` |
@@ -149,7 +160,10 @@ register, after run T3 missed setup by 1.623 ns on that path. From then on an
 RTL change needs a reason from a report, a review or a failing test. The
 outline at freeze, derived in the specification from the `N_MULT` = 3
 netlist, is a lane of 1,564.92 x 1,564.92 um (2.449 mm^2) and a die of
-4,167.84 x 3,333.96 um (13.895 mm^2, 1.250:1).
+4,167.84 x 3,333.96 um (13.895 mm^2, 1.250:1). The flow of the head derives the
+outline from the same netlist with 26% for the tree and repair instead of
+17.5%, which gives a lane of 1,595.16 um square (2.545 mm^2) and a die of
+4,243.20 x 3,394.44 um (14.403 mm^2); the RTL is unchanged.
 
 ## Closed and open
 
@@ -172,12 +186,27 @@ databases of L5 and T8 and pass their read-back check. A
 rebuilt both levels to those databases, gave SIGNOFF PASS at both against
 the release bars and passed every other script (release 1.0).
 
-Open, each listed with its figure in `signoff/pending`:
+Open in release 1.0: the lane's routed utilization, 54.65% against 52%
+planned and the band of 47% to 53% (`make check-top-layout` fails on it).
 
-- The lane's routed utilization is 54.65% against 52% planned and the
-  floorplan check's band of 47% to 53% (`make check-top-layout` fails on
-  it). Taking it into the band means a larger lane outline and die, so a new
-  lane run and a new top run.
+Open at the head, each listed with its figure in `signoff/pending`:
+
+- The lane of L6, on the larger outline, fails sign-off on nine open nets
+  (and so LVS and parasitics), all from delay cells that its ECO put before
+  bank 0's inputs before the incremental global route had started. The ECO
+  now inserts them after that start; the lane has not been rerun through
+  sign-off with it.
+- One clock pin of the lane of L6 has a 193.36 ps slew at the typical corner
+  against 150 ps, at a sink of a leaf buffer of the input unit's gated
+  clock. The cause has not been analysed.
+- The lane's recorded figures (runs/signoff.csv) are those of L5; the core
+  and die areas of L6 are 4% larger, so they are to be recorded again once
+  the lane passes.
+- The top on L6 (run T9) meets setup and hold in its ECO's last round
+  (+0.091 and +0.050 ns) and passes `make check-top-layout` (lanes at
+  52.66%), but its sign-off, flat timing, IR split and hand-off have not
+  been run, and a `make signoff` from a fresh clone of the head has not been
+  made.
 
 The flow's final report reads one nominal extraction for every corner, so
 it is optimistic against sign-off (the top of T8: -1.44 ns against -2.251 ns
