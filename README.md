@@ -141,7 +141,7 @@ judged both against the release bars (SIGNOFF PASS `vtx_lane` and
 `vtx_fitter`), ran every project script with its defect cases and built the
 hand-off (record in `runs/release_fbc5757.rst`). It is released with one
 item open, the lane's routed utilization (54.65%, pending row
-`lane_utilization`), on which `make check-top-layout` fails. The earlier
+`lane_utilization` in that commit), on which `make check-top-layout` fails. The earlier
 release run of `d6b180a` failed and is recorded in
 `runs/release_d6b180a.rst`.
 
