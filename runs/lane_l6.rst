@@ -123,8 +123,11 @@ the lane has not been through sign-off with that change.
 
 The clock-pin slew is one sink of a leaf buffer of the input unit's gated
 clock (``clkbuf_5_26__f_u_input.entry[0].gated_clk``, an ``sg13g2_buf_16``
-with five sinks). L5 met the limit on the smaller core. The cause was not
-analysed in this run.
+with four sinks). The sink stands at (492.0, 226.8) um, about 890 um west
+of the buffer at (1382.4, 177.7) um and of its other three sinks, which lie
+within 100 um of it, so one leaf net crosses half the lane. Whether the tree
+step or a later placement step put it there was not traced in this run. L5
+met the limit on the smaller core.
 
 The area misses follow from the outline. The excepted endpoints are 13,954
 against 13,964, which was not analysed. The figures are to be recorded

@@ -16,7 +16,7 @@ the release bars, in one `make signoff SIGNOFF_FLAGS=--release` from a fresh
 clone with an empty build folder; the design is not signed off as a whole,
 because one project script, `make check-top-layout`, fails on the lane's
 routed utilization (54.65% against 47% to 53%, pending row
-`lane_utilization`).** The lane is that of the RTL frozen at `61f41d4` (three
+`lane_utilization` at that commit).** The lane is that of the RTL frozen at `61f41d4` (three
 multipliers, run L5); the top is routed on it with the flow of `f16c0a7`
 (run T8) and meets setup by 0.095 ns and hold by 0.048 ns after its ECO, with
 no slew, capacitance or fanout miss. Flat timing across the top and its lanes
