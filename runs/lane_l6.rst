@@ -118,8 +118,11 @@ delay cells' output nets. The cells were inserted before the ECO started its
 incremental global route, so the router never saw their nets, while the
 hold buffers that the repair inserts after that start were routed. The ECO's
 own judgement missed it, because a net without parasitics times as an ideal
-wire. The delay cells are now inserted after the incremental route starts;
-the lane has not been through sign-off with that change.
+wire. The delay cells are now inserted after the incremental route starts
+(``e237a9e``). The ECO was started again with that order; its round 1 put
+the same nine cells in, and a read of its database found a routed wire on
+each of their nets, where L6's final database has none. Its later rounds
+and a sign-off run on it were not finished in this session.
 
 The clock-pin slew is one sink of a leaf buffer of the input unit's gated
 clock (``clkbuf_5_26__f_u_input.entry[0].gated_clk``, an ``sg13g2_buf_16``
