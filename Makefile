@@ -131,6 +131,7 @@ LANE_FINAL_RESULTS = $(LANE_ECO_RESULTS)
 .PHONY: lane-eco lane-eco-steps
 lane-eco: lane-final
 	$(STAGE) eco final $(LANE_ECO_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/common/,eco_extract.tcl eco.tcl) \
+		ECO_ROUNDS=$(ECO_ROUNDS) ECO_ELECTRICAL=$(ECO_ELECTRICAL) \
 		-- $(MAKE) --no-print-directory lane-eco-steps
 
 lane-eco-steps:

@@ -87,6 +87,18 @@ Clock gates are the kit's ``sg13g2_slgcp_1`` behind the wrapper
 ``vtx_clock_gate``, with the test enable on ``scan_en``. They gate the context
 state, the pipeline registers of an idle lane and the stream buffers.
 
+The clock trees of both levels are built by the flow's tree builder with
+``sg13g2_buf_16`` buffers, clusters of at most 8 sinks (the kit's fanout
+limit) and a buffer every 100 um, and then corrected by the flow's own step
+before timing repair. A net that still drives more than 8 loads is split
+behind buffers of its driver's type, a register hung on a net between buffer
+levels gets a leaf buffer of its own, and a register more than 400 um from
+its leaf buffer gets a repeater halfway along the wire. The last rule exists
+because the builder lays a gated group's leaves over the group's region, so
+a register placed apart from its group can end on a distant leaf (in L6 a
+register 940 um from its leaf had a clock slew of 193 ps at the typical
+corner, against the limit of 150 ps).
+
 Lane
 ----
 

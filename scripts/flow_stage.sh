@@ -1,7 +1,8 @@
 #!/bin/bash
 # a stage runs again only when the content of its inputs or the key of the
 # stage before it has changed. names and dates do not count, so a checkout in
-# another folder finds the same keys.
+# another folder finds the same keys. an input NAME=value that is no file is a
+# make setting, and its text counts.
 set -euo pipefail
 
 keys=$1
@@ -11,8 +12,13 @@ result=$4
 shift 4
 
 inputs=()
+settings=()
 while [ "$1" != "--" ]; do
-    inputs+=("$1")
+    if [[ $1 == *=* && ! -e $1 ]]; then
+        settings+=("$1")
+    else
+        inputs+=("$1")
+    fi
     shift
 done
 shift
@@ -22,6 +28,9 @@ key=$( {
         cat "$keys/$previous.key"
     fi
     sha256sum "${inputs[@]}" | cut -d' ' -f1
+    for setting in "${settings[@]}"; do
+        echo "$setting"
+    done
 } | sha256sum | cut -d' ' -f1 )
 
 if [ -f "$result" ] && [ "$key" = "$(cat "$keys/$stage.key" 2>/dev/null)" ]; then

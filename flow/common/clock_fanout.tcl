@@ -106,6 +106,72 @@ foreach net [$block getNets] {
 }
 puts "clock_fanout: $leaves registers moved off trunk nets"
 
+# registers far from their leaf buffer
+# The tree builder lays its leaves over the region of a gated group, and a
+# register placed away from the rest of its group can end on a leaf several
+# hundred um off. In L6 a tag register 940 um from its leaf had 193 ps of
+# clock slew at the typical corner against 150. Registers over the distance
+# below, grouped by position, get a repeater halfway along the wire.
+set repeat_distance 400
+set group_distance 100
+set repeaters 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+        continue
+    }
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} {
+        continue
+    }
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [clock_loads $net] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $repeat_distance * $dbu} {
+            lappend far [list $x $y $iterm]
+        }
+    }
+    while {[llength $far] > 0} {
+        lassign [lindex $far 0] first_x first_y
+        set group {}
+        set rest {}
+        foreach load $far {
+            lassign $load x y
+            if {[llength $group] < $fanout_limit
+                && abs($x - $first_x) + abs($y - $first_y) <= $group_distance * $dbu} {
+                lappend group $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set far $rest
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load x y iterm
+            set inst [$iterm getInst]
+            lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {($driver_x + double($sum_x) / [llength $group]) / 2.0 / $dbu}]
+        set y [expr {($driver_y + double($sum_y) / [llength $group]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name clock_repeat
+        incr repeaters
+    }
+}
+puts "clock_fanout: $repeaters repeaters before distant registers"
+
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [llength [clock_loads $net]] > $fanout_limit} {
         error "clock_fanout: [$net getName] still drives [llength [clock_loads $net]] loads"

@@ -162,11 +162,14 @@ TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 top-eco: top-final
 	$(TOP_STAGE) eco final $(TOP_ECO_RESULTS)/6_final.gds \
 		$(CURDIR)/flow/common/eco_extract.tcl $(addprefix $(TOP_FLOW)/,eco.tcl lane_clock.tcl) \
+		ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_JUDGE_ROUND=$(TOP_ECO_JUDGE_ROUND) ECO_ELECTRICAL=$(ECO_ELECTRICAL) \
 		-- $(MAKE) --no-print-directory top-eco-steps
 
 # four rounds of repair, and a fifth that judges the last edits
-top-eco-steps: ECO_ROUNDS = 5
-top-eco-steps: export ECO_JUDGE_ROUND = 5
+TOP_ECO_ROUNDS = 5
+TOP_ECO_JUDGE_ROUND = 5
+top-eco-steps: ECO_ROUNDS = $(TOP_ECO_ROUNDS)
+top-eco-steps: export ECO_JUDGE_ROUND = $(TOP_ECO_JUDGE_ROUND)
 top-eco-steps:
 	$(call eco_steps,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_DIRS),$(TOP_SDC),$(TOP_FLOW)/eco.tcl)
 
