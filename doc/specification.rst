@@ -416,7 +416,7 @@ The outline is therefore:
      - 3,394.44 um
      - 14.403 mm^2 (1.250:1)
 
-The placed lane fills 46.2% of its core and the routed lane 52.7% (run L6),
+The placed lane fills 46.2% of its core and the routed lane 52.7% (runs L6 and L7),
 against 52% planned. Until run L6 the core was 1,542.24 um, with 17.5%
 allowed for the tree and repair, and the routed lane of L5 filled 54.65% of
 it.
@@ -517,7 +517,9 @@ its port registers equals the mean latency of the top registers on the other
 side of its streams. The estimate of the placed wires does not hold to the
 routed ones, so each round of the top's ECO measures the same difference on
 the extracted wires and resizes or adds the buffer beside each lane's clock
-pin until it is within 0.04 ns.
+pin, aiming at 0.04 ns. A lane clocked later than the top's registers cannot
+be moved up the tree on a routed database, so a gap of that sign can remain
+(0.079 ns at ``u_lane3`` in T10).
 The boundary skew, the difference of those two means, is budgeted at 0.15 ns
 at every corner and mode. This keeps hold from a lane output into the
 reorder buffer above the 50 ps hold uncertainty at the fast corner, where a

@@ -184,6 +184,26 @@ Runs
      - 0
      - 0 (detailed route); sign-off DRC not run
      - 4,243.20 x 3,394.44 um
+   * - :doc:`L7 <lane_l7>`
+     - ``vtx_lane``
+     - ``61f41d4``, flow of ``033e516``
+     - GDS after two ECO rounds, sign-off
+     - +0.063 (sign-off)
+     - 0
+     - +0.043
+     - 0
+     - 0 (sign-off DRC with extra rules), LVS clean
+     - 1,595.16 um square, 52.67%
+   * - :doc:`T10 <top_t10>`
+     - ``vtx_fitter``
+     - ``61f41d4``, lanes of L7, flow of ``033e516``
+     - GDS after four ECO rounds and a judging round, sign-off
+     - +0.114 (sign-off)
+     - 0
+     - +0.057
+     - 0
+     - 0 (sign-off DRC, main rules, lanes checked in their own run), LVS clean
+     - 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's

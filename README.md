@@ -9,60 +9,48 @@ twelve 512x64 single-port SRAMs, after the memory release withdrew the
 1024x64 macro. Hit words carry a (64,57) SEC-DED code and the configuration
 is triplicated.
 
-![Routed top with its four lanes, run T8](runs/images/top_t8_route.png)
+![Routed top with its four lanes, run T10](runs/images/top_t10_route.png)
 
-**Status: release 1.0 (`fbc5757`) gives SIGNOFF PASS at both levels against
-the release bars, in one `make signoff SIGNOFF_FLAGS=--release` from a fresh
-clone with an empty build folder; the design is not signed off as a whole,
-because one project script, `make check-top-layout`, fails on the lane's
-routed utilization (54.65% against 47% to 53%, pending row
-`lane_utilization` at that commit).** The lane is that of the RTL frozen at `61f41d4` (three
-multipliers, run L5); the top is routed on it with the flow of `f16c0a7`
-(run T8) and meets setup by 0.095 ns and hold by 0.048 ns after its ECO, with
-no slew, capacitance or fanout miss. Flat timing across the top and its lanes
-meets every mode and corner, with the boundary skew within 0.06 ns. Every
-other script of `make signoff` passes. Figures come from the runs named in
-each row (records in `runs/`), and the release run read every one of them
-again.
-
-The head of `main` has moved on from the release. It derives the lane's
-outline for the 26% that L5's tree and repair took (1,595.16 um square
-instead of 1,564.92 um, die 4,243.20 x 3,394.44 um), so that the routed lane
-fills 52.7% of its core (run L6) and `make check-top-layout` passes on the
-top routed on it (run T9). The lane's sign-off run of L6 failed on nine open
-nets from delay cells that its ECO inserted, on one clock pin's slew at the
-typical corner, and on its recorded areas (pending rows `vtx_lane:*`); the
-ECO's order is corrected but not yet rerun through sign-off, and the top's
-sign-off of T9 waits for a passing lane. The tables below are those of
-release 1.0 unless a row names L6 or T9.
+**Status: at the head, runs L7 (lane) and T10 (top), built with the flow of
+`033e516`, give SIGNOFF PASS at both levels, and every project script of
+`make signoff` and every defect case passes. These runs were made in a build
+folder that kept the lane's stages up to placement from run L6, not from a
+clean checkout, so the head is not yet signed off as a whole: that needs
+one `make signoff` from a fresh clone, which has not been made at the
+head.** Release 1.0 (`fbc5757`) gives SIGNOFF PASS at both levels from a
+fresh clone but fails `make check-top-layout` on the lane's routed
+utilization (54.65% against 47% to 53%), which the head's larger lane
+outline corrects. The RTL is that frozen at `61f41d4` (three multipliers).
+Figures below come from the runs named in each row, with their records in
+`runs/`.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, routed lane | 8.333 ns, setup and hold met at the slow corner, hold at the fast one, both modes | setup +0.071 ns at slow, hold +0.050 ns at fast, met at every corner and mode | L5, sign-off |
-| core clock, routed top | the same | setup +0.095 ns at slow, hold +0.048 ns at fast, met at every corner and mode | T8 after its ECO, sign-off |
-| readout, slow control clocks | 160 MHz, 40 MHz | setup and hold met in both modes | T8, sign-off |
-| slew, capacitance, fanout | Liberty limits | met at both levels (top: worst capacitance 591.9 fF against 600 on a `fit_data` output buffer, worst slew 2.341 ns against 2.507) | L5, T8, sign-off |
-| clock tree | clock-pin slew at most 150 ps at typical; port registers near their mean arrival | met at both levels (top: 63.6 ps at typical, port skew 0.218 ns at slow against 0.5) | L5, T8, sign-off `clocks` |
-| fit latency, sustained 12-hit workload | 1,600 cycles (`N_MULT` = 3) | 1,600 cycles, constant | bench `workload` |
+| core clock, routed lane | 8.333 ns, setup and hold met at the slow corner, hold at the fast one, both modes | setup +0.063 ns at slow, hold +0.043 ns at fast, met at every corner and mode | L7, sign-off |
+| core clock, routed top | the same | setup +0.114 ns at slow, hold +0.057 ns at fast, met at every corner and mode | T10 after its ECO, sign-off |
+| readout, slow control clocks | 160 MHz, 40 MHz | setup and hold met in both modes | T10, sign-off |
+| slew, capacitance, fanout | Liberty limits | met at both levels (top: worst capacitance 596 fF against 600 at an output buffer, worst slew 2.446 ns against 2.507) | L7, T10, sign-off |
+| clock tree | clock-pin slew at most 150 ps at typical; port registers near their mean arrival | met at both levels (lane 79.3 ps and top 51.1 ps at typical; port skew 0.174 ns in the lane and 0.152 ns in the top at slow, against 0.5) | L7, T10, sign-off `clocks` |
+| fit latency, sustained 12-hit workload | 1,600 cycles (`N_MULT` = 3) | 1,600 cycles, constant | bench `workload`, L7 and T10 |
 | multipliers per lane | planned 4, accepted 3 to 5 | 3, the value nearest the size estimate; 4 and 5 also build and match the model | specification, lane harness |
 | context loop | closes within 24 cycles | every field written by age 23 at `N_MULT` 3, 4 and 5, checked at elaboration | lane harness |
-| lane cells | 17,000 estimate, 34,000 ceiling (51,000 in the synthesized netlist) | 43,276 logic cells (sign-off count), 6,966 flip-flops | L5 |
-| top cells of its own | 14,000 estimate, 28,000 ceiling | 20,510 synthesized cells (sign-off count) | T8 |
-| lane outline | square, 52% utilization, at most 2.642 mm^2 | release 1.0: 1,564.92 um square, 2.449 mm^2, 54.65% routed; head: 1,595.16 um square, 2.545 mm^2, 52.7% routed | L5, L6 |
-| die | 1.25:1, at most 14.922 mm^2 | release 1.0: 4,167.84 x 3,333.96 um, 13.895 mm^2; head: 4,243.20 x 3,394.44 um, 14.403 mm^2 | T8, T9 |
-| channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T8 |
-| static IR drop | 1.5% per level, 3% together | VDD: lane 0.084%, top 0.544%, 0.628% together (VSS 0.632%); the top fed at both ends of its 88 TopMetal2 straps, the lane over its TopMetal1 pins | L5, T8, `make ir-split` |
-| boundary skew at the lanes' port registers | 0.15 ns | flat, +0.023 to +0.055 ns at slow and within 0.06 ns at fast, in both modes | T8 with L5, `make flat-timing` |
-| DRC, LVS | clean, no waiver | clean at both levels: the lane with the kit's extra rules (L5, repeated), the top with its main rules and the lanes as black boxes checked in their own run; the top's `levels` passes on the lane's repeated run | L5, T8, sign-off |
-| testbench | every run passes | 12 of 12 runs pass on RTL and on both netlists of each level | sign-off `bench`, `gatesim` |
-| coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | top 98.6% and 97.9%, 29 of 30 and 19 of 20; lane 28 of 30 and 18 of 20 with the tests of `f2cff56` (26 and 16 in L5) | T8, L5, sign-off |
-| scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 1,742, 1,742, 1,741 and 1,741 flops) | `make scan-shift`, T8 with L5 |
-| four-state after reset | no control output unknown | none unknown | `make four-state`, T8 |
-| flat timing across the hierarchy | every mode and corner met | setup +0.076 ns and hold +0.163 ns at slow, met at every corner and mode | `make flat-timing`, T8 with L5 |
-| power, sustained workload, typical corner | no target | lane 60.17 mW, top's own logic 48.69 mW, 289.4 mW for the block; estimates, on the SRAM's typical-only model | L5, T8, sign-off `power` |
-| withdrawn 1024x64 SRAM | never instanced | not in any synthesized or final netlist | `make check-withdrawn-final` |
+| lane cells | 17,000 estimate, 34,000 ceiling (51,000 in the synthesized netlist) | 43,276 logic cells (sign-off count), 6,966 flip-flops | L7 |
+| top cells of its own | 14,000 estimate, 28,000 ceiling | 20,510 synthesized cells (sign-off count) | T10 |
+| lane outline | square, 52% utilization, at most 2.642 mm^2 | 1,595.16 um square, 2.545 mm^2, 52.67% routed (release 1.0: 1,564.92 um, 54.65%) | L7 |
+| die | 1.25:1, at most 14.922 mm^2 | 4,243.20 x 3,394.44 um, 14.403 mm^2 (release 1.0: 4,167.84 x 3,333.96 um) | T10 |
+| channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T10, `make check-top-layout` |
+| static IR drop | 1.5% per level, 3% together | VDD: lane 0.099%, top 0.579%, 0.677% together (VSS 0.589%); the top fed at both ends of its 90 TopMetal2 straps, the lane over its TopMetal1 pins | L7, T10, `make ir-split` |
+| boundary skew at the lanes' port registers | 0.15 ns | flat, +0.050 to +0.110 ns at slow and -0.025 to +0.052 ns at fast, in both modes | T10 with L7, `make flat-timing` |
+| DRC, LVS | clean, no waiver | clean at both levels: the lane with the kit's extra rules, the top with its main rules and the lanes as black boxes checked in their own run; the top's `levels` passes on the lane's run | L7, T10, sign-off |
+| testbench | every run passes | every run passes on RTL and on both netlists of each level | L7, T10, sign-off `bench`, `gatesim` |
+| coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | top 98.6% and 97.9%, 29 of 30 and 19 of 20; lane 99.8% and 99.7%, 28 of 30 and 18 of 20 | T10, L7, sign-off |
+| scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 1,742, 1,742, 1,741 and 1,741 flops) | `make scan-shift`, T10 with L7 |
+| four-state after reset | no control output unknown | none unknown | `make four-state`, T10 |
+| flat timing across the hierarchy | every mode and corner met | setup +0.114 ns and hold +0.139 ns at slow, hold +0.041 ns at fast, met at every corner and mode | `make flat-timing`, T10 with L7 |
+| power, sustained workload, typical corner | no target | lane 60.76 mW, top's own logic 49.2 mW, 292.2 mW for the block; estimates, on the SRAM's typical-only model | L7, T10, sign-off `power` |
+| withdrawn 1024x64 SRAM | never instanced | not in any synthesized or final netlist | `make check-withdrawn-final`, T10 |
 
 ## Memories
 
@@ -171,48 +159,39 @@ Closed: specification, interface and design review (R1 to R14, S1 to S6, N1
 to N6), reference model, RTL of both levels (frozen again at `61f41d4`),
 testbench passing on RTL and on both netlists of each level, coverage and the
 mutant bars at both levels, constraints by mode, both levels through
-placement, clock tree, routing and GDS on their designed floorplans, the scan
-flush through every chain and the four-state run on the routed netlists, the
-lane's configuration structure check, the IR split with the top fed at its
-strap ends, and CI. The lane is signed off in run L5 (SIGNOFF PASS, setup met
-by 0.071 ns, DRC with the kit's extra rules and LVS clean), and a fresh clone
-rebuilt its database bit for bit. The top of run T8 passes every check of its
-whole sign-off run, DRC (main rules), LVS and `levels` included; its ECO ran
-four judged rounds and a fifth that found nothing to repair. Flat timing
-meets at every corner and mode and the boundary skew is within its budget.
-The hand-off views of both levels are built by `make handoff` from the final
-databases of L5 and T8 and pass their read-back check. A
-`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of `fbc5757`
-rebuilt both levels to those databases, gave SIGNOFF PASS at both against
-the release bars and passed every other script (release 1.0).
+placement, clock tree, routing, GDS and ECO on their designed floorplans, and
+CI. At the head the lane of run L7 and the top of run T10 each pass their
+whole sign-off run (SIGNOFF PASS, DRC and LVS clean, the top's `levels` on
+the lane's run), and the scan flush, the four-state run, flat timing, the IR
+split, the layout, configuration and withdrawn-macro checks, the hand-off
+with its read-back and every defect case pass on them. `signoff/pending` is
+empty. Release 1.0 (`fbc5757`) passed the same from a fresh clone except
+`make check-top-layout`.
 
-Open in release 1.0: the lane's routed utilization, 54.65% against 52%
-planned and the band of 47% to 53% (`make check-top-layout` fails on it).
+Open:
 
-Open at the head, each listed with its figure in `signoff/pending`:
-
-- The lane of L6, on the larger outline, fails sign-off on nine open nets
-  (and so LVS and parasitics), all from delay cells that its ECO put before
-  bank 0's inputs before the incremental global route had started. The ECO
-  now inserts them after that start; the lane has not been rerun through
-  sign-off with it.
-- One clock pin of the lane of L6 has a 193.36 ps slew at the typical corner
-  against 150 ps, at a sink of a leaf buffer of the input unit's gated
-  clock. The cause has not been analysed.
-- The lane's recorded figures (runs/signoff.csv) are those of L5; the core
-  and die areas of L6 are 4% larger, so they are to be recorded again once
-  the lane passes.
-- The top on L6 (run T9) meets setup and hold in its ECO's last round
-  (+0.091 and +0.050 ns) and passes `make check-top-layout` (lanes at
-  52.66%), but its sign-off, flat timing, IR split and hand-off have not
-  been run, and a `make signoff` from a fresh clone of the head has not been
-  made.
+- No `make signoff` from a fresh clone has been made at the head, so the
+  head is neither signed off as a whole nor released. The runs of L7 and T10
+  kept the lane's synthesis, floorplan and placement from L6, and their
+  parts ran in turn by name after the lane's sign-off was started again
+  (`runs/top_t10.rst`).
+- The top's ECO leaves each lane's port registers 0.017 to 0.079 ns after
+  the top's registers facing them, above the 0.04 ns that the tree step aims
+  at, because a lane clocked late cannot be moved up the tree on a routed
+  database. Flat timing holds the skew to its budget of 0.15 ns (at most
+  0.110 ns).
+- The lane's ECO judged its last round at +0.097 ns setup where sign-off
+  read +0.063 ns, on a path from a `cfg_*` input whose budget counts from a
+  reference register at the mean clock arrival; the difference has not been
+  traced (`runs/lane_l7.rst`). The top's last round and sign-off agree
+  (+0.114 ns).
 
 The flow's final report reads one nominal extraction for every corner, so
 it is optimistic against sign-off (the top of T8: -1.44 ns against -2.251 ns
 on the ECO's first extraction); the ECO's rounds judge on sign-off's corner
 extraction instead, and there both levels' last rounds read what sign-off
-read (+0.071 ns in the lane, +0.105 against +0.095 ns in the top).
+read in L5 and T8 (+0.071 ns in the lane, +0.105 against +0.095 ns in the
+top) and in T10 (+0.114 ns), but not in L7 (see above).
 
 Known gaps in verification, found while writing the tests:
 
