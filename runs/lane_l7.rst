@@ -140,3 +140,14 @@ only because its pending row of L6 still stood (``nothing fails under the
 pending row vtx_lane:routing: remove the row``, and the same for parasitics
 and clocks). It was stopped, the rows were removed, and the run above was
 started again.
+
+Notes
+-----
+
+- After this run the tree step was rewritten with one procedure for the
+  pins and mean position of a group of loads, which its fanout split and its
+  repeaters share. Run on the tree database of release 1.0 (the lane of L5),
+  and again with one leaf net forced over the fanout limit, the rewritten
+  step and that of ``033e516`` gave identical clock netlists and buffer
+  positions (11 repeaters, and 2 split buffers in the second case). L7 was
+  not rerun with it.

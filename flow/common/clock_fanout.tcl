@@ -27,6 +27,22 @@ proc clock_driver {net} {
     return ""
 }
 
+# load pins of a group of {x y iterm} entries, and their mean position in dbu
+proc group_pins {group} {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+        lassign $load x y iterm
+        set inst [$iterm getInst]
+        lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $group]
+    return [list $pins [expr {double($sum_x) / $count}] [expr {double($sum_y) / $count}]]
+}
+
 for {set pass 0} {$pass < 4} {incr pass} {
     set over {}
     foreach net [$block getNets] {
@@ -53,18 +69,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
         set size [expr {([llength $loads] + $groups - 1) / $groups}]
         for {set first 0} {$first < [llength $loads]} {incr first $size} {
             set group [lrange $loads $first [expr {$first + $size - 1}]]
-            set pins {}
-            set sum_x 0
-            set sum_y 0
-            foreach load $group {
-                lassign $load x y iterm
-                set inst [$iterm getInst]
-                lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-                incr sum_x $x
-                incr sum_y $y
-            }
-            set x [expr {double($sum_x) / [llength $group] / $dbu}]
-            set y [expr {double($sum_y) / [llength $group] / $dbu}]
+            lassign [group_pins $group] pins x y
+            set x [expr {$x / $dbu}]
+            set y [expr {$y / $dbu}]
             insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name clock_split
             incr split
         }
@@ -154,18 +161,9 @@ foreach net [$block getNets] {
             }
         }
         set far $rest
-        set pins {}
-        set sum_x 0
-        set sum_y 0
-        foreach load $group {
-            lassign $load x y iterm
-            set inst [$iterm getInst]
-            lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set x [expr {($driver_x + double($sum_x) / [llength $group]) / 2.0 / $dbu}]
-        set y [expr {($driver_y + double($sum_y) / [llength $group]) / 2.0 / $dbu}]
+        lassign [group_pins $group] pins x y
+        set x [expr {($driver_x + $x) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $y) / 2.0 / $dbu}]
         insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name clock_repeat
         incr repeaters
     }

@@ -17,7 +17,10 @@ is triplicated.
 folder that kept the lane's stages up to placement from run L6, not from a
 clean checkout, so the head is not yet signed off as a whole: that needs
 one `make signoff` from a fresh clone, which has not been made at the
-head.** Release 1.0 (`fbc5757`) gives SIGNOFF PASS at both levels from a
+head.** Since those runs the tree step has been rewritten with one shared
+procedure for its groups of loads. On the placed tree of release 1.0 it
+makes the same netlist, buffer for buffer, as the step of `033e516`, but
+L7 and T10 were not rerun with it. Release 1.0 (`fbc5757`) gives SIGNOFF PASS at both levels from a
 fresh clone but fails `make check-top-layout` on the lane's routed
 utilization (54.65% against 47% to 53%), which the head's larger lane
 outline corrects. The RTL is that frozen at `61f41d4` (three multipliers).
