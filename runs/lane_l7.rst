@@ -130,10 +130,27 @@ The ECO's last round read setup +0.097 ns on its own extraction, where
 sign-off read +0.063 ns. Sign-off's worst path starts at the input port
 ``cfg_var_y[8]`` and ends at ``u_datapath.innovation_q[22]``, and its 3.0 ns
 input budget counts from the clock arrival at a reference register that the
-constraints pick at the mean arrival (``u_sequencer.stage_early[8]``, 3.389
-ns at slow). The ECO's worst path and its reference register were not
-read, so the cause of the 0.034 ns difference is not established; in L5 the
-two agreed (+0.071 ns).
+constraints pick at the mean arrival. Sign-off reads its parasitics before
+the constraints, and the ECO read them after, so the ECO's reference
+register was picked on unextracted wires. A timing session on L7's final
+database with the ECO's own extraction shows the whole difference:
+
+.. code-block:: text
+
+   constraints, then parasitics (the ECO of L7):
+   chosen: clk_core,u_datapath.state[0].u_x.entry[0].value[0]$_DFF_PN0_/CLK
+   worst slack max 0.097
+   parasitics, then constraints (as sign-off reads them):
+   chosen: clk_core,u_datapath.state[1].u_c00.entry[3].value[23]$_DFF_PN0_/CLK
+   worst slack max 0.063
+
+Both ECO scripts now read the parasitics first. Run again on L7's routed
+database in a build variant of its own, the lane's ECO judged round 1 as
+before (-0.346 ns, its worst path is not a port path), repaired with the new
+reference and was clean at round 2 with setup +0.105 ns and hold +0.041 ns.
+That database has not been through sign-off. In L5 the ECO and sign-off had
+agreed (+0.071 ns); which registers the two orders picked there was not
+checked.
 
 A first sign-off run on the same database had failed on three checks, each
 only because its pending row of L6 still stood (``nothing fails under the

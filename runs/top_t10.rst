@@ -180,5 +180,19 @@ Notes
   reached the top's sign-off, because the lane's sign-off had been started
   again (see L7), and the remaining parts were run by name with the same
   targets once the lane passed.
+- After this run both ECO scripts were changed to read their parasitics
+  before the constraints (see L7). The top's ECO was run again with that
+  order on T10's routed database, in a build variant of its own, and ended
+  with setup met by a smaller margin; the result has not been through
+  sign-off:
+
+  .. code-block:: text
+
+     round 1: setup -2.248 ns, hold -0.184 ns, slew 4, capacitance 0, lane clock gap -0.068 ns, partly extracted nets 0
+     round 2: setup -0.014 ns, hold 0.040 ns, slew 0, capacitance 0, lane clock gap -0.078 ns, partly extracted nets 0
+     round 3: setup 0.012 ns, hold 0.051 ns, slew 0, capacitance 0, lane clock gap -0.078 ns, partly extracted nets 0
+     round 4: setup 0.031 ns, hold 0.051 ns, slew 0, capacitance 0, lane clock gap -0.078 ns, partly extracted nets 0
+     round 5: setup 0.070 ns, hold 0.051 ns, slew 0, capacitance 0, lane clock gap -0.078 ns, partly extracted nets 0
+
 - The hand-off built in this run names its runs as ``unrecorded``, since
   ``HANDOFF_LANE_RUN`` and ``HANDOFF_TOP_RUN`` were not set.

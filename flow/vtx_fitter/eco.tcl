@@ -3,11 +3,14 @@ load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
 # corner parasitics of the routed database, from their own session
+# They are read ahead of the constraints, which pick the register that the
+# port budgets count from by its clock arrival. Picked on unextracted wires,
+# it put the lane's ECO 0.034 ns above sign-off on a cfg_ input path (L7).
+read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco_fast.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_CTS_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco_fast.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -17,11 +17,19 @@ is triplicated.
 folder that kept the lane's stages up to placement from run L6, not from a
 clean checkout, so the head is not yet signed off as a whole: that needs
 one `make signoff` from a fresh clone, which has not been made at the
-head.** Since those runs the tree step has been rewritten with one shared
-procedure for its groups of loads. On the placed tree of release 1.0 it
-makes the same netlist, buffer for buffer, as the step of `033e516`, but
-L7 and T10 were not rerun with it. Release 1.0 (`fbc5757`) gives SIGNOFF PASS at both levels from a
-fresh clone but fails `make check-top-layout` on the lane's routed
+head.** Since those runs (records committed at `3f85faf`) two scripts have
+changed. The tree step was rewritten with one shared procedure for its
+groups of loads, and on the clock-tree database of release 1.0 it makes the same
+netlist, buffer for buffer, as the step of `033e516`. Both ECO scripts now
+read their parasitics before the constraints, because L7's ECO had picked
+the register that the port budgets count from on unextracted wires and read
+setup 0.034 ns above sign-off; rerun on L7's routed lane in a build variant
+of its own, the ECO was clean at round 2 (setup +0.105 ns, hold +0.041 ns),
+and on T10's routed top its fifth round read +0.070 ns and +0.051 ns.
+Neither change has been through sign-off.
+
+Release 1.0 (`fbc5757`) gives SIGNOFF PASS at both levels from a fresh
+clone but fails `make check-top-layout` on the lane's routed
 utilization (54.65% against 47% to 53%), which the head's larger lane
 outline corrects. The RTL is that frozen at `61f41d4` (three multipliers).
 Figures below come from the runs named in each row, with their records in
@@ -183,18 +191,18 @@ Open:
   at, because a lane clocked late cannot be moved up the tree on a routed
   database. Flat timing holds the skew to its budget of 0.15 ns (at most
   0.110 ns).
-- The lane's ECO judged its last round at +0.097 ns setup where sign-off
-  read +0.063 ns, on a path from a `cfg_*` input whose budget counts from a
-  reference register at the mean clock arrival; the difference has not been
-  traced (`runs/lane_l7.rst`). The top's last round and sign-off agree
-  (+0.114 ns).
+- The ECO's corrected order of reading has been tried on the routed
+  databases of L7 and T10 but not signed off (`runs/lane_l7.rst`,
+  `runs/top_t10.rst`).
 
 The flow's final report reads one nominal extraction for every corner, so
 it is optimistic against sign-off (the top of T8: -1.44 ns against -2.251 ns
 on the ECO's first extraction); the ECO's rounds judge on sign-off's corner
 extraction instead, and there both levels' last rounds read what sign-off
 read in L5 and T8 (+0.071 ns in the lane, +0.105 against +0.095 ns in the
-top) and in T10 (+0.114 ns), but not in L7 (see above).
+top) and in T10 (+0.114 ns). In L7 the ECO read +0.097 ns against
+sign-off's +0.063 ns, because it read the constraints before the
+parasitics; that order is now reversed.
 
 Known gaps in verification, found while writing the tests:
 
