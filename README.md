@@ -171,7 +171,7 @@ to N6), reference model, RTL of both levels (frozen again at `61f41d4`),
 testbench passing on RTL and on both netlists of each level, coverage and the
 mutant bars at both levels, constraints by mode, both levels through
 placement, clock tree, routing, GDS and ECO on their designed floorplans, and
-CI. At the head the lane of run L7 and the top of run T10 each pass their
+CI. With the flow of `033e516` the lane of run L7 and the top of run T10 pass their
 whole sign-off run (SIGNOFF PASS, DRC and LVS clean, the top's `levels` on
 the lane's run), and the scan flush, the four-state run, flat timing, the IR
 split, the layout, configuration and withdrawn-macro checks, the hand-off
