@@ -1,15 +1,13 @@
 Integration notes
 =================
 
-``vtx_fitter`` is delivered as a hard block of 4,167.84 x 3,333.96 um with its
+``vtx_fitter`` is delivered as a hard block of 4,243.20 x 3,394.44 um with its
 four lanes placed inside it. The chip sees the ports of :doc:`interface`, the
 views listed under Hand-off views, and a supply grid of TopMetal2 straps that
-the chip feeds at both ends. These notes describe release 1.0 (commit
-``fbc5757``). Figures below come from the top's run T8 and the lane's run L5,
-and from the hand-off views built from their final databases (the flow of
-commit ``f16c0a7``), except where an earlier run is named. A later flow
-gives the block a larger outline, 4,243.20 x 3,394.44 um, which is not yet
-released.
+the chip feeds at both ends. These notes describe release 1.1. Figures below
+come from its release run, which rebuilt both levels from a fresh clone of
+``20a3d88``, from the sign-off runs of that build and from the hand-off views
+built from its final databases.
 
 Placement
 ---------
@@ -24,9 +22,9 @@ The abstract obstructs Metal1 to TopMetal1 over the whole outline, and
 TopMetal2 everywhere but on the supply straps, so no chip wire may cross the
 block. Signal pins are 0.2 x 1 um shapes on Metal2 to Metal5 at the outline.
 The block's cells stop 10.08 um inside the west and east edges and 11.34 um
-inside the south and north edges (core area of T6 to T8).
+inside the south and north edges (core area of the release run).
 
-The outermost straps lie 26.34 um inside the south edge and 26.82 um inside
+The outermost straps lie 26.34 um inside the south edge and 11.70 um inside
 the north edge. Chip TopMetal2 lines wider than 5 um that run beside them for
 more than 50 um must keep the kit's 5 um (TM2.bR) from them.
 
@@ -34,7 +32,7 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 10 um wide, across the
-whole width of the block: 44 ``VDD`` and 44 ``VSS`` straps (T8), each net at a pitch
+whole width of the block: 45 ``VDD`` and 45 ``VSS`` straps, each net at a pitch
 of 75.6 um. Every strap is a pin over its whole length and ends at the west
 and east edges, where the chip's grid must feed it. The lanes take their
 supply from these straps through their own TopMetal1 pins.
@@ -51,23 +49,23 @@ take any of the block's 3%.
      - value
      - source
    * - power of the top's own logic and SRAMs
-     - 48.69 mW
-     - sign-off of T8, ``power``, workload test, ``func``, typical corner
+     - 49.22 mW
+     - top's sign-off, ``power``, workload test, ``func``, typical corner
    * - power of one lane
-     - 60.17 mW
-     - sign-off of L5, ``power``, workload test, ``func``, typical corner
+     - 60.76 mW
+     - lane's sign-off, ``power``, workload test, ``func``, typical corner
    * - block, top and four lanes
-     - 289.4 mW, 241.1 mA at 1.2 V
+     - 292.2 mW, 243.5 mA at 1.2 V
      - sum of the two rows above
    * - current per ``VDD`` strap
-     - 5.48 mA, 2.74 mA at each end
-     - block current over 44 straps, fed equally at both ends
+     - 5.41 mA, 2.71 mA at each end
+     - block current over 45 straps, fed equally at both ends
    * - static IR drop in the top
-     - 0.544% (``VDD``), 0.549% (``VSS``)
-     - sign-off of T8, ``ir``, fed at both ends of every strap
+     - 0.579% (``VDD``), 0.510% (``VSS``)
+     - top's sign-off, ``ir``, fed at both ends of every strap
    * - static IR drop in a lane
-     - 0.084% (``VDD``), 0.083% (``VSS``)
-     - sign-off of L5, ``ir``
+     - 0.099% (``VDD``), 0.080% (``VSS``)
+     - lane's sign-off, ``ir``
 
 The top's power figure holds no lane power, because the lane's Liberty views
 carry none, so the block total adds the lane's own run four times. Both runs
@@ -83,46 +81,46 @@ The clock pins are on the south edge. The three clocks are independent, no
 clock is generated or divided inside the block, and no clock leaves it.
 Insertion delay is the mean clock arrival at the port registers, the registers
 that face the ports, and skew is the largest difference of one port register
-from that mean (sign-off of T8, ``clocks``, mode ``func``; ``shift`` gives the
+from that mean (top's sign-off, ``clocks``, mode ``func``; ``shift`` gives the
 same figures).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - pin (layer, x of T8)
+     - pin (layer, x)
      - port registers
      - corner
      - insertion delay
      - skew
    * - ``clk_core``
-     - Metal2, 2,113.92 um
+     - Metal2, 2,151.84 um
      - 276
      - slow / typ / fast
-     - 4.643 / 2.965 / 2.058 ns
-     - 0.218 / 0.145 / 0.095 ns
+     - 5.035 / 3.220 / 2.244 ns
+     - 0.149 / 0.093 / 0.054 ns
    * - ``clk_ro``
-     - Metal4, 2,114.88 um
+     - Metal4, 2,152.80 um
      - 288
      - slow / typ / fast
-     - 0.695 / 0.442 / 0.302 ns
-     - 0.115 / 0.072 / 0.049 ns
+     - 0.578 / 0.369 / 0.254 ns
+     - 0.127 / 0.081 / 0.056 ns
    * - ``clk_sc``
-     - Metal2, 2,115.84 um
-     - 67
+     - Metal2, 2,153.76 um
+     - 68
      - slow / typ / fast
-     - 0.461 / 0.291 / 0.196 ns
-     - 0.006 / 0.006 / 0.006 ns
+     - 0.469 / 0.297 / 0.201 ns
+     - 0.005 / 0.004 / 0.003 ns
 
 ``clk_core`` reaches the four lanes through the top's tree. The lanes' own
-trees take 2.922 / 1.916 / 1.364 ns (slow / typ / fast) from an ideal edge at
+trees take 3.023 / 1.989 / 1.420 ns (slow / typ / fast) from an ideal edge at
 the lane pin to their stream port registers, rising with the transition at
-the pin (3.086 ns at slow for 0.45 ns), as ``vtx_lane_port_latency.txt``
-gives for each corner and transition (L5). The top delays each lane's clock
+the pin (3.184 ns at slow for 0.45 ns), as ``vtx_lane_port_latency.txt``
+gives for each corner and transition. The top delays each lane's clock
 pin so that these registers meet the top's registers on the other side at
-the mean (Specification, Clocking at the lane boundary). Flat timing of run
-T8 finds the lanes' port registers 0.023 to 0.055 ns after the top's at the
-slow corner, within the 0.15 ns budget at every corner.
+the mean (Specification, Clocking at the lane boundary). Flat timing of the
+release run finds the lanes' port registers 0.029 to 0.108 ns after the top's
+at the slow corner, within the 0.15 ns budget at every corner.
 
 Port budgets
 ------------
@@ -207,8 +205,8 @@ nothing, because no writable field lies there.
 
 The pass-through registers ``pass_in`` in three ``clk_ro`` stages and adds no
 logic, so a word launched by the cluster finder's register is captured by the
-link formatter's register four ``clk_ro`` cycles (25 ns) later. T8 meets this
-at every corner with its extracted parasitics (hand-off of T8):
+link formatter's register four ``clk_ro`` cycles (25 ns) later. The release
+run meets this at every corner with its extracted parasitics (hand-off):
 
 .. list-table::
    :header-rows: 1
@@ -217,19 +215,19 @@ at every corner with its extracted parasitics (hand-off of T8):
      - slow setup slack
      - fast hold slack
    * - ``pass_in`` (2.5 ns budget) to stage 1
-     - 1.845 ns
-     - 0.150 ns
+     - 1.865 ns
+     - 0.180 ns
    * - stage 1 to stage 2
-     - 4.732 ns
-     - 0.144 ns
+     - 5.215 ns
+     - 0.114 ns
    * - stage 2 to stage 3
-     - 4.788 ns
-     - 0.122 ns
+     - 5.164 ns
+     - 0.148 ns
    * - stage 3 to ``pass_out`` (2.8 ns budget)
-     - 1.269 ns
-     - 0.250 ns
+     - 1.007 ns
+     - 0.266 ns
 
-At the slow corner a word leaves ``pass_out`` 2.720 ns after the ``clk_ro``
+At the slow corner a word leaves ``pass_out`` 2.860 ns after the ``clk_ro``
 edge that launches it from stage 3. ``make handoff`` repeats this measurement
 and writes it at the head of the link formatter's pin file.
 
@@ -317,19 +315,19 @@ each lane chain passing through the lane's own chain.
      - flip-flops per chain
    * - 4i to 4i + 3, in ``u_lane<i>``
      - ``clk_core``
-     - 1,742, 1,742, 1,741, 1,741 (L5)
+     - 1,742, 1,742, 1,741, 1,741
    * - 16, 17, 18
      - ``clk_core``
-     - 1,003 (T8)
+     - 1,003
    * - 19
      - ``clk_core``
-     - 1,002 (T8)
+     - 1,002
    * - 20
      - ``clk_ro``
-     - 434 (T8)
+     - 434
    * - 21
      - ``clk_sc``
-     - 76 (T8)
+     - 76
 
 The longest chain needs 1,742 shift cycles, 87.1 us at 20 MHz.
 
@@ -337,15 +335,15 @@ Antennas at the ports
 ---------------------
 
 Every input port drives a buffer inside the block, and every output port is
-driven by one, so no port meets logic directly (final netlist of T8). The
+driven by one, so no port meets logic directly (final netlist of the release run). The
 abstract gives each signal pin the gate area (``ANTENNAGATEAREA``) or
 diffusion area (``ANTENNADIFFAREA``) that stands behind it, from 0.1092 to
-1.4508 um^2 of gate at the inputs and 0.7068 to 4.0308 um^2 of diffusion at
-the outputs (hand-off of T8). The chip's antenna
+1.4508 um^2 of gate at the inputs and 0.7068 to 8.0616 um^2 of diffusion at
+the outputs (hand-off). The chip's antenna
 check uses them for the chip wire up to each pin. The metal inside the block
 between the pin and the cell is not given (no ``ANTENNAPARTIALMETALAREA``),
 so that wire rests on the block's own sign-off, whose antenna check passes in
-T8 (the lanes' inputs are not checked there, for want of antenna areas in the
+the release run (the lanes' inputs are not checked there, for want of antenna areas in the
 lane's abstract, and carry a diode beside each pin). Inputs
 ``reg_wdata[31:16]`` have no gate behind them. The kit's stricter antenna deck
 has not been run on the top's GDS.
@@ -361,9 +359,9 @@ analysis where it matters:
   through their own runs (the top's run reads a lane as an abstract with no
   power),
 * the top's timing views and the ``clk_core`` insertion delay, in which each
-  lane is its abstract and Liberty view of L5 rather than its netlist. The
-  flat run across the top and its lanes of T8 found setup +0.076 ns and hold
-  +0.163 ns at slow, and the lanes' port registers clocked +0.023 to +0.055 ns
+  lane is its abstract and Liberty view rather than its netlist. The
+  flat run across the top and its lanes found setup +0.021 ns and hold
+  +0.139 ns at slow, and the lanes' port registers clocked +0.029 to +0.108 ns
   after the top's at slow (Vertex-locator track fitter, Targets and results).
 
 Hand-off views

@@ -519,7 +519,7 @@ routed ones, so each round of the top's ECO measures the same difference on
 the extracted wires and resizes or adds the buffer beside each lane's clock
 pin, aiming at 0.04 ns. A lane clocked later than the top's registers cannot
 be moved up the tree on a routed database, so a gap of that sign can remain
-(0.079 ns at ``u_lane3`` in T10).
+(0.079 ns at ``u_lane3`` in T10, 0.056 ns at ``u_lane1`` in the release run of 1.1).
 The boundary skew, the difference of those two means, is budgeted at 0.15 ns
 at every corner and mode. This keeps hold from a lane output into the
 reorder buffer above the 50 ps hold uncertainty at the fast corner, where a

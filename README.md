@@ -9,59 +9,52 @@ twelve 512x64 single-port SRAMs, after the memory release withdrew the
 1024x64 macro. Hit words carry a (64,57) SEC-DED code and the configuration
 is triplicated.
 
-![Routed top with its four lanes, run T10](runs/images/top_t10_route.png)
+![Routed top with its four lanes, release 1.1](runs/images/release_20a3d88_top.png)
 
-**Status: at the head, runs L7 (lane) and T10 (top), built with the flow of
-`033e516`, give SIGNOFF PASS at both levels, and every project script of
-`make signoff` and every defect case passes. These runs were made in a build
-folder that kept the lane's stages up to placement from run L6, not from a
-clean checkout, so the head is not yet signed off as a whole: that needs
-one `make signoff` from a fresh clone, which has not been made at the
-head.** Since those runs (records committed at `3f85faf`) two scripts have
-changed. The tree step was rewritten with one shared procedure for its
-groups of loads, and on the clock-tree database of release 1.0 it makes the same
-netlist, buffer for buffer, as the step of `033e516`. Both ECO scripts now
-read their parasitics before the constraints, because L7's ECO had picked
-the register that the port budgets count from on unextracted wires and read
-setup 0.034 ns above sign-off; rerun on L7's routed lane in a build variant
-of its own, the ECO was clean at round 2 (setup +0.105 ns, hold +0.041 ns),
-and on T10's routed top its fifth round read +0.070 ns and +0.051 ns.
-Neither change has been through sign-off.
-
-Release 1.0 (`fbc5757`) gives SIGNOFF PASS at both levels from a fresh
-clone but fails `make check-top-layout` on the lane's routed
-utilization (54.65% against 47% to 53%), which the head's larger lane
-outline corrects. The RTL is that frozen at `61f41d4` (three multipliers).
-Figures below come from the runs named in each row, with their records in
-`runs/`.
+**Status: release 1.1 (`c59a2bd`) gives SIGNOFF PASS at both levels on one
+fresh build with every project script passing, but the top's pass came from
+a second run after the record was renewed, not from within one `make
+signoff`, so the design is not yet signed off by that rule.** A fresh clone
+of `20a3d88` with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--release` in 228 minutes. The lane gave SIGNOFF PASS against
+the release bars, and every project script and defect case passed. The top
+passed every check but `record`, because `runs/signoff.csv` still held the
+count of endpoints under exceptions from run T10 (10,887, now 10,883), made
+before the ECO's order of reading changed. The top's figures were recorded
+again from that build, which is the only change of `c59a2bd`, and its
+second sign-off run against the release bars on the same databases gave
+SIGNOFF PASS (`runs/release_20a3d88.rst`). A `make signoff` of the release
+commit from a fresh clone has not been made. The RTL is that frozen at
+`61f41d4` (three multipliers). Figures below come from the release run
+unless another run is named, with the records in `runs/`.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, routed lane | 8.333 ns, setup and hold met at the slow corner, hold at the fast one, both modes | setup +0.063 ns at slow, hold +0.043 ns at fast, met at every corner and mode | L7, sign-off |
-| core clock, routed top | the same | setup +0.114 ns at slow, hold +0.057 ns at fast, met at every corner and mode | T10 after its ECO, sign-off |
-| readout, slow control clocks | 160 MHz, 40 MHz | setup and hold met in both modes | T10, sign-off |
-| slew, capacitance, fanout | Liberty limits | met at both levels (top: worst capacitance 596 fF against 600 at an output buffer, worst slew 2.446 ns against 2.507) | L7, T10, sign-off |
-| clock tree | clock-pin slew at most 150 ps at typical; port registers near their mean arrival | met at both levels (lane 79.3 ps and top 51.1 ps at typical; port skew 0.174 ns in the lane and 0.152 ns in the top at slow, against 0.5) | L7, T10, sign-off `clocks` |
-| fit latency, sustained 12-hit workload | 1,600 cycles (`N_MULT` = 3) | 1,600 cycles, constant | bench `workload`, L7 and T10 |
+| core clock, routed lane | 8.333 ns, setup and hold met at the slow corner, hold at the fast one, both modes | setup +0.105 ns at slow, hold +0.043 ns at fast, met at every corner and mode | release, lane sign-off |
+| core clock, routed top | the same | setup +0.021 ns at slow, hold +0.051 ns at fast, met at every corner and mode | release, top sign-off |
+| readout, slow control clocks | 160 MHz, 40 MHz | setup and hold met in both modes | release, top sign-off |
+| slew, capacitance, fanout | Liberty limits | met at both levels (top: worst capacitance 596 fF against 600 at an output buffer, worst slew 2.453 ns against 2.507) | release, sign-off |
+| clock tree | clock-pin slew at most 150 ps at typical; port registers near their mean arrival | met at both levels (lane 79.2 ps and top 53.0 ps at typical; port skew 0.174 ns in the lane and 0.149 ns in the top at slow, against 0.5) | release, sign-off `clocks` |
+| fit latency, sustained 12-hit workload | 1,600 cycles (`N_MULT` = 3) | 1,600 cycles, constant | release, bench `workload` at both levels |
 | multipliers per lane | planned 4, accepted 3 to 5 | 3, the value nearest the size estimate; 4 and 5 also build and match the model | specification, lane harness |
 | context loop | closes within 24 cycles | every field written by age 23 at `N_MULT` 3, 4 and 5, checked at elaboration | lane harness |
-| lane cells | 17,000 estimate, 34,000 ceiling (51,000 in the synthesized netlist) | 43,276 logic cells (sign-off count), 6,966 flip-flops | L7 |
-| top cells of its own | 14,000 estimate, 28,000 ceiling | 20,510 synthesized cells (sign-off count) | T10 |
-| lane outline | square, 52% utilization, at most 2.642 mm^2 | 1,595.16 um square, 2.545 mm^2, 52.67% routed (release 1.0: 1,564.92 um, 54.65%) | L7 |
-| die | 1.25:1, at most 14.922 mm^2 | 4,243.20 x 3,394.44 um, 14.403 mm^2 (release 1.0: 4,167.84 x 3,333.96 um) | T10 |
-| channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | T10, `make check-top-layout` |
-| static IR drop | 1.5% per level, 3% together | VDD: lane 0.099%, top 0.579%, 0.677% together (VSS 0.589%); the top fed at both ends of its 90 TopMetal2 straps, the lane over its TopMetal1 pins | L7, T10, `make ir-split` |
-| boundary skew at the lanes' port registers | 0.15 ns | flat, +0.050 to +0.110 ns at slow and -0.025 to +0.052 ns at fast, in both modes | T10 with L7, `make flat-timing` |
-| DRC, LVS | clean, no waiver | clean at both levels: the lane with the kit's extra rules, the top with its main rules and the lanes as black boxes checked in their own run; the top's `levels` passes on the lane's run | L7, T10, sign-off |
-| testbench | every run passes | every run passes on RTL and on both netlists of each level | L7, T10, sign-off `bench`, `gatesim` |
-| coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | top 98.6% and 97.9%, 29 of 30 and 19 of 20; lane 99.8% and 99.7%, 28 of 30 and 18 of 20 | T10, L7, sign-off |
-| scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 1,742, 1,742, 1,741 and 1,741 flops) | `make scan-shift`, T10 with L7 |
-| four-state after reset | no control output unknown | none unknown | `make four-state`, T10 |
-| flat timing across the hierarchy | every mode and corner met | setup +0.114 ns and hold +0.139 ns at slow, hold +0.041 ns at fast, met at every corner and mode | `make flat-timing`, T10 with L7 |
-| power, sustained workload, typical corner | no target | lane 60.76 mW, top's own logic 49.2 mW, 292.2 mW for the block; estimates, on the SRAM's typical-only model | L7, T10, sign-off `power` |
-| withdrawn 1024x64 SRAM | never instanced | not in any synthesized or final netlist | `make check-withdrawn-final`, T10 |
+| lane cells | 17,000 estimate, 34,000 ceiling (51,000 in the synthesized netlist) | 43,276 logic cells (sign-off count), 6,966 flip-flops | release |
+| top cells of its own | 14,000 estimate, 28,000 ceiling | 20,510 synthesized cells (sign-off count) | release |
+| lane outline | square, 52% utilization, at most 2.642 mm^2 | 1,595.16 um square, 2.545 mm^2, 52.67% routed (release 1.0: 1,564.92 um, 54.65%) | release |
+| die | 1.25:1, at most 14.922 mm^2 | 4,243.20 x 3,394.44 um, 14.403 mm^2 (release 1.0: 4,167.84 x 3,333.96 um) | release |
+| channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | release, `make check-top-layout` |
+| static IR drop | 1.5% per level, 3% together | VDD: lane 0.099%, top 0.579%, 0.677% together (VSS 0.589%); the top fed at both ends of its 90 TopMetal2 straps, the lane over its TopMetal1 pins | release, `make ir-split` |
+| boundary skew at the lanes' port registers | 0.15 ns | flat, +0.029 to +0.108 ns at slow and -0.029 to +0.060 ns at fast, in both modes | release, `make flat-timing` |
+| DRC, LVS | clean, no waiver | clean at both levels: the lane with the kit's extra rules, the top with its main rules and the lanes as black boxes checked in their own run; the top's `levels` passes on the lane's run | release, sign-off |
+| testbench | every run passes | every run passes on RTL and on both netlists of each level | release, sign-off `bench`, `gatesim` |
+| coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control logic | top 98.6% and 97.9%, 29 of 30 and 19 of 20; lane 99.8% and 99.7%, 28 of 30 and 18 of 20 | release, sign-off |
+| scan | full scan, 22 chains at the top ports | every chain flushed in the routed netlists (lane 1,742, 1,742, 1,741 and 1,741 flops) | release, `make scan-shift` |
+| four-state after reset | no control output unknown | none unknown | release, `make four-state` |
+| flat timing across the hierarchy | every mode and corner met | setup +0.021 ns and hold +0.139 ns at slow, hold +0.035 ns at fast, met at every corner and mode | release, `make flat-timing` |
+| power, sustained workload, typical corner | no target | lane 60.76 mW, top's own logic 49.2 mW, 292.2 mW for the block; estimates, on the SRAM's typical-only model | release, sign-off `power` |
+| withdrawn 1024x64 SRAM | never instanced | not in any synthesized or final netlist | release, `make check-withdrawn-final` |
 
 ## Memories
 
@@ -92,10 +85,10 @@ clone of `3f85faf` in 12 minutes, most of them in the top's sign-off group.
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs
 included, runs `signoff run` on the lane while the top is built, then on the
 top, and runs every script below with its defect cases. It takes several
-hours and runs outside CI. In the release run of `fbc5757`, beside one other
-lane run, it took 276 minutes: the lane's flow and ECO 94 minutes, the top's
-90 with the lane's sign-off run (38 minutes) beside them, the top's sign-off
-run 45 and the scripts with their defect cases 47. The top's DRC needs about
+hours and runs outside CI. In the release run of `20a3d88`, alone on the
+machine, it took 228 minutes: the lane's flow and ECO 57 minutes, the top's
+87 with the lane's sign-off run (38 minutes) beside them, the top's sign-off
+run 46 and the scripts with their defect cases 35. The top's DRC needs about
 20 GB, so it must not share the machine with another large job. A release is made from a
 fresh clone with an empty build folder by `make signoff
 SIGNOFF_FLAGS=--release`, which judges both levels against the release bars
@@ -133,16 +126,22 @@ a folder outside the checkout and is never committed.
 
 ## Release
 
-Release 1.0 is commit `fbc5757`. It was made from a fresh clone with an empty
-build folder by `make signoff SIGNOFF_FLAGS=--release`, which rebuilt both
-levels to the databases of L5 and T8 (lane and top ECOs round for round),
-judged both against the release bars (SIGNOFF PASS `vtx_lane` and
-`vtx_fitter`), ran every project script with its defect cases and built the
-hand-off (record in `runs/release_fbc5757.rst`). It is released with one
-item open, the lane's routed utilization (54.65%, pending row
-`lane_utilization` in that commit), on which `make check-top-layout` fails. The earlier
-release run of `d6b180a` failed and is recorded in
-`runs/release_d6b180a.rst`.
+Release 1.1 is commit `c59a2bd`. Its design, constraints and flow are
+those of `20a3d88`, which was rebuilt from a fresh clone with an empty build
+folder by `make signoff SIGNOFF_FLAGS=--release`: both levels to GDS with
+their ECOs, the lane's sign-off against the release bars (SIGNOFF PASS
+`vtx_lane`), every project script with its defect cases and the hand-off.
+The top's sign-off in that run failed on `record` alone. `c59a2bd`
+holds the top's figures recorded again from that build, and the top's
+second run against the release bars on the same databases gave
+SIGNOFF PASS (record in `runs/release_20a3d88.rst`). The hand-off
+manifest of the build names `20a3d88` and the runs `release-20a3d88`.
+
+Release 1.0 (`fbc5757`) gave SIGNOFF PASS at both levels from a fresh clone
+but failed `make check-top-layout` on the lane's routed utilization (54.65%
+against 47% to 53%), which the larger lane outline of release 1.1 corrects
+(`runs/release_fbc5757.rst`). The release run of `d6b180a` failed and is
+recorded in `runs/release_d6b180a.rst`.
 
 ## RTL freeze
 
@@ -159,7 +158,7 @@ register, after run T3 missed setup by 1.623 ns on that path. From then on an
 RTL change needs a reason from a report, a review or a failing test. The
 outline at freeze, derived in the specification from the `N_MULT` = 3
 netlist, is a lane of 1,564.92 x 1,564.92 um (2.449 mm^2) and a die of
-4,167.84 x 3,333.96 um (13.895 mm^2, 1.250:1). The flow of the head derives the
+4,167.84 x 3,333.96 um (13.895 mm^2, 1.250:1). The flow of release 1.1 derives the
 outline from the same netlist with 26% for the tree and repair instead of
 17.5%, which gives a lane of 1,595.16 um square (2.545 mm^2) and a die of
 4,243.20 x 3,394.44 um (14.403 mm^2); the RTL is unchanged.
@@ -171,38 +170,37 @@ to N6), reference model, RTL of both levels (frozen again at `61f41d4`),
 testbench passing on RTL and on both netlists of each level, coverage and the
 mutant bars at both levels, constraints by mode, both levels through
 placement, clock tree, routing, GDS and ECO on their designed floorplans, and
-CI. With the flow of `033e516` the lane of run L7 and the top of run T10 pass their
-whole sign-off run (SIGNOFF PASS, DRC and LVS clean, the top's `levels` on
-the lane's run), and the scan flush, the four-state run, flat timing, the IR
-split, the layout, configuration and withdrawn-macro checks, the hand-off
-with its read-back and every defect case pass on them. `signoff/pending` is
-empty. Release 1.0 (`fbc5757`) passed the same from a fresh clone except
-`make check-top-layout`.
+CI. In the release run both levels give SIGNOFF PASS against the release
+bars (DRC and LVS clean, the top's `levels` on the lane's run of the same
+build), and the scan flush, the four-state run, flat timing, the IR split,
+the layout, configuration and withdrawn-macro checks, the hand-off with its
+read-back and every defect case pass. The ECO's reading of parasitics before
+the constraints is signed off: the lane's ECO read +0.105 ns and sign-off
+read the same. `signoff/pending` is empty.
 
 Open:
 
-- No `make signoff` from a fresh clone has been made at the head, so the
-  head is neither signed off as a whole nor released. The runs of L7 and T10
-  kept the lane's synthesis, floorplan and placement from L6, and their
-  parts ran in turn by name after the lane's sign-off was started again
-  (`runs/top_t10.rst`).
-- The top's ECO leaves each lane's port registers 0.017 to 0.079 ns after
-  the top's registers facing them, above the 0.04 ns that the tree step aims
-  at, because a lane clocked late cannot be moved up the tree on a routed
+- The top's sign-off passed in a second run on the release build, after
+  its record was renewed, not inside the `make signoff` run. One `make
+  signoff` of the release commit from a fresh clone is still to be made.
+- The top's setup margin is 0.021 ns. Its ECO met setup by 0.071 ns at round
+  4, but that round still repaired to its margin (three pin swaps and a
+  larger delay buffer before `u_lane1`'s clock pin), and on the rerouted
+  wires the edits cost 0.050 ns, which the judging round keeps. The worst
+  path, from the candidate queue's bank select into the dispatcher's
+  look-ahead word 2, carries ten `sg13g2_buf_1` from an earlier hold repair
+  and a capture clock 0.79 ns before the launch clock.
+- The top's ECO leaves each lane's port registers up to 0.056 ns after the
+  top's registers facing them, above the 0.04 ns that the tree step aims at,
+  because a lane clocked late cannot be moved up the tree on a routed
   database. Flat timing holds the skew to its budget of 0.15 ns (at most
-  0.110 ns).
-- The ECO's corrected order of reading has been tried on the routed
-  databases of L7 and T10 but not signed off (`runs/lane_l7.rst`,
-  `runs/top_t10.rst`).
+  0.108 ns).
 
 The flow's final report reads one nominal extraction for every corner, so
 it is optimistic against sign-off (the top of T8: -1.44 ns against -2.251 ns
 on the ECO's first extraction); the ECO's rounds judge on sign-off's corner
-extraction instead, and there both levels' last rounds read what sign-off
-read in L5 and T8 (+0.071 ns in the lane, +0.105 against +0.095 ns in the
-top) and in T10 (+0.114 ns). In L7 the ECO read +0.097 ns against
-sign-off's +0.063 ns, because it read the constraints before the
-parasitics; that order is now reversed.
+extraction instead, and in the release run both levels' last rounds read
+what sign-off read (+0.105 ns in the lane, +0.021 ns in the top).
 
 Known gaps in verification, found while writing the tests:
 
