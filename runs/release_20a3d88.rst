@@ -109,7 +109,16 @@ excepted endpoints. The new ``runs/signoff.csv`` was committed as
 ``c59a2bd``, which changes no other file. The release checkout was then
 moved to that commit, ``make -n signoff-top`` showed that no stage was to be
 built again, and ``make signoff-top SIGNOFF_FLAGS=--release`` judged the same
-databases against the release bars and gave SIGNOFF PASS vtx_fitter.
+databases against the release bars:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vtx_fitter: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Of the 95 figures of its report only the RTL simulation's time differs from
+the first run's (20.7 s against 21.7 s). The run took 39 minutes.
 
 The lane's rows of ``runs/signoff.csv`` were left as L7 recorded them. The
 lane's release judgement passed against them (setup +0.105 ns against the
