@@ -4,9 +4,9 @@ Integration notes
 ``vtx_fitter`` is delivered as a hard block of 4,243.20 x 3,394.44 um with its
 four lanes placed inside it. The chip sees the ports of :doc:`interface`, the
 views listed under Hand-off views, and a supply grid of TopMetal2 straps that
-the chip feeds at both ends. These notes describe release 1.1. Figures below
+the chip feeds at both ends. These notes describe release 1.2. Figures below
 come from its release run, which rebuilt both levels from a fresh clone of
-``20a3d88``, from the sign-off runs of that build and from the hand-off views
+``b014aca``, from the sign-off runs of that build and from the hand-off views
 built from its final databases.
 
 Placement

@@ -214,6 +214,16 @@ Runs
      - 0
      - 0 at both levels, LVS clean
      - 1,595.16 um lanes, 4,243.20 x 3,394.44 um
+   * - :doc:`release 1.2 <release_b014aca>`
+     - both, fresh clone of ``b014aca``
+     - ``61f41d4``, flow of ``20a3d88``
+     - GDS after the ECOs, both sign-off runs against the release bars in one ``make signoff``, scripts, hand-off
+     - +0.105 lane, +0.021 top (sign-off)
+     - 0
+     - +0.043 lane, +0.051 top
+     - 0
+     - 0 at both levels, LVS clean
+     - 1,595.16 um lanes, 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's

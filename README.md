@@ -9,24 +9,18 @@ twelve 512x64 single-port SRAMs, after the memory release withdrew the
 1024x64 macro. Hit words carry a (64,57) SEC-DED code and the configuration
 is triplicated.
 
-![Routed top with its four lanes, release 1.1](runs/images/release_20a3d88_top.png)
+![Routed top with its four lanes, release 1.2](runs/images/release_b014aca_top.png)
 
-**Status: release 1.1 (`c59a2bd`) gives SIGNOFF PASS at both levels on one
-fresh build with every project script passing, but the top's pass came from
-a second run after the record was renewed, not from within one `make
-signoff`, so the design is not yet signed off by that rule.** A fresh clone
-of `20a3d88` with an empty build folder ran `make signoff
-SIGNOFF_FLAGS=--release` in 228 minutes. The lane gave SIGNOFF PASS against
-the release bars, and every project script and defect case passed. The top
-passed every check but `record`, because `runs/signoff.csv` still held the
-count of endpoints under exceptions from run T10 (10,887, now 10,883), made
-before the ECO's order of reading changed. The top's figures were recorded
-again from that build, which is the only change of `c59a2bd`, and its
-second sign-off run against the release bars on the same databases gave
-SIGNOFF PASS (`runs/release_20a3d88.rst`). A `make signoff` of the release
-commit from a fresh clone has not been made. The RTL is that frozen at
-`61f41d4` (three multipliers). Figures below come from the release run
-unless another run is named, with the records in `runs/`.
+**Status: signed off.** Release 1.2 (`b014aca`) was rebuilt from a fresh
+clone with an empty build folder by one `make signoff
+SIGNOFF_FLAGS=--release`, which gave SIGNOFF PASS `vtx_lane` and SIGNOFF
+PASS `vtx_fitter` against the release bars, with every project script and
+defect case passing and the hand-off built, in 240 minutes
+(`runs/release_b014aca.rst`). It reproduced the build of release 1.1: the
+final netlists are identical and every sign-off figure but the run times is
+equal. The RTL is that frozen at `61f41d4` (three multipliers). Figures
+below come from the release run of `b014aca` unless another run is named,
+with the records in `runs/`.
 
 ## Targets and results
 
@@ -85,12 +79,12 @@ clone of `f429ec3` in 12 minutes, most of them in the top's sign-off group.
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs
 included, runs `signoff run` on the lane while the top is built, then on the
 top, and runs every script below with its defect cases. It takes several
-hours and runs outside CI. In the release run of `20a3d88`, alone on the
-machine, it took 228 minutes: the lane's flow and ECO 57 minutes, the top's
-87 with the lane's sign-off run (38 minutes) beside them, the top's sign-off
-run 46 and the scripts with their defect cases 35. The top's DRC needs about
-20 GB, so it must not share the machine with another large job. A release is made from a
-fresh clone with an empty build folder by `make signoff
+hours and runs outside CI. In the release run of `b014aca`, alone on the
+machine, it took 240 minutes: the lane's flow and ECO 58 minutes, the top's
+85 with the lane's sign-off run (34 minutes) beside them, the top's sign-off
+run 47 and the scripts with their defect cases 50. The top's DRC needs about
+20 GB, so it must not share the machine with another large job. A release
+is made from a fresh clone with an empty build folder by `make signoff
 SIGNOFF_FLAGS=--release`, which judges both levels against the release bars
 in the same runs and builds the hand-off.
 
@@ -126,20 +120,21 @@ a folder outside the checkout and is never committed.
 
 ## Release
 
-Release 1.1 is commit `c59a2bd`. Its design, constraints and flow are
-those of `20a3d88`, which was rebuilt from a fresh clone with an empty build
-folder by `make signoff SIGNOFF_FLAGS=--release`: both levels to GDS with
-their ECOs, the lane's sign-off against the release bars (SIGNOFF PASS
-`vtx_lane`), every project script with its defect cases and the hand-off.
-The top's sign-off in that run failed on `record` alone. `c59a2bd`
-holds the top's figures recorded again from that build, and the top's
-second run against the release bars on the same databases gave
-SIGNOFF PASS (record in `runs/release_20a3d88.rst`). The hand-off
-manifest of the build names `20a3d88` and the runs `release-20a3d88`.
+Release 1.2 is commit `b014aca`. A fresh clone with an empty build folder
+was taken through `make signoff SIGNOFF_FLAGS=--release`: both levels to GDS
+with their ECOs, both sign-off runs against the release bars (SIGNOFF PASS
+`vtx_lane` and `vtx_fitter`, the top's `levels` on the lane's run of the
+same build and its `record` 17 of 17), every project script with its defect
+cases, and the hand-off, whose manifest names `b014aca` and the runs
+`release-b014aca` (`runs/release_b014aca.rst`). Its design, constraints and
+flow are those of release 1.1.
 
-Release 1.0 (`fbc5757`) gave SIGNOFF PASS at both levels from a fresh clone
-but failed `make check-top-layout` on the lane's routed utilization (54.65%
-against 47% to 53%), which the larger lane outline of release 1.1 corrects
+Release 1.1 (`c59a2bd`, built from `20a3d88`) gave the same databases, but
+its top passed only in a second sign-off run after the top's record was
+renewed (`runs/release_20a3d88.rst`). Release 1.0 (`fbc5757`) gave
+SIGNOFF PASS at both levels from a fresh clone but failed `make
+check-top-layout` on the lane's routed utilization (54.65% against 47% to
+53%), which the larger lane outline of release 1.1 corrects
 (`runs/release_fbc5757.rst`). The release run of `d6b180a` failed and is
 recorded in `runs/release_d6b180a.rst`.
 
@@ -170,26 +165,25 @@ to N6), reference model, RTL of both levels (frozen again at `61f41d4`),
 testbench passing on RTL and on both netlists of each level, coverage and the
 mutant bars at both levels, constraints by mode, both levels through
 placement, clock tree, routing, GDS and ECO on their designed floorplans, and
-CI. In the release run both levels give SIGNOFF PASS against the release
-bars (DRC and LVS clean, the top's `levels` on the lane's run of the same
-build), and the scan flush, the four-state run, flat timing, the IR split,
-the layout, configuration and withdrawn-macro checks, the hand-off with its
-read-back and every defect case pass. The ECO's reading of parasitics before
-the constraints is signed off: the lane's ECO read +0.105 ns and sign-off
-read the same. `signoff/pending` is empty.
+CI. The design is signed off: one `make signoff SIGNOFF_FLAGS=--release` of
+`b014aca` from a fresh clone gave SIGNOFF PASS at both levels against the
+release bars (DRC and LVS clean, the top's `levels` on the lane's run of the
+same build), and the scan flush, the four-state run, flat timing, the IR
+split, the layout, configuration and withdrawn-macro checks, the hand-off
+with its read-back and every defect case passed. The ECO's reading of
+parasitics before the constraints is signed off: each level's last ECO round
+read what its sign-off read. `signoff/pending` is empty.
 
 Open:
 
-- The top's sign-off passed in a second run on the release build, after
-  its record was renewed, not inside the `make signoff` run. One `make
-  signoff` of the release commit from a fresh clone is still to be made.
 - The top's setup margin is 0.021 ns. Its ECO met setup by 0.071 ns at round
-  4, but that round still repaired to its margin (three pin swaps and a
-  larger delay buffer before `u_lane1`'s clock pin), and on the rerouted
-  wires the edits cost 0.050 ns, which the judging round keeps. The worst
-  path, from the candidate queue's bank select into the dispatcher's
-  look-ahead word 2, carries ten `sg13g2_buf_1` from an earlier hold repair
-  and a capture clock 0.79 ns before the launch clock.
+  4, but the lane clock gap (below) kept that round from being judged clean,
+  so it still repaired (three pin swaps and a larger delay buffer before
+  `u_lane1`'s clock pin), and on the rerouted wires the edits cost 0.050 ns
+  without moving the gap, which the judging round keeps. The worst path,
+  from the candidate queue's bank select into the dispatcher's look-ahead
+  word 2, carries ten `sg13g2_buf_1` from an earlier hold repair and a
+  capture clock 0.79 ns before the launch clock.
 - The top's ECO leaves each lane's port registers up to 0.056 ns after the
   top's registers facing them, above the 0.04 ns that the tree step aims at,
   because a lane clocked late cannot be moved up the tree on a routed
