@@ -74,7 +74,7 @@ committed vectors against their generator, `--only lock,design,bench` on the
 lane, the upset tests and the defect cases of the project's own measurement
 scripts. A global placement is not legal yet, so there the cell legality and
 keep-out checks wait for the full flow. CI passed all 11 steps in a fresh
-clone of `f429ec3` in 12 minutes, most of them in the top's sign-off group.
+clone of `dae1643` in 13 minutes, most of them in the top's sign-off group.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs
 included, runs `signoff run` on the lane while the top is built, then on the
