@@ -36,8 +36,8 @@ with the records in `runs/`.
 | context loop | closes within 24 cycles | every field written by age 23 at `N_MULT` 3, 4 and 5, checked at elaboration | lane harness |
 | lane cells | 17,000 estimate, 34,000 ceiling (51,000 in the synthesized netlist) | 43,276 logic cells (sign-off count), 6,966 flip-flops | release |
 | top cells of its own | 14,000 estimate, 28,000 ceiling | 20,510 synthesized cells (sign-off count) | release |
-| lane outline | square, 52% utilization, at most 2.642 mm^2 | 1,595.16 um square, 2.545 mm^2, 52.67% routed (release 1.0: 1,564.92 um, 54.65%) | release |
-| die | 1.25:1, at most 14.922 mm^2 | 4,243.20 x 3,394.44 um, 14.403 mm^2 (release 1.0: 4,167.84 x 3,333.96 um) | release |
+| lane outline | square, 52% utilization, at most 2.545 mm^2 | 1,595.16 um square, 2.545 mm^2, 52.67% routed (release 1.0: 1,564.92 um, 54.65%) | release |
+| die | 1.25:1, at most 14.404 mm^2 | 4,243.20 x 3,394.44 um, 14.403 mm^2 (release 1.0: 4,167.84 x 3,333.96 um) | release |
 | channels between partitions | at most 40 um | 20.16 um between lane rows and between lanes and the column's SRAMs | release, `make check-top-layout` |
 | static IR drop | 1.5% per level, 3% together | VDD: lane 0.099%, top 0.579%, 0.677% together (VSS 0.589%); the top fed at both ends of its 90 TopMetal2 straps, the lane over its TopMetal1 pins | release, `make ir-split` |
 | boundary skew at the lanes' port registers | 0.15 ns | flat, +0.029 to +0.108 ns at slow and -0.029 to +0.060 ns at fast, in both modes | release, `make flat-timing` |
