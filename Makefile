@@ -83,7 +83,7 @@ lane-global-place: lane-floorplan
 
 lane-cts: lane-place
 	$(STAGE) cts place $(LANE_RESULTS)/4_cts.odb \
-		$(LANE_FLOW)/cts.mk $(addprefix $(CURDIR)/flow/common/,post_cts.tcl clock_fanout.tcl) \
+		$(LANE_FLOW)/cts.mk $(addprefix $(CURDIR)/flow/common/,post_cts.tcl clock_fanout.tcl set_rc.tcl) \
 		-- $(LANE_ORFS) do-cts
 
 lane-route: lane-cts
@@ -99,9 +99,13 @@ lane-final: lane-route
 # ECO of one level: $(1) flow command, $(2) routed results, $(3) ECO
 # results, $(4) its logs and reports, $(5) flow SDC, $(6) ECO script. Each round repairs the
 # routed database of the round before against its own extraction, and the
-# rounds stop once a round finds nothing to repair. The lane of L6 still
-# missed hold by 0.005 ns at a bank input after three, where a hold buffer of
-# round 3 met its margin on the estimated wire and lost it once routed.
+# rounds stop once a round finds nothing to repair. The last round only
+# judges. The lane of L6 still missed hold by 0.005 ns at a bank input after
+# three, where a hold buffer of round 3 met its margin on the estimated wire
+# and lost it once routed.
+# Where no round is clean, the database that the best round judged is kept,
+# not the last one: in the release run of b014aca round 4 met setup by
+# 0.071 ns and the repairs of round 4 ended at 0.021 ns.
 ECO_ROUNDS ?= 5
 ECO_ELECTRICAL ?= 1
 
@@ -112,7 +116,10 @@ define eco_steps
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		$(1) FLOW_VARIANT=eco NUM_CORES=8 \
 			run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract_$$round || exit 1; \
+		cp $(3)/6_final.odb $(3)/6_0_eco_judged_$$round.odb; \
+		cp $(3)/6_final.sdc $(3)/6_0_eco_judged_$$round.sdc; \
 		$(1) FLOW_VARIANT=eco NUM_CORES=8 FLOW_CTS_SDC=$(abspath $(5)) ECO_ROUND=$$round ECO_ELECTRICAL=$(ECO_ELECTRICAL) \
+			ECO_JUDGE_ROUND=$(ECO_ROUNDS) \
 			run RUN_SCRIPT=$(6) RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
 		if [ -f $(3)/6_0_eco_clean ]; then break; fi; \
 		if [ $$round -lt $(ECO_ROUNDS) ]; then \
@@ -120,6 +127,14 @@ define eco_steps
 			mv $(3)/6_1_fill.sdc $(3)/6_final.sdc; \
 		fi; \
 	done
+	scores=$(subst /results/,/reports/,$(3))/6_0_eco_scores.txt; \
+	best=$$(sort -k2,2n -k3,3gr $$scores | head -n 1 | cut -d ' ' -f 1); \
+	if [ -z "$$best" ]; then echo "eco: no judged round in $$scores"; exit 1; fi; \
+	echo "eco: the database judged in round $$best is kept"; \
+	cp $(3)/6_0_eco_judged_$$best.odb $(3)/6_1_fill.odb; \
+	cp $(3)/6_0_eco_judged_$$best.sdc $(3)/6_1_fill.sdc; \
+	echo "kept round $$best" >> $(subst /results/,/reports/,$(3))/6_0_eco_rounds.txt
+	rm -f $(3)/6_0_eco_judged_*
 	$(1) FLOW_VARIANT=eco do-6_report do-gds
 endef
 # The ECO repairs timing and fanout against the extracted wires of the
@@ -130,7 +145,7 @@ LANE_FINAL_RESULTS = $(LANE_ECO_RESULTS)
 
 .PHONY: lane-eco lane-eco-steps
 lane-eco: lane-final
-	$(STAGE) eco final $(LANE_ECO_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/common/,eco_extract.tcl eco.tcl) \
+	$(STAGE) eco final $(LANE_ECO_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/common/,eco_extract.tcl eco.tcl capacitance_ratio.tcl) \
 		ECO_ROUNDS=$(ECO_ROUNDS) ECO_ELECTRICAL=$(ECO_ELECTRICAL) \
 		-- $(MAKE) --no-print-directory lane-eco-steps
 

@@ -22,6 +22,11 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# data slew
+# 15% of the core period, on the data paths of every clock. Clock paths keep the
+# Liberty limits and the 150 ps at typical that sign-off holds their pins to.
+set_max_transition 1.25 -data_path [all_clocks]
+
 source /opt/signoff/sdc.tcl
 
 # clk_core

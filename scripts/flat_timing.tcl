@@ -24,7 +24,8 @@ proc timed {value what} {
 }
 
 # inputs
-foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_LANES FLAT_OUT FLAT_SKEW_BUDGET FLAT_MIN_PORT_REGISTERS} {
+foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_LANES FLAT_OUT FLAT_SKEW_BUDGET FLAT_MIN_PORT_REGISTERS
+    FLAT_SETUP_MARGIN FLAT_HOLD_MARGIN FLAT_CAPACITANCE_RATIO} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
 }
 set mode $::env(FLAT_MODE)
@@ -137,9 +138,35 @@ foreach {check side} {setup max hold min} {
     set total [total_negative_slack -$side]
     if {![timed $worst "$check worst slack"] || ![timed $total "$check total negative slack"]} continue
     puts $summary [format "%-6s %-6s %-6s %10s %12s" $mode $corner $check [ns $worst] [ns $total]]
-    if {$worst < 0} { fail "$check worst slack [ns $worst] ns in $mode at $corner" }
+    set margin $::env(FLAT_[string toupper $check]_MARGIN)
+    if {$worst < $margin} { fail "$check worst slack [ns $worst] ns in $mode at $corner, below the margin of $margin ns" }
     report_checks -path_delay $side -group_path_count $path_count -format full_clock_expanded \
         -fields {slew cap fanout input_pins} -digits 3 > $out/$check.rpt
+}
+
+# slew and capacitance
+# the SDC limits data slew, and Liberty every pin. Load is also held to a
+# fraction of the driver's Liberty limit, which the timer does not check.
+set slew_count [sta::max_slew_violation_count]
+puts $summary ""
+puts $summary "pins over their slew limit: $slew_count"
+report_check_types -max_slew -max_capacitance -violators > $out/electrical.rpt
+if {$slew_count > 0} { fail "$slew_count pins over their slew limit in $mode at $corner" }
+source [file join [file dirname [info script]] .. flow common capacitance_ratio.tcl]
+set capacitance_limits [read_capacitance_limits $libs]
+set ratio_limit $::env(FLAT_CAPACITANCE_RATIO)
+set heavy [capacitance_ratios $capacitance_limits 0.0]
+set handle [open $out/capacitance.rpt w]
+puts $handle [format "%-60s %7s %9s %9s" driver ratio load_pf limit_pf]
+foreach entry [lrange $heavy 0 49] {
+    lassign $entry pin ratio load limit
+    puts $handle [format "%-60s %7.3f %9.4f %9.4f" $pin $ratio $load $limit]
+}
+close $handle
+lassign [lindex $heavy 0] pin ratio load limit
+puts $summary [format "worst load against its driver's limit: %.3f (%.4f of %.4f pF at %s)" $ratio $load $limit $pin]
+if {$ratio > $ratio_limit} {
+    fail [format "%s drives %.4f pF, %.3f of its limit of %.4f pF, over %s" $pin $load $ratio $limit $ratio_limit]
 }
 
 # paths across the lane boundary

@@ -17,25 +17,44 @@ report_tns -digits 3
 
 # judgement of the round
 # each round starts from the routed database of the round before and its
-# extracted wires, and the rounds end once every limit is met with margin
+# extracted wires, and the rounds end once every margin is met. The margins
+# are those of the specification: setup +0.10 ns at slow, hold +0.05 ns at
+# fast, data slew within the SDC's limit and no net over 80% of its driver's
+# capacitance limit.
 set round $::env(ECO_ROUND)
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 # the timer's fanout count crashes on these databases (signal 11 in
 # CheckFanouts), so fanout is left to repair_design and to sign-off
 set slew [sta::max_slew_violation_count]
-set capacitance [sta::max_capacitance_violation_count]
-set summary [format "round %d: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d" \
-    $round $setup $hold $slew $capacitance]
+source [file join [file dirname [info script]] capacitance_ratio.tcl]
+set capacitance_limits [read_capacitance_limits [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+set heavy [capacitance_ratios $capacitance_limits 0.80]
+set capacitance [llength $heavy]
+set worst_ratio [lindex [worst_capacitance_ratio $capacitance_limits] 1]
+set margin [expr {min($setup - 0.10, $hold - 0.05)}]
+set summary [format "round %d: setup %.3f ns, hold %.3f ns, slew %d, capacitance over 80%% %d (worst %.3f)" \
+    $round $setup $hold $slew $capacitance $worst_ratio]
 puts "eco: $summary"
 set handle [open $::env(REPORTS_DIR)/6_0_eco_rounds.txt a]
 puts $handle $summary
 close $handle
-if {$setup >= 0.05 && $hold >= 0.02 && $slew == 0 && $capacitance == 0} {
+set handle [open $::env(REPORTS_DIR)/6_0_eco_scores.txt a]
+puts $handle [format "%d %d %.4f" $round [expr {$slew + $capacitance}] $margin]
+close $handle
+if {$margin >= 0 && $slew == 0 && $capacitance == 0} {
     puts "eco: clean, nothing to repair"
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
     close [open $::env(RESULTS_DIR)/6_0_eco_clean w]
+    exit 0
+}
+
+# the last round judges the edits of the one before and changes nothing
+if {[info exists ::env(ECO_JUDGE_ROUND)] && $round == $::env(ECO_JUDGE_ROUND)} {
+    puts "eco: round $round judges the last edits and leaves them as they are"
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
     exit 0
 }
 
@@ -74,7 +93,7 @@ global_route -start_incremental
 # incremental global route has started, since a net created before it got no
 # route (run L6: nine open nets at the bank's pins).
 set late {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.02] {
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.05] {
     lappend late [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
 }
 set delayed 0
@@ -103,10 +122,10 @@ foreach {name slack} $late {
 # route of the 3,417 nets that it and the legalizer touched had not ended
 # after an hour (run T6), so a level can leave that repair out.
 if {($slew > 0 || $capacitance > 0) && $::env(ECO_ELECTRICAL)} {
-    repair_design -slew_margin 15 -cap_margin 15 -verbose
+    repair_design -slew_margin 15 -cap_margin 25 -verbose
 }
-repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing_helper -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing_helper -hold -hold_margin 0.08
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

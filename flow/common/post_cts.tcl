@@ -5,6 +5,9 @@ read_sdc $::env(FLOW_CTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+if {[info exists ::env(SRAM_CLOCK_TCL)]} {
+    source $::env(SRAM_CLOCK_TCL)
+}
 source [file join [file dirname [info script]] clock_fanout.tcl]
 if {[info exists ::env(LANE_CLOCK_TCL)]} {
     source $::env(LANE_CLOCK_TCL)

@@ -1,16 +1,29 @@
 # clock tree
-# the kit's fanout limit of 8 holds for the tree too. The lanes' clock pins
-# carry their own insertion delay in the lane views, which the tree builder
-# balances against the top's registers.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# As in the lane: clock wires estimated with the RC of Metal4 and Metal5, a
+# buffer every 600 um, leaf clusters up to 100 um wide with sg13g2_buf_8
+# leaves, and clock gates eight to a buffer within 300 um. The lanes' clock
+# pins carry their own insertion delay in the lane views, which the tree
+# builder balances against the top's registers.
+export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/common/set_rc.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+	-macro_clustering_size 8 -macro_clustering_max_diameter 300 \
+	-distance_between_buffers 600 -sink_clustering_buffer sg13g2_buf_8
+
+# the SRAMs leave the macro tree and join the register tree
+export PRE_CTS_TCL = $(TOP_ROOT)/flow/vtx_fitter/sram_clock.tcl
+export SRAM_CLOCK_TCL = $(TOP_ROOT)/flow/vtx_fitter/sram_clock.tcl
 
 # timing repair
 # the hook repairs timing once the SDC has been read again with the tree built
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/common/post_cts.tcl
 export FLOW_CTS_SDC = $(TOP_SDC)
-export HOLD_SLACK_MARGIN = 0.05
+
+# margins over the specification's setup +0.10 ns and hold +0.05 ns, for the
+# change from placement estimates to extraction
+export SETUP_SLACK_MARGIN = 0.10
+export HOLD_SLACK_MARGIN = 0.08
 
 # the lanes' clock pins are delayed until their port registers meet the
 # top's registers on the other side of the boundary

@@ -49,18 +49,30 @@ dict for {lane gap} $::lane_clock_gap {
 }
 
 # judgement of the round
+# the margins are the specification's: setup +0.10 ns at slow, hold +0.05 ns
+# at fast, data slew within the SDC's limit, no net over 80% of its driver's
+# capacitance limit, and each lane's port registers within 0.04 ns of the
+# top's, which leaves room under the boundary goal of 0.05 ns
 set round $::env(ECO_ROUND)
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slew [sta::max_slew_violation_count]
-set capacitance [sta::max_capacitance_violation_count]
-set summary [format "round %d: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d, lane clock gap %.3f ns, partly extracted nets %d" \
-    $round $setup $hold $slew $capacitance $lane_gap [llength $partial]]
+source [file join [file dirname [info script]] .. common capacitance_ratio.tcl]
+set capacitance_limits [read_capacitance_limits [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+set heavy [capacitance_ratios $capacitance_limits 0.80]
+set capacitance [llength $heavy]
+set worst_ratio [lindex [worst_capacitance_ratio $capacitance_limits] 1]
+set margin [expr {min($setup - 0.10, $hold - 0.05, 0.04 - abs($lane_gap))}]
+set summary [format "round %d: setup %.3f ns, hold %.3f ns, slew %d, capacitance over 80%% %d (worst %.3f), lane clock gap %.3f ns, partly extracted nets %d" \
+    $round $setup $hold $slew $capacitance $worst_ratio $lane_gap [llength $partial]]
 puts "eco: $summary"
 set handle [open $::env(REPORTS_DIR)/6_0_eco_rounds.txt a]
 puts $handle $summary
 close $handle
-if {$setup >= 0.05 && $hold >= 0.02 && $slew == 0 && $capacitance == 0 && abs($lane_gap) <= 0.04 && [llength $partial] == 0} {
+set handle [open $::env(REPORTS_DIR)/6_0_eco_scores.txt a]
+puts $handle [format "%d %d %.4f" $round [expr {$slew + $capacitance + [llength $partial]}] $margin]
+close $handle
+if {$margin >= 0 && $slew == 0 && $capacitance == 0 && [llength $partial] == 0} {
     puts "eco: clean, nothing to repair"
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -112,6 +124,9 @@ proc electrical_drivers {} {
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
             lappend drivers [get_full_name [get_cells -of_objects $driver]]
         }
+    }
+    foreach entry [capacitance_ratios $::capacitance_limits 0.80] {
+        lappend drivers [get_full_name [get_cells -of_objects [get_pins [lindex $entry 0]]]]
     }
     return [lsort -unique $drivers]
 }
@@ -243,8 +258,8 @@ if {($slew > 0 || $capacitance > 0) && $::env(ECO_ELECTRICAL)} {
 }
 set ::drive_nets {}
 puts "eco: [buffer_weak_drivers] gates get a buffer for their net"
-repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing_helper -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing_helper -hold -hold_margin 0.08
 
 # legalization of new and resized cells alone
 # The legalizer moved over 2,000 unchanged cells around 96 new and resized

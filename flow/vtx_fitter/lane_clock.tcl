@@ -43,6 +43,25 @@ proc port_latency {transition} {
 
 set tolerance 0.04
 set ::lane_clock_gap [dict create]
+
+# Each lane is placed early by the drift that its gap showed from the tree
+# step, on placement estimates, to the first extraction of the routed top,
+# so that it lands on the top's registers once routed. The ECO judges on the
+# extracted wires and aims at no gap.
+set ::lane_target [dict create]
+foreach cell [get_cells -filter "ref_name == vtx_lane"] {
+    dict set ::lane_target [get_full_name $cell] 0.0
+}
+if {![info exists ::lane_clock_extracted] || !$::lane_clock_extracted} {
+    if {[info exists ::env(LANE_CLOCK_DRIFT)]} {
+        foreach {lane drift} $::env(LANE_CLOCK_DRIFT) {
+            if {![dict exists $::lane_target $lane] || ![string is double -strict $drift]} {
+                error "lane_clock: LANE_CLOCK_DRIFT names $lane $drift"
+            }
+            dict set ::lane_target $lane $drift
+        }
+    }
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -95,6 +114,11 @@ proc lane_gap {lane registers} {
     set arrival [get_property $pin arrival_max_rise]
     set latency [port_latency [get_property $pin slew_max_rise]]
     return [expr {[mean_arrival $registers] - ($arrival + $latency)}]
+}
+
+# the gap against the lane's target
+proc lane_error {lane registers} {
+    return [expr {[lane_gap $lane $registers] - [dict get $::lane_target $lane]}]
 }
 
 # driver of a lane's clock pin
@@ -164,7 +188,7 @@ proc best_size {lane buffer registers gap} {
     foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
         replace_cell $buffer $master
         lane_clock_parasitics
-        set trial [lane_gap $lane $registers]
+        set trial [lane_error $lane $registers]
         if {abs($trial) < abs($best_gap)} {
             set best $master
             set best_gap $trial
@@ -180,41 +204,46 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
         error "lane_clock: only [llength $registers] top registers face $lane"
     }
     set gap [lane_gap $lane $registers]
-    puts [format "lane_clock: %s port registers %.3f ns before the top's %d facing registers" \
-        $lane $gap [llength $registers]]
+    puts [format "lane_clock: %s port registers %.3f ns before the top's %d facing registers, target %.3f ns" \
+        $lane $gap [llength $registers] [dict get $::lane_target $lane]]
     dict set ::lane_clock_gap $lane $gap
     if {[info exists ::lane_clock_check_only] && $::lane_clock_check_only} {
         continue
     }
+
+    # every lane keeps a delay buffer of middle size before its pin, which the
+    # ECO can resize either way on the routed top
+    if {![string match lane_clock_delay* [lane_clock_driver $lane]]} {
+        add_lane_buffer $lane sg13g2_buf_8
+    }
+    set error [lane_error $lane $registers]
     set moves 0
-    while {$gap < -$tolerance && $moves < 6 && [move_lane_up $lane]} {
+    while {$error < -$tolerance && $moves < 6 && [move_lane_up $lane]} {
         incr moves
-        set gap [lane_gap $lane $registers]
-        puts [format "lane_clock: %s moved up the tree, %.3f ns" $lane $gap]
+        set error [lane_error $lane $registers]
+        puts [format "lane_clock: %s moved up the tree, %.3f ns from its target" $lane $error]
     }
 
-    # a lane clocked late through a delay buffer of its own gets that
-    # buffer resized
     set driver [lane_clock_driver $lane]
-    if {$gap < -$tolerance && [string match lane_clock_delay* $driver]} {
+    if {abs($error) > $tolerance && [string match lane_clock_delay* $driver]} {
         set original [[[[ord::get_db_block] findInst $driver] getMaster] getName]
-        lassign [best_size $lane $driver $registers $gap] best gap
+        lassign [best_size $lane $driver $registers $error] best error
         if {$best eq ""} {
             set best $original
         }
         replace_cell $driver $best
         lane_clock_parasitics
-        set gap [lane_gap $lane $registers]
-        puts [format "lane_clock: %s delay buffer %s resized to %s, %.3f ns" $lane $driver $best $gap]
+        set error [lane_error $lane $registers]
+        puts [format "lane_clock: %s delay buffer %s resized to %s, %.3f ns from its target" $lane $driver $best $error]
     }
 
-    # each buffer takes the size that leaves the smallest gap, and one that
-    # makes the gap larger is taken out again
+    # each buffer takes the size that leaves the smallest error, and one that
+    # makes the error larger is taken out again
     set added {}
-    while {$gap > $tolerance && [llength $added] < 12} {
+    while {$error > $tolerance && [llength $added] < 12} {
         add_lane_buffer $lane sg13g2_buf_4
         set buffer [lane_clock_driver $lane]
-        lassign [best_size $lane $buffer $registers $gap] best best_gap
+        lassign [best_size $lane $buffer $registers $error] best best_error
         if {$best eq ""} {
             if {![string match lane_clock_delay* $buffer]} {
                 error "lane_clock: $buffer is not a lane clock buffer"
@@ -226,8 +255,11 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
         replace_cell $buffer $best
         lane_clock_parasitics
         lappend added $best
-        set gap [lane_gap $lane $registers]
+        set error [lane_error $lane $registers]
     }
     lane_clock_parasitics
-    puts [format "lane_clock: %s gets %s, %.3f ns left" $lane [expr {[llength $added] ? $added : "no buffer"}] $gap]
+    set gap [lane_gap $lane $registers]
+    dict set ::lane_clock_gap $lane $gap
+    puts [format "lane_clock: %s gets %s, gap %.3f ns, %.3f ns from its target" $lane \
+        [expr {[llength $added] ? $added : "no further buffer"}] $gap [lane_error $lane $registers]]
 }

@@ -37,18 +37,29 @@ lane-views: platform $(LANE_ABSTRACT_STAGE) $(LANE_VIEW_DIR)/vtx_lane.lef \
 # corners loaded, the fast view gets the slow clock-to-output, which hides
 # hold misses at the top. The SDC loses its driving cells, which
 # write_timing_model would count into every arc of the clock port.
-# The routed lane's views are timed with its extracted parasitics.
-$(LANE_VIEW_DIR)/vtx_lane.lef: $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).odb
+# The routed lane's views and latency rows are timed with that corner's own
+# extraction. Release 1.2 timed every corner with the one nominal
+# extraction, so the slow view lacked the max-RC wire delay and the fast
+# view the min-RC one.
+LANE_VIEW_CORNERS = slow 1.12 typ 1.0 fast 0.88
+LANE_VIEW_SPEF = $(LANE_VIEW_WORK)/spef/vtx_lane
+
+$(LANE_VIEW_DIR)/vtx_lane.lef: $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).odb flow/common/eco_extract.tcl
 	rm -rf $(LANE_VIEW_WORK)
-	mkdir -p $(LANE_VIEW_RESULTS)
+	mkdir -p $(LANE_VIEW_RESULTS) $(dir $(LANE_VIEW_SPEF))
 	cp $< $(LANE_VIEW_RESULTS)/
-	if [ -f $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).spef ]; then \
-		cp $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).spef $(LANE_VIEW_RESULTS)/; \
-	fi
 	sdc=$(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).sdc; \
 	if [ ! -f $$sdc ]; then sdc=$(LANE_VIEW_SOURCE)/2_floorplan.sdc; fi; \
 	grep -v '^set_driving_cell' $$sdc > $(LANE_VIEW_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc
+	if [ -f $(LANE_VIEW_SOURCE)/$(LANE_ABSTRACT_SOURCE).spef ]; then \
+		$(LANE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl \
+			RUN_LOG_NAME_STEM=6_views_extract EXTRACT_STEM=$(LANE_VIEW_SPEF) \
+			EXTRACT_CORNERS="$(LANE_VIEW_CORNERS)" || exit 1; \
+	fi
 	for corner in fast typ slow; do \
+		if [ -f $(LANE_VIEW_SPEF)_$$corner.spef ]; then \
+			cp $(LANE_VIEW_SPEF)_$$corner.spef $(LANE_VIEW_RESULTS)/$(LANE_ABSTRACT_SOURCE).spef; \
+		fi; \
 		$(LANE_VIEW_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
 		cp $(LANE_VIEW_RESULTS)/vtx_lane_$$corner.lib $(LANE_VIEW_DIR)/vtx_lane_$$corner.lib; \
 	done
@@ -67,18 +78,13 @@ LATENCY_SLEWS = 0 0.05 0.1 0.2 0.3 0.45 0.6
 
 define latency_corner
 	LATENCY_SLEWS="$(LATENCY_SLEWS)" LATENCY_DB=$(LANE_VIEW_SOURCE)/6_final.odb LATENCY_SDC=$(LANE_VIEW_RESULTS)/6_final.sdc \
-		LATENCY_SPEF=$(LANE_VIEW_SOURCE)/6_final.spef LATENCY_CORNER=$(1) \
+		LATENCY_SPEF=$(LANE_VIEW_SPEF)_$(1).spef LATENCY_CORNER=$(1) \
 		LATENCY_LIBS="$(addprefix $(PLATFORM_COPY)/lib/,$(LATENCY_LIBS_$(1)))" \
 		LATENCY_PORTS="in_* out_*" LATENCY_OUT=$(LANE_VIEW_WORK)/latency_$(1).txt \
 		$(OPENROAD) -no_init -exit $(CURDIR)/scripts/port_latency.tcl
 	cat $(LANE_VIEW_WORK)/latency_$(1).txt >> $@.partial
 
 endef
-
-$(LANE_VIEW_DIR)/vtx_lane_latency.txt: $(LANE_VIEW_DIR)/vtx_lane.lef scripts/port_latency.tcl
-	rm -f $@ $@.partial
-	$(foreach corner,slow typ fast,$(call latency_corner,$(corner)))
-	mv $@.partial $@
 
 # top stages
 # the lanes' layout merged into the top's GDS is the lane's final one, also
@@ -138,7 +144,7 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(TOP_STAGE) cts place $(TOP_RESULTS)/4_cts.odb \
-		$(addprefix $(TOP_FLOW)/,cts.mk lane_clock.tcl) $(addprefix $(CURDIR)/flow/common/,post_cts.tcl clock_fanout.tcl) \
+		$(addprefix $(TOP_FLOW)/,cts.mk lane_clock.tcl sram_clock.tcl) $(addprefix $(CURDIR)/flow/common/,post_cts.tcl clock_fanout.tcl set_rc.tcl) \
 		$(LANE_VIEW_DIR)/vtx_lane_latency.txt \
 		-- $(TOP_ORFS) do-cts
 
@@ -161,7 +167,7 @@ TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 .PHONY: top-eco top-eco-steps
 top-eco: top-final
 	$(TOP_STAGE) eco final $(TOP_ECO_RESULTS)/6_final.gds \
-		$(CURDIR)/flow/common/eco_extract.tcl $(addprefix $(TOP_FLOW)/,eco.tcl lane_clock.tcl) \
+		$(addprefix $(CURDIR)/flow/common/,eco_extract.tcl capacitance_ratio.tcl) $(addprefix $(TOP_FLOW)/,eco.tcl lane_clock.tcl) \
 		ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_JUDGE_ROUND=$(TOP_ECO_JUDGE_ROUND) ECO_ELECTRICAL=$(ECO_ELECTRICAL) \
 		-- $(MAKE) --no-print-directory top-eco-steps
 
