@@ -8,7 +8,9 @@ own hazards. Each row is a fault that was shown with a failing case, and the
 plan was fixed before the RTL was written. Rows S1 to S4 come from a second
 review of the plan and the requirements, and rows S5 and S6 from changes made
 during implementation. Rows N1 to N6 come from the review of the change to
-three multipliers per lane and of the first full pass through the flow. The last column names the test or run
+three multipliers per lane and of the first full pass through the flow, and
+rows C1 to C5 from the review of the release 1.3 plan, which rebuilds the
+clock trees and adds margins to release 1.2. The last column names the test or run
 that covers the row. Bench runs are runs of the top-level testbench
 (``+test=NAME``).
 
@@ -241,3 +243,59 @@ that covers the row. Bench runs are runs of the top-level testbench
        after the lanes are enabled, which a dispatcher without look-ahead
        does not reach.
      - bench ``regs``; sign-off ``mutants``
+   * - C1
+     - The boundary goal was to be judged on the ECO's own figure, which put
+       ``u_lane1`` 0.056 ns late, while flat timing of the same build found
+       0.108 ns. The lane's views and latency rows came from its one nominal
+       extraction for every corner, and the alignment read only the slow
+       rows.
+     - serious
+     - Each corner's lane view and latency rows are written from that
+       corner's extraction. The boundary is judged by flat timing per lane,
+       corner and mode against 0.05 ns. The tree step can aim each lane
+       early by a measured drift, and leaves a delay buffer before every
+       lane pin that the ECO resizes either way.
+     - ``make flat-timing`` (fails over 0.05 ns of boundary skew; defect
+       case ``flat_skew``); boundary table of the release 1.3 run record
+   * - C2
+     - Flat hold at the fast corner was +0.035 ns in release 1.2, below the
+       new +0.05 ns, while the top's own run read +0.051 ns through the
+       lane's fast view, so a flow that repairs to its own figure stops
+       short.
+     - serious
+     - The lane's fast view comes from the min-RC extraction. The ECO's
+       clean bars are setup +0.10 ns and hold +0.05 ns, and ``make
+       flat-timing`` fails below them.
+     - ``make flat-timing`` at fast in both modes (defect cases
+       ``flat_hold`` and ``flat_margin``)
+   * - C3
+     - A design-wide ``set_max_transition`` also limits the clock paths,
+       which calls for the project's own clock-tree slew measurement, and
+       the top's ``SLEW_MARGIN`` of 40 would repair to 0.75 ns against a
+       1.25 ns limit.
+     - serious
+     - The limit binds data paths only (``-data_path`` on every clock).
+       Drivers in no clock domain are listed by ``make flat-timing`` and held
+       to 1.25 ns there. Repair margins follow the measured ratio of
+       extracted to estimated load.
+     - sign-off ``electrical`` and ``sdc`` against the SDC's limit; ``make
+       flat-timing`` (defect case ``flat_unbound``)
+   * - C4
+     - The routed lane filled 52.67% against the top of its 47% to 53% band
+       with the outline fixed, about 8,100 um2 of room, while the new
+       margins add hold, slew and capacitance repair.
+     - serious
+     - The shorter tree frees area for the repair (83,261 um2 of tree cells
+       against 138,081 um2 on the same placement). Routed utilization is in
+       the before-and-after table of the run record.
+     - ``make check-top-layout``
+   * - C5
+     - The insertion goals were not derived, and they depend on each other:
+       the top's figure is the lane's plus the path from the south pin to
+       the lane pins.
+     - serious
+     - One derivation in the specification gives both at the transition
+       that the top delivers to a lane pin: 1.62 ns for the lane's port
+       registers and 2.62 ns for the top's, with a buffer every 600 um.
+     - specification, clock trees; sign-off ``clocks`` figures of both
+       levels and ``scripts/clock_tree_report.tcl`` in the run record

@@ -87,17 +87,7 @@ Clock gates are the kit's ``sg13g2_slgcp_1`` behind the wrapper
 ``vtx_clock_gate``, with the test enable on ``scan_en``. They gate the context
 state, the pipeline registers of an idle lane and the stream buffers.
 
-The clock trees of both levels are built by the flow's tree builder with
-``sg13g2_buf_16`` buffers, clusters of at most 8 sinks (the kit's fanout
-limit) and a buffer every 100 um, and then corrected by the flow's own step
-before timing repair. A net that still drives more than 8 loads is split
-behind buffers of its driver's type, a register hung on a net between buffer
-levels gets a leaf buffer of its own, and a register more than 400 um from
-its leaf buffer gets a repeater halfway along the wire. The last rule exists
-because the builder lays a gated group's leaves over the group's region, so
-a register placed apart from its group can end on a distant leaf (in L6 a
-register 940 um from its leaf had a clock slew of 193 ps at the typical
-corner, against the limit of 150 ps).
+The clock trees and their insertion delays are derived under `Clock trees`_.
 
 Lane
 ----
@@ -425,6 +415,441 @@ The north band carries the candidate and fitted-track streams, 131 wires
 each. Over 80 um it gives 166 to 190 tracks on each of Metal3 and Metal5 (at
 0.48 or 0.42 um pitch), so the two streams use 35 to 40% of them, and their
 pins fit the edge window at two-track spacing on both layers.
+
+Clock trees
+-----------
+
+``clk_core`` reaches a lane's registers through two trees in series. The top's
+tree runs from the ``clk_core`` port on the south edge up the centre column to
+the four lane clock pins beside the centre gap, and each lane's tree runs from
+its pin to its registers. Both trees are built from ``sg13g2_buf_16``, with
+``sg13g2_buf_8`` at the leaves, and every net drives at most 8 loads. The
+insertion delays below are calculated at the slow corner (1.08 V, 125 C) from
+the kit's Liberty, the platform's RC table, the tech LEF and the lane's placed
+database. They are the goals that the built trees are measured against in the
+run records.
+
+Delay model
+^^^^^^^^^^^
+
+A stage is a cell driving a wire and its loads. The cell's delay and output
+transition are read from the rise tables of the kit's slow-corner Liberty at
+the stage's input transition and total load (pin capacitances plus wire
+capacitance), interpolated linearly. The wire adds its Elmore delay
+
+.. math::
+
+   t_w = r L \left( \frac{c L}{2} + C_{pins} \right)
+
+and the transition at its far end is taken as
+:math:`\sqrt{s_{cell}^2 + (\ln 4 \cdot t_w)^2}`, because the Liberty measures
+transitions between 20% and 80%. The Elmore delay is used as the wire's 50%
+delay, which errs on the slow side. Every cell on the path is non-inverting, so
+rising edges are followed throughout. Vias are left out (2 Ohm a cut up to
+Via4).
+
+Clock nets are routed on Metal4 (vertical) and Metal5 (horizontal) at both
+levels, and the wire is taken as the mean of the two. Over the lane's SRAMs,
+which block Metal1 to Metal4, only Metal5 is left. TopMetal1 is listed for
+comparison. The platform's table has no TopMetal1 entry, so its resistance is
+the tech LEF's sheet resistance at the minimum width and its capacitance is
+taken as Metal4's, to allow for coupling to the TopMetal1 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire
+     - r (Ohm/um)
+     - c (fF/um)
+     - source
+   * - Metal4
+     - 0.631
+     - 0.166
+     - platform's RC table
+   * - Metal5
+     - 0.684
+     - 0.086
+     - platform's RC table
+   * - lane clock wire (Metal4/Metal5 mean)
+     - 0.658
+     - 0.126
+     - mean of the two rows above
+   * - TopMetal1 (1.64 um)
+     - 0.0128
+     - 0.166
+     - 0.021 Ohm/sq from the tech LEF, capacitance as Metal4
+   * - flow's clock wire estimate
+     - 2.486
+     - 0.145
+     - platform's RC table (``set_wire_rc -clock``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - pin
+     - capacitance at slow
+     - role
+   * - ``sg13g2_buf_16``
+     - A
+     - 16.2 fF
+     - trunk and level buffer
+   * - ``sg13g2_buf_8``
+     - A
+     - 8.2 fF
+     - leaf buffer
+   * - ``sg13g2_buf_4``
+     - A
+     - 3.6 fF
+     - driving cell on every top input, ``clk_core`` included
+   * - ``sg13g2_slgcp_1``
+     - CLK
+     - 4.6 fF
+     - clock gate (GCLK limited to 300 fF)
+   * - ``sg13g2_sdfrbpq_1``
+     - CLK
+     - 2.8 fF
+     - register
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - A_CLK
+     - 3.8 fF
+     - SRAM
+
+The clock gate is the weakest driver in the tree. Its GCLK transition rises by
+about 6 ns/pF, and driving eight ``sg13g2_buf_8`` over 100 um it would take
+0.49 ns with a 0.50 ns transition. Every gate therefore drives a single
+``sg13g2_buf_16`` placed beside it (10 um), and its group is reached through
+further buffer levels below that buffer.
+
+Buffer distance
+^^^^^^^^^^^^^^^
+
+A long clock wire is a chain of equal stages, each buffer driving one segment
+and the next buffer. At the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer distance
+     - ``buf_16``, Metal4/Metal5
+     - transition slow / typical
+     - ``buf_8``, Metal4/Metal5
+     - transition slow / typical
+     - ``buf_16``, flow's clock wire
+     - transition slow / typical
+   * - 100 um
+     - 1,014 ps/mm
+     - 33 / 22 ps
+     - 1,074 ps/mm
+     - 38 / 24 ps
+     - 1,073 ps/mm
+     - 35 / 24 ps
+   * - 200 um
+     - 553 ps/mm
+     - 38 / 25 ps
+     - 612 ps/mm
+     - 48 / 31 ps
+     - 634 ps/mm
+     - 45 / 34 ps
+   * - 300 um
+     - 402 ps/mm
+     - 44 / 30 ps
+     - 461 ps/mm
+     - 58 / 38 ps
+     - 510 ps/mm
+     - 60 / 51 ps
+   * - 400 um
+     - 330 ps/mm
+     - 50 / 35 ps
+     - 388 ps/mm
+     - 68 / 45 ps
+     - 465 ps/mm
+     - 81 / 73 ps
+   * - 600 um
+     - 264 ps/mm
+     - 65 / 49 ps
+     - 320 ps/mm
+     - 89 / 62 ps
+     - 444 ps/mm
+     - 139 / 133 ps
+   * - 800 um
+     - 238 ps/mm
+     - 83 / 67 ps
+     - 290 ps/mm
+     - 113 / 81 ps
+     - 455 ps/mm
+     - 219 / 214 ps
+
+On Metal4 and Metal5 the buffer's own delay (about 85 ps for ``buf_16`` at a
+light load) outweighs the wire up to several hundred um, so the delay per mm
+falls as the buffers move apart. It is 3.8 times lower at 600 um than at
+100 um, levels off near 1 mm (227 ps/mm) and reaches 150 ps of transition at
+typical near 1.4 mm. Past 600 um the gain is small (10% less delay at 800 um) while
+the transition keeps rising. ``buf_8`` is 6 to 22% slower per mm, more so at
+longer distances, and is used only at the leaves.
+
+The buffer distance on long clock wires is therefore 600 um in both the lane
+and the top. At 600 um the transition at the next buffer is 65 ps at slow and
+49 ps at typical. With 1.74 times the estimated capacitance, the largest ratio
+of extracted to estimated capacitance seen on the top's long nets, it is 91 ps
+and 69 ps, and the delay 336 ps/mm. TopMetal1 would give 244 ps/mm at the
+same distance, which saves too little to take a layer from the top's signals.
+
+The flow's clock wire estimate is about four times as resistive as Metal4 or
+Metal5. At 100 um this hardly matters, but at 600 um it shows the tree builder
+133 ps of transition at typical and at 800 um 214 ps. The clock wire RC must
+therefore be set to the Metal4/Metal5 mean together with the longer distance,
+and the clock nets must be kept on the layers named above.
+
+Lane tree
+^^^^^^^^^
+
+The synthesized lane holds 149 clock gates, all on ``clk_core``. Of its 6,966
+flip-flops, 321 are clocked directly and 6,645 sit in the 149 gated groups,
+which hold 1 to 838 flip-flops each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - sinks
+     - driver levels at fanout 8
+   * - ``clk_core`` in the lane
+     - 472 (149 gates, 321 flip-flops, 2 SRAMs)
+     - 3
+   * - ``busy_clk`` (largest group)
+     - 838 flip-flops
+     - 4, counting the buffer beside the gate
+   * - ``phase_gate[0]``
+     - 488 flip-flops
+     - 3
+   * - ``u_output.stage_clk``
+     - 223 flip-flops
+     - 3
+   * - ``u_input.entry[0]``, ``u_input.entry[1]``
+     - 136 flip-flops each
+     - 3
+   * - 88 context state groups
+     - 32 flip-flops each
+     - 2
+
+The long distances are covered by trunks of ``buf_16`` at 600 um that branch
+in pairs at their buffers, as the tree builder's H-tree does, so each trunk
+buffer is loaded with the next trunk buffer and one branch buffer. Below each
+trunk end two local fanout-8 levels serve up to 64 sinks, so a net of N sinks
+needs log2(N/64) pairings, rounded up (three for the 472 sinks on ``clk_core``
+and up to four for the gated groups). A trunk therefore has at least as many
+stages as pairings, even where it is shorter than that many buffer distances.
+A level buffer (``buf_16``) drives eight leaf buffers (``buf_8``) over 370 um of
+wire, and a leaf buffer drives eight sinks over 200 um. These wire lengths are
+the medians of single-trunk Steiner trees of 8-sink clusters formed by
+bisection on the placed sinks of each clock net. At the 90th percentile the
+leaf wire is 420 um.
+
+The lane's clock pin is at (1,595.16, 406.98) um in its own frame. In the
+lane's global placement the farthest register is 2,519 um from the pin. A gated
+register is reached through its gate, and the placed gates do not sit at the
+centres of their groups, so the longest path is 3,061 um. It
+leads to the output-stage gate, 1,208 um from the pin, and on to the farthest
+of that gate's 223 registers, 1,853 um further. The 476 port registers (behind
+``in_*`` and ahead of ``out_*``) sit mostly in the input-entry and output-beat
+groups, and their paths through their gates have a median of 2,154 um, taken
+here as two equal halves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - farthest register
+     - port registers
+   * - trunk from the pin to the gate
+     - 423 ps (3 stages, 1,208 um)
+     - 407 ps (3 stages, 1,077 um)
+   * - level buffer, 8 leaf buffers
+     - 161 ps
+     - 159 ps
+   * - leaf buffer, 8 gates
+     - 157 ps
+     - 157 ps
+   * - clock gate, CLK to GCLK
+     - 217 ps
+     - 217 ps
+   * - gated trunk
+     - 652 ps (4 stages, 1,853 um)
+     - 362 ps (2 stages, 1,077 um)
+   * - level buffer, 8 leaf buffers
+     - 164 ps
+     - 167 ps
+   * - leaf buffer, 8 flip-flops
+     - 147 ps
+     - 147 ps
+   * - insertion delay
+     - 1.92 ns
+     - 1.62 ns
+
+The edge at the pin is the 31 ps transition that the top delivers (see below).
+With an ideal edge the farthest register is 7 ps earlier. The largest
+transition on the path is 128 ps at the gate's output (87 ps at typical), which
+drives a buffer and no register. At the flip-flops' clock pins it is 59 ps at
+slow and 40 ps at typical, and 56 ps at typical on a 420 um leaf, well within
+the 150 ps limit.
+
+The lane's insertion delay at its stream port registers, which the top
+balances against and the goal of 1.8 ns counts, is 1.62 ns. The farthest
+register is reached at 1.92 ns, of which 0.17 ns is the detour through the
+gates. With every gate on the direct 2,519 um path the same calculation gives
+1.76 ns.
+
+Transition at the lane pin
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's last buffer is the ``buf_16`` beside each lane's clock pin. It drives
+20 um of Metal4 and the lane pin, whose load is the lane's 10 um of wire to its
+own root buffer plus that buffer's input, 17.9 fF in all. With the 62 ps
+transition that the top's branch brings to it, the transition at the lane pin
+is 31 ps at slow and 20 ps at typical. If the last buffer stood a full 600 um
+segment away, it would be 65 ps. Both lie at the low end of the 0 to 0.6 ns
+range over which the lane's latency is characterized.
+
+Top tree
+^^^^^^^^
+
+The ``clk_core`` port is taken at the middle of the column's south end,
+(2,121.60, 0) um. The trunk rises 1,697 um to the centre line of
+the gap between the lane rows and splits there into four branches of 933 um
+(516 um across the column and 417 um along the lane edge) to the lane pins. All
+four pins are thus 2,631 um from the port along the tree, although the south
+pins are only 1,797 um away in a straight line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - orientation
+     - clock pin (um)
+   * - ``u_lane0``
+     - R0
+     - (1,605.24, 2,114.28)
+   * - ``u_lane1``
+     - MX
+     - (1,605.24, 1,280.16)
+   * - ``u_lane2``
+     - MY
+     - (2,637.96, 2,114.28)
+   * - ``u_lane3``
+     - R180
+     - (2,637.96, 1,280.16)
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - delay
+     - transition
+   * - driving cell at the port (``buf_4``, 20 um)
+     - 131 ps
+     - 56 ps
+   * - column trunk, Metal4/Metal5, 1,697 um
+     - 448 ps (3 stages)
+     - 71 ps
+   * - branch, Metal4/Metal5, 913 um
+     - 312 ps (2 stages)
+     - 62 ps
+   * - buffer beside the lane pin (20 um)
+     - 114 ps
+     - 31 ps
+   * - port to lane pin
+     - 1.00 ns
+     -
+   * - lane's port registers
+     - 1.62 ns
+     -
+   * - port to the lanes' port registers
+     - 2.62 ns
+     -
+
+The top's own port registers in the column's middle band are reached over the
+column trunk, up to 520 um across the band and the same two local levels as in
+the lane, about 1.04 ns without padding. To meet the lanes' port registers the
+tree builder must delay the top's own subtree by about 1.58 ns. This is about
+15 ``buf_16`` stages of 106 ps, placed as one chain ahead of the subtree's
+fan-out, and the boundary step then trims each lane to within 0.04 ns. The
+top's insertion delay at its port registers is therefore 2.62 ns.
+
+Results
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - calculated (slow)
+     - goal
+   * - lane, port registers
+     - 1.62 ns
+     - at most 1.8 ns
+   * - lane, farthest register
+     - 1.92 ns
+     -
+   * - transition at a lane pin
+     - 31 ps (20 ps at typical)
+     -
+   * - top, port to lane pin
+     - 1.00 ns
+     -
+   * - top, port registers
+     - 2.62 ns
+     - at most 3.0 ns
+   * - buffer distance on long clock wires
+     - 600 um
+     -
+
+Release 1.2 measured 3.02 ns for the lane (ideal edge at its pin) and 5.04 ns
+for the top at its port registers, with 100 um between buffers. The same
+calculation at 100 um gives 3.30 ns at the lane's port registers and 3.23 ns
+from the top's port to a lane pin. The repeated trunks account for 2.48 ns and
+2.99 ns of these, against 0.77 ns and 0.76 ns at 600 um, because at 100 um the
+trunks hold one stage of about 100 ps for every 100 um. The long figures
+therefore most likely come from the trunk stage count. At 100 um the
+calculation lies 0.28 ns above the measured lane figure. Most of that is the
+branch load assumed on every trunk buffer, without which the lane comes to
+3.09 ns. For the top the calculation lies 1.21 ns above the 2.02 ns that the
+release's top added to the lane, and it does not show where that tree saved
+those stages.
+
+With the flow's clock wire estimate in place of the layer RC the lane comes to
+3.74 ns at 100 um, mostly because the heavier wire doubles the transitions of
+the local levels. Its larger cost is that it makes any buffer distance above
+about 600 um appear slew-limited to the tree builder. The levels that the
+flow's correction step adds (one buffer stage, about 0.1 ns, on every net it
+splits) come on top of these figures and are not counted here.
+
+Tree step
+^^^^^^^^^
+
+The flow's tree builder makes the trees with ``sg13g2_buf_16`` branch
+buffers, ``sg13g2_buf_8`` leaves, clusters of at most 8 registers within
+100 um, clock gates clustered eight to a buffer within 300 um, and a buffer
+every 600 um on long wires, all estimated with the Metal4/Metal5 wire. The
+builder branches in pairs, so its trees hold more levels than the fanout-8
+levels counted above. The flow's own step then corrects the tree before
+timing repair. A net that still drives more than 8 loads is split behind
+buffers of its driver's type, a register hung on a net between buffer levels
+gets a leaf buffer of its own, and a register more than 400 um from its leaf
+buffer gets a repeater halfway along the wire. The last rule exists because
+the builder lays a gated group's leaves over the group's region, so a
+register placed apart from its group can end on a distant leaf (in L6 a
+register 940 um from its leaf had a clock slew of 193 ps at the typical
+corner, against the limit of 150 ps).
+
+In the top the four SRAMs leave the clock while the tree is built, and each
+then joins the leaf net of its nearest capture register. Left on the clock,
+they shared the macro tree with the lanes and were balanced against the
+lanes' insertion delay instead of the registers that they exchange data with.
+A delay buffer stands before every lane's clock pin, and the boundary step
+sizes it, moves the pin up the tree or adds buffers until each lane's port
+registers meet the top's facing registers within 0.04 ns.
+
 
 Power
 -----

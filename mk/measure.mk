@@ -43,6 +43,7 @@ FLAT_SKEW_BUDGET ?= 0.05
 FLAT_SETUP_MARGIN ?= 0.10
 FLAT_HOLD_MARGIN ?= 0.05
 FLAT_CAPACITANCE_RATIO ?= 0.80
+FLAT_DATA_SLEW ?= 1.25
 FLAT_MIN_PORT_REGISTERS ?= 100
 FLAT_OUT ?= $(MEASURE_WORK)/flat
 
@@ -52,7 +53,7 @@ FLAT_STA = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NE
 	FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" \
 	FLAT_LANES="$(FLAT_LANES)" FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) FLAT_SKEW_BUDGET=$(FLAT_SKEW_BUDGET) \
 	FLAT_MIN_PORT_REGISTERS=$(FLAT_MIN_PORT_REGISTERS) FLAT_SETUP_MARGIN=$(FLAT_SETUP_MARGIN) \
-	FLAT_HOLD_MARGIN=$(FLAT_HOLD_MARGIN) FLAT_CAPACITANCE_RATIO=$(FLAT_CAPACITANCE_RATIO) \
+	FLAT_HOLD_MARGIN=$(FLAT_HOLD_MARGIN) FLAT_CAPACITANCE_RATIO=$(FLAT_CAPACITANCE_RATIO) FLAT_DATA_SLEW=$(FLAT_DATA_SLEW) \
 	sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
 
 # the flow's 6_final.v leaves out the antenna diodes, which 6_final.spef still
@@ -131,6 +132,7 @@ check-measure-defects:
 	@$(call measure_defect,flat_setup,FAIL: setup worst slack,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_setup_ FLAT_CORNERS=slow)
 	@$(call measure_defect,flat_hold,FAIL: hold worst slack,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_hold_ FLAT_CORNERS=fast)
 	@$(call measure_defect,flat_margin,FAIL: setup worst slack .* below the margin,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_margin_ FLAT_CORNERS=slow)
+	@$(call measure_defect,flat_unbound,drivers in no clock domain over 1.25 ns,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_unbound_ FLAT_CORNERS=slow FLAT_TOP_NETLIST=tests/cases/flat_top_unbound.v FLAT_TOP_SLOW_SPEF=none)
 	@$(call measure_defect,flat_heavy,of its limit of 0.3000 pF. over 0.80,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_heavy_ FLAT_CORNERS=slow)
 	@$(call measure_defect,flat_unclocked,FAIL: setup worst slack: no figure,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_unclocked_ FLAT_CORNERS=slow)
 	@$(call measure_defect,flat_unannotated,loaded drivers without parasitics,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_pass_ FLAT_CORNERS=slow FLAT_LANE_SLOW_SPEF=tests/cases/flat_lane_partial.spef)

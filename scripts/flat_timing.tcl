@@ -25,7 +25,7 @@ proc timed {value what} {
 
 # inputs
 foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_LANES FLAT_OUT FLAT_SKEW_BUDGET FLAT_MIN_PORT_REGISTERS
-    FLAT_SETUP_MARGIN FLAT_HOLD_MARGIN FLAT_CAPACITANCE_RATIO} {
+    FLAT_SETUP_MARGIN FLAT_HOLD_MARGIN FLAT_CAPACITANCE_RATIO FLAT_DATA_SLEW} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
 }
 set mode $::env(FLAT_MODE)
@@ -152,6 +152,34 @@ puts $summary ""
 puts $summary "pins over their slew limit: $slew_count"
 report_check_types -max_slew -max_capacitance -violators > $out/electrical.rpt
 if {$slew_count > 0} { fail "$slew_count pins over their slew limit in $mode at $corner" }
+# The SDC's limit binds data pins in some clock's domain. Drivers in no
+# domain (tie cells, constants) and the clock trees keep the Liberty limit
+# alone, so the data limit is held on the first kind here and the list of
+# them is written out.
+set data_slew $::env(FLAT_DATA_SLEW)
+set unbound 0
+set unbound_over {}
+set handle [open $out/slew_unbound.rpt w]
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin is_clock]
+        || [llength [get_property $pin clock_domains]]} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || abs($slew) > 1e15} {
+        continue
+    }
+    incr unbound
+    puts $handle [format "%-70s %8.3f" [get_full_name $pin] $slew]
+    if {$slew > $data_slew} {
+        lappend unbound_over [get_full_name $pin]
+    }
+}
+close $handle
+puts $summary "drivers in no clock domain, held to $data_slew ns here: $unbound"
+if {[llength $unbound_over]} {
+    fail "[llength $unbound_over] drivers in no clock domain over $data_slew ns ([lrange $unbound_over 0 4])"
+}
 source [file join [file dirname [info script]] .. flow common capacitance_ratio.tcl]
 set capacitance_limits [read_capacitance_limits $libs]
 set ratio_limit $::env(FLAT_CAPACITANCE_RATIO)
