@@ -46,7 +46,7 @@ proc capacitance_ratios {limits fraction} {
             continue
         }
         set net [get_nets -quiet -of_objects $pin]
-        if {![llength $net]} {
+        if {![llength $net] || $net eq "NULL"} {
             continue
         }
         set load [expr {[$net capacitance $scene max] * 1e12}]
