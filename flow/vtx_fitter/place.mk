@@ -2,14 +2,18 @@
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
-# the placer's routability mode ignores the stream fence, and its
-# timing-driven mode stops on it (RSZ-2008 while rebuffering), so placement
-# follows wire length and timing is repaired afterwards.
-export GPL_ROUTABILITY_DRIVEN = 0
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven and routability-driven placement both keep the 656 fenced
+# stream registers inside the north band with this placer. On the floorplan
+# of a rebuild of release 1.2 timing-driven placement took the worst setup
+# slack after placement from -1.344 to -0.363 ns, and the routability mode
+# ended at a weighted congestion of 1.15.
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
 
-# the improvement pass after legalization stops on this floorplan (DPL-0200,
-# then bad optional access), although the legalized placement checks clean.
+# tool: the improvement pass after legalization (improve_placement) finds 457
+# overlaps and 42 site misalignments in a placement that check_placement
+# passes, warns DPL-0200 and stops with "bad optional access". The rows are
+# on the site grid, so the fault is the pass's own model of this floorplan.
 export ENABLE_DPO = 0
 
 # lane inputs get a buffer beside their pin before the design is repaired
@@ -20,8 +24,10 @@ export PRE_RESIZE_TCL = $(TOP_FLOW)/lane_inputs.tcl
 # over 300 um came out 1.10 times the placement estimate at the median and
 # 1.5 times at the 90th percentile, up to 1.74 times on the stream wires of
 # the north band, so nets that the estimate put just under the limits ended
-# at 500 fF and 3.3 ns. Repair therefore keeps 40% from both limits, and
-# timing repair keeps the buffers that this inserts.
+# at 500 fF and 3.3 ns. Against the SDC's data slew limit of 1.25 ns, repair
+# keeps 30% from it (0.875 ns), 40% from the capacitance limit, and timing
+# repair keeps the buffers that this inserts. The ECO sizes up the drivers of
+# what the extraction still finds over 1.25 ns or over 80% of a limit.
 export CAP_MARGIN = 40
-export SLEW_MARGIN = 40
+export SLEW_MARGIN = 30
 export SKIP_BUFFER_REMOVAL = 1

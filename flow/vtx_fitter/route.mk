@@ -1,11 +1,11 @@
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 
-# With the electrical margins the global route needs about 48 extra
-# iterations to clear the north band's east end, where the fitted-track bus
-# turns east, and the incremental route after the global-route repair then
-# stops there (GRT-0232, run T7), although that repair changed nothing. The
-# top is repaired instead by the ECO's rounds on the extracted wires.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The design and timing repair after global routing works on the router's
+# wires, which are nearer the extraction than the placement estimate. In run
+# T7 its incremental route stopped at the north band's east end (GRT-0232)
+# after a first route that needed 48 extra iterations there. Placement is
+# now routability-driven, which relieves that spot.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # The same spot kept one Metal5 overflow after the stock 30 iterations once
 # the lane clock buffers moved (run T8), so the router gets 60.
