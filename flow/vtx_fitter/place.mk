@@ -10,10 +10,12 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
-# tool: the improvement pass after legalization (improve_placement) finds 457
-# overlaps and 42 site misalignments in a placement that check_placement
-# passes, warns DPL-0200 and stops with "bad optional access". The rows are
-# on the site grid, so the fault is the pass's own model of this floorplan.
+# tool: the improvement pass after legalization stops on this floorplan. On
+# the legal 3_5_place_dp.odb of a rebuild of release 1.2, check_placement
+# passes, and improve_placement alone then counts 457 overlaps and 42 site
+# misalignments (DPL-0200, DPL-0201) and stops with "bad optional access".
+# Every row is on the site grid, so the fault lies in the pass's own model of
+# the floorplan, not in the placement.
 export ENABLE_DPO = 0
 
 # lane inputs get a buffer beside their pin before the design is repaired
