@@ -3,9 +3,8 @@
 # the SRAMs against the lanes' insertion delay, which clocked the queue's
 # banks and their neighbours far from the registers that they exchange data
 # with. The SRAMs' clock pins are therefore taken off the clock before the
-# tree is built, and afterwards each is joined to the leaf net that clocks the
-# capture register nearest its clock pin that has room under the fanout
-# limit of 8.
+# tree is built, and afterwards each is joined to an ungated leaf net of the
+# register tree beside it.
 set block [ord::get_db_block]
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
@@ -35,50 +34,86 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# a net reached from the clock port through buffers alone, so that no clock
+# gate stands between the port and the SRAM
+proc ungated {net} {
+    if {[dict exists $::ungated_nets [$net getName]]} {
+        return [dict get $::ungated_nets [$net getName]]
+    }
+    set result 0
+    if {[llength [$net getBTerms]]} {
+        set result 1
+    } else {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                set input [[$driver findITerm A] getNet]
+                if {$input ne "NULL"} {
+                    set result [ungated $input]
+                }
+            }
+        }
+    }
+    dict set ::ungated_nets [$net getName] $result
+    return $result
+}
+
+proc load_count {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isClocked]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# the capture registers are gated, so each SRAM joins the ungated leaf net,
+# with room under the fanout limit of 8, of the register nearest its clock pin
+set ::ungated_nets [dict create]
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match *gcp* [$master getName]]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        if {![$pin isClocked] || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set net [$pin getNet]
+        if {[$net getSigType] eq "CLOCK" && [load_count $net] < 8 && [ungated $net]} {
+            lappend candidates [list $pin $net]
+        }
+    }
+}
+
 dict for {name original} $::sram_clock_nets {
     set inst [$block findInst $name]
     set clock_iterm [$inst findITerm A_CLK]
     lassign [pin_centre $clock_iterm] clock_x clock_y
-
-    # capture registers behind the read data pins
     set best ""
     set best_distance 0
-    foreach iterm [$inst getITerms] {
-        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    foreach candidate $candidates {
+        lassign $candidate pin net
+        if {[load_count $net] >= 8} {
             continue
         }
-        foreach load [[$iterm getNet] getITerms] {
-            set register [$load getInst]
-            if {$register eq $inst || ![[$register getMaster] isSequential]} {
-                continue
-            }
-            foreach pin [$register getITerms] {
-                if {![$pin isClocked] || [$pin getNet] eq "NULL"} {
-                    continue
-                }
-                set loads 0
-                foreach other [[$pin getNet] getITerms] {
-                    if {[$other isInputSignal] || [$other isClocked]} {
-                        incr loads
-                    }
-                }
-                if {$loads >= 8} {
-                    continue
-                }
-                lassign [pin_centre $pin] x y
-                set distance [expr {abs($x - $clock_x) + abs($y - $clock_y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best [$pin getNet]
-                    set best_distance $distance
-                }
-            }
+        lassign [pin_centre $pin] x y
+        set distance [expr {abs($x - $clock_x) + abs($y - $clock_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "sram_clock: no capture register behind $name on a leaf net with room"
+        error "sram_clock: no ungated leaf net with room for $name"
     }
     $clock_iterm connect $best
-    puts [format "sram_clock: %s/A_CLK joined to %s, %.1f um from its nearest capture register" \
+    puts [format "sram_clock: %s/A_CLK joined to %s, %.1f um from a register that it clocks" \
         $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 unset ::sram_clock_nets
