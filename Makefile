@@ -145,7 +145,7 @@ LANE_FINAL_RESULTS = $(LANE_ECO_RESULTS)
 
 .PHONY: lane-eco lane-eco-steps
 lane-eco: lane-final
-	$(STAGE) eco final $(LANE_ECO_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/common/,eco_extract.tcl eco.tcl capacitance_ratio.tcl) \
+	$(STAGE) eco final $(LANE_ECO_RESULTS)/6_final.gds $(addprefix $(CURDIR)/flow/common/,eco_extract.tcl eco.tcl capacitance_ratio.tcl eco_sizing.tcl) \
 		ECO_ROUNDS=$(ECO_ROUNDS) ECO_ELECTRICAL=$(ECO_ELECTRICAL) \
 		-- $(MAKE) --no-print-directory lane-eco-steps
 

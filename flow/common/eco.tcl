@@ -25,9 +25,11 @@ set round $::env(ECO_ROUND)
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 # the timer's fanout count crashes on these databases (signal 11 in
-# CheckFanouts), so fanout is left to repair_design and to sign-off
+# CheckFanouts), so fanout is left to sign-off, which does not count the
+# antenna diodes that make up every load over 8 on the routed lane
 set slew [sta::max_slew_violation_count]
 source [file join [file dirname [info script]] capacitance_ratio.tcl]
+source [file join [file dirname [info script]] eco_sizing.tcl]
 set capacitance_limits [read_capacitance_limits [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]]
 set heavy [capacitance_ratios $capacitance_limits 0.80]
 set capacitance [llength $heavy]
@@ -79,9 +81,8 @@ set before [net_pins $block]
 # A net that the repair creates has no extracted wire, so the timer sees it
 # without load. Buffers chosen that way on the lane's long operand nets came
 # out up to 1 ns slower once routed, and each round ended worse than it began
-# (run L5). Setup is therefore repaired by sizing and pin swaps alone, which
-# keep every routed wire and so stay true to the extraction, and the
-# electrical repair, which buffers, runs only where a limit is broken.
+# (run L5). Setup is therefore repaired by sizing and pin swaps alone, and
+# electrical limits by sizing up the drivers, which keeps every routed wire.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -118,11 +119,8 @@ foreach {name slack} $late {
     incr delayed
 }
 
-# At the top the electrical repair buffered over 600 nets, and the global
-# route of the 3,417 nets that it and the legalizer touched had not ended
-# after an hour (run T6), so a level can leave that repair out.
 if {($slew > 0 || $capacitance > 0) && $::env(ECO_ELECTRICAL)} {
-    repair_design -slew_margin 15 -cap_margin 25 -verbose
+    repair_electrical_by_sizing
 }
 repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing_helper -hold -hold_margin 0.08

@@ -58,6 +58,7 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slew [sta::max_slew_violation_count]
 source [file join [file dirname [info script]] .. common capacitance_ratio.tcl]
+source [file join [file dirname [info script]] .. common eco_sizing.tcl]
 set capacitance_limits [read_capacitance_limits [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]]
 set heavy [capacitance_ratios $capacitance_limits 0.80]
 set capacitance [llength $heavy]
@@ -102,72 +103,6 @@ foreach net [$block getNets] {
 set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
-# drivers of the nets over a slew or capacitance limit
-proc electrical_drivers {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    set drivers {}
-    foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} [string trim $line] -> name]} {
-            continue
-        }
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-            set pin [get_ports -quiet $name]
-        }
-        if {![llength $pin]} {
-            error "eco: $name of the limit report is neither a pin nor a port"
-        }
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            lappend drivers [get_full_name [get_cells -of_objects $driver]]
-        }
-    }
-    foreach entry [capacitance_ratios $::capacitance_limits 0.80] {
-        lappend drivers [get_full_name [get_cells -of_objects [get_pins [lindex $entry 0]]]]
-    }
-    return [lsort -unique $drivers]
-}
-
-# the next drive strength of a cell's own function that is not left out of
-# the flow, or nothing
-proc next_size {master} {
-    if {![regexp {^(.+)_([0-9]+)$} $master -> base drive]} {
-        return ""
-    }
-    set best ""
-    foreach cell [get_lib_cells -quiet */${base}_*] {
-        set candidate [get_name $cell]
-        if {![regexp {_([0-9]+)$} $candidate -> size] || "${base}_$size" ne $candidate || $size <= $drive} {
-            continue
-        }
-        set excluded 0
-        foreach pattern [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}] {
-            if {[string match $pattern $candidate]} {
-                set excluded 1
-            }
-        }
-        if {!$excluded && ($best eq "" || $size < $best_size)} {
-            set best $candidate
-            set best_size $size
-        }
-    }
-    return $best
-}
-
-proc size_up {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    set master [[$inst getMaster] getName]
-    set best [next_size $master]
-    if {$best eq ""} {
-        puts "eco: $name ($master) is at its strongest"
-        return 0
-    }
-    replace_cell $name $best
-    puts "eco: $name $master -> $best"
-    return 1
 }
 
 # strong buffers behind gates that cannot be sized up
@@ -238,23 +173,8 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set ::lane_clock_check_only 0
 source $::env(LANE_CLOCK_TCL)
-# A buffer that repair_design adds drives a new net without extracted wire,
-# so it is chosen for the pin loads alone. In T7 an sg13g2_buf_1 and an
-# sg13g2_dlygate4sd3_1 that it added met 0.24 and 0.29 pF once routed and
-# cost 1.4 ns of setup. Each driver over a limit is taken one drive strength
-# up instead, which keeps every routed wire.
 if {($slew > 0 || $capacitance > 0) && $::env(ECO_ELECTRICAL)} {
-    set sized 0
-    for {set pass 0} {$pass < 4} {incr pass} {
-        set drivers [electrical_drivers]
-        if {![llength $drivers]} {
-            break
-        }
-        foreach driver $drivers {
-            incr sized [size_up $driver]
-        }
-    }
-    puts "eco: $sized drivers sized up for slew and capacitance"
+    repair_electrical_by_sizing
 }
 set ::drive_nets {}
 puts "eco: [buffer_weak_drivers] gates get a buffer for their net"

@@ -167,7 +167,7 @@ TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 .PHONY: top-eco top-eco-steps
 top-eco: top-final
 	$(TOP_STAGE) eco final $(TOP_ECO_RESULTS)/6_final.gds \
-		$(addprefix $(CURDIR)/flow/common/,eco_extract.tcl capacitance_ratio.tcl) $(addprefix $(TOP_FLOW)/,eco.tcl lane_clock.tcl) \
+		$(addprefix $(CURDIR)/flow/common/,eco_extract.tcl capacitance_ratio.tcl eco_sizing.tcl) $(addprefix $(TOP_FLOW)/,eco.tcl lane_clock.tcl) \
 		ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_JUDGE_ROUND=$(TOP_ECO_JUDGE_ROUND) ECO_ELECTRICAL=$(ECO_ELECTRICAL) \
 		-- $(MAKE) --no-print-directory top-eco-steps
 
