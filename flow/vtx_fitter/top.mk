@@ -86,6 +86,11 @@ define latency_corner
 
 endef
 
+$(LANE_VIEW_DIR)/vtx_lane_latency.txt: $(LANE_VIEW_DIR)/vtx_lane.lef scripts/port_latency.tcl
+	rm -f $@ $@.partial
+	$(foreach corner,slow typ fast,$(call latency_corner,$(corner)))
+	mv $@.partial $@
+
 # top stages
 # the lanes' layout merged into the top's GDS is the lane's final one, also
 # when the top was built on views of an earlier lane database
