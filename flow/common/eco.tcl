@@ -119,6 +119,7 @@ foreach {name slack} $late {
     incr delayed
 }
 
+set ::drive_nets {}
 if {($slew > 0 || $capacitance > 0) && $::env(ECO_ELECTRICAL)} {
     repair_electrical_by_sizing
 }
@@ -158,6 +159,11 @@ while {[check_antennas] && $rounds < 3} {
     incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# the extraction of the next round replaces the wire loads set above
+foreach net $::drive_nets {
+    set_load 0 [get_nets $net]
+}
 
 # fill, supplies
 filler_placement $::env(FILL_CELLS)

@@ -17,14 +17,20 @@ proc electrical_drivers {} {
         if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} [string trim $line] -> name]} {
             continue
         }
+        # the timer takes no port in get_nets -of_objects, and a port's net
+        # carries the port's name
         set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-            set pin [get_ports -quiet $name]
-        }
-        if {![llength $pin]} {
+        if {[llength $pin]} {
+            set net [get_nets -of_objects $pin]
+        } elseif {[llength [get_ports -quiet $name]]} {
+            set net [get_nets -quiet $name]
+        } else {
             error "eco: $name of the limit report is neither a pin nor a port"
         }
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        if {![llength $net]} {
+            error "eco: no net found for $name of the limit report"
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             lappend drivers [get_full_name [get_cells -of_objects $driver]]
         }
     }
@@ -61,8 +67,7 @@ proc next_size {master} {
 }
 
 proc size_up {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    set master [[$inst getMaster] getName]
+    set master [get_property [get_cells $name] ref_name]
     set best [next_size $master]
     if {$best eq ""} {
         puts "eco: $name ($master) is at its strongest"
@@ -73,7 +78,35 @@ proc size_up {name} {
     return 1
 }
 
+# a gate with no larger size hands its net to an sg13g2_buf_8 beside it. The
+# buffer's new net has no extracted wire yet, so it is given the old net's
+# wire capacitance until the next round extracts it.
+proc buffer_net {name stem} {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
+        return 0
+    }
+    set wire [$net wire_capacitance [sta::cmd_scene] max]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $stem -net_name ${stem}_net
+    set buffer_net [get_nets -of_objects [lindex $loads 0]]
+    set_load [sta::capacitance_sta_ui $wire] $buffer_net
+    lappend ::drive_nets [get_full_name $buffer_net]
+    puts [format "eco: %s (%s) gets an sg13g2_buf_8 for %d loads and %.3f pF of wire" \
+        $name [[$inst getMaster] getName] [llength $loads] [expr {$wire * 1e12}]]
+    return 1
+}
+
 proc repair_electrical_by_sizing {} {
+    if {![info exists ::drive_nets]} {
+        set ::drive_nets {}
+    }
     set sized 0
     for {set pass 0} {$pass < 4} {incr pass} {
         set drivers [electrical_drivers]
@@ -90,4 +123,15 @@ proc repair_electrical_by_sizing {} {
         }
     }
     puts "eco: $sized drivers sized up for slew and capacitance"
+
+    set buffered 0
+    foreach driver [electrical_drivers] {
+        if {[next_size [get_property [get_cells $driver] ref_name]] ne ""} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells $driver] -filter "direction == output"] {
+            incr buffered [buffer_net [get_full_name $pin] "eco_electrical_$::env(ECO_ROUND)_$buffered"]
+        }
+    }
+    puts "eco: $buffered nets of drivers at their strongest get a buffer"
 }

@@ -109,9 +109,7 @@ foreach inst [$block getInsts] {
 # A failing path can run through a gate with no larger size that drives a
 # long routed net (an sg13g2_nand3_1 into 0.17 pF with a 2.4 ns edge in T8).
 # An sg13g2_buf_8 beside the gate takes over the net's loads, so the gate
-# drives a few microns only. The buffer's new net has no extracted wire yet:
-# it is given the old net's extracted wire capacitance until the next round
-# extracts it.
+# drives a few microns only.
 proc buffer_weak_drivers {} {
     set registers [dict create]
     foreach cell [all_registers -cells] {
@@ -140,26 +138,7 @@ proc buffer_weak_drivers {} {
     }
     set count 0
     foreach name [dict keys $drivers] {
-        set pin [get_pins $name]
-        set net [get_nets -of_objects $pin]
-        if {[llength [get_ports -quiet -of_objects $net]]} {
-            continue
-        }
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        set wire [$net wire_capacitance [sta::cmd_scene] max]
-        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-        lassign [$inst getLocation] x y
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        set name_stem "eco_drive_$::env(ECO_ROUND)_$count"
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name $name_stem -net_name ${name_stem}_net
-        set buffer_net [get_nets -of_objects [lindex $loads 0]]
-        set_load [sta::capacitance_sta_ui $wire] $buffer_net
-        lappend ::drive_nets [get_full_name $buffer_net]
-        puts [format "eco: %s (%s) gets an sg13g2_buf_8 for %d loads and %.3f pF of wire" \
-            $name [[$inst getMaster] getName] [llength $loads] [expr {$wire * 1e12}]]
-        incr count
+        incr count [buffer_net $name "eco_drive_$::env(ECO_ROUND)_$count"]
     }
     return $count
 }
@@ -173,10 +152,10 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set ::lane_clock_check_only 0
 source $::env(LANE_CLOCK_TCL)
+set ::drive_nets {}
 if {($slew > 0 || $capacitance > 0) && $::env(ECO_ELECTRICAL)} {
     repair_electrical_by_sizing
 }
-set ::drive_nets {}
 puts "eco: [buffer_weak_drivers] gates get a buffer for their net"
 repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing_helper -hold -hold_margin 0.08
