@@ -20,7 +20,7 @@ if {![info exists ::sram_clock_nets]} {
             error "sram_clock: [$inst getName]/A_CLK is not connected"
         }
         dict set ::sram_clock_nets [$inst getName] [$net getName]
-        $iterm disconnect
+        disconnect_pin [$net getName] [$inst getName]/A_CLK
     }
     if {[dict size $::sram_clock_nets] != 4} {
         error "sram_clock: [dict size $::sram_clock_nets] SRAMs found, expected 4"
@@ -112,8 +112,9 @@ dict for {name original} $::sram_clock_nets {
     if {$best eq ""} {
         error "sram_clock: no ungated leaf net with room for $name"
     }
-    $clock_iterm connect $best
+    connect_pin [$best getName] $name/A_CLK
     puts [format "sram_clock: %s/A_CLK joined to %s, %.1f um from a register that it clocks" \
         $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 unset ::sram_clock_nets
+estimate_parasitics -placement
