@@ -211,11 +211,6 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
         continue
     }
 
-    # every lane keeps a delay buffer of middle size before its pin, which the
-    # ECO can resize either way on the routed top
-    if {![string match lane_clock_delay* [lane_clock_driver $lane]]} {
-        add_lane_buffer $lane sg13g2_buf_8
-    }
     set error [lane_error $lane $registers]
     set moves 0
     while {$error < -$tolerance && $moves < 6 && [move_lane_up $lane]} {
@@ -256,6 +251,19 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
         lane_clock_parasitics
         lappend added $best
         set error [lane_error $lane $registers]
+    }
+    # a lane that needed no delay gets the fastest buffer before its pin where
+    # that keeps it within the tolerance, so that the ECO has a buffer to
+    # resize either way
+    if {![string match lane_clock_delay* [lane_clock_driver $lane]]} {
+        add_lane_buffer $lane sg13g2_buf_16
+        set error [lane_error $lane $registers]
+        if {abs($error) > $tolerance} {
+            remove_buffers [lane_clock_driver $lane]
+            lane_clock_parasitics
+            set error [lane_error $lane $registers]
+            puts "lane_clock: $lane keeps no delay buffer, since the fastest one moves it out of the tolerance"
+        }
     }
     lane_clock_parasitics
     set gap [lane_gap $lane $registers]
