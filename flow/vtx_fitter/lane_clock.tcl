@@ -121,15 +121,39 @@ proc lane_error {lane registers} {
     return [expr {[lane_gap $lane $registers] - [dict get $::lane_target $lane]}]
 }
 
-# driver of a lane's clock pin
-proc lane_clock_driver {lane} {
-    set net [[[[ord::get_db_block] findInst $lane] findITerm clk_core] getNet]
+# delay chain before a lane's clock pin
+# A lane's clock pin loads its driver with the lane's root wire (about
+# 0.13 pF), so one buffer size more or less moved a lane by 0.15 ns at T11's
+# tree step. The pin is therefore driven by an sg13g2_buf_16, and the delay is
+# set by small cells ahead of it, whose load is that buffer alone.
+set ::delay_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set ::pin_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getName]
+            return [$iterm getInst]
         }
     }
-    error "lane_clock: the clock pin of $lane has no driver"
+    return ""
+}
+
+# the delay cells from the lane pin upwards, and the input at the top of them
+proc lane_chain {lane} {
+    set iterm [[[ord::get_db_block] findInst $lane] findITerm clk_core]
+    set chain {}
+    while {1} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "" || ![string match lane_clock_delay* [$driver getName]]} {
+            return [list $chain $iterm]
+        }
+        lappend chain [$driver getName]
+        set iterm [$driver findITerm A]
+    }
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc add_lane_buffer {lane master} {
@@ -145,25 +169,28 @@ proc add_lane_buffer {lane master} {
     } else {
         set x [expr {[$box xMin] - 8 * $dbu}]
     }
-    insert_buffer -buffer_cell $master -load_pins [get_pins $lane/clk_core] \
+    set top [lindex [lane_chain $lane] 1]
+    insert_buffer -buffer_cell $master -load_pins [get_pins [iterm_name $top]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name lane_clock_delay
     lane_clock_parasitics
+    return [[net_driver [$top getNet]] getName]
 }
 
-# a lane that is clocked late moves up the tree: its clock pin is taken from
-# the input net of the buffer that drives it, while that net has room under
+# a lane that is clocked late moves up the tree: its chain is taken from the
+# input net of the tree buffer that drives it, while that net has room under
 # the fanout limit of 8
 proc move_lane_up {lane} {
     if {[info exists ::lane_clock_extracted] && $::lane_clock_extracted} {
         return 0
     }
-    set driver [lane_clock_driver $lane]
-    set inst [[ord::get_db_block] findInst $driver]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set top [lindex [lane_chain $lane] 1]
+    set current [$top getNet]
+    set driver [net_driver $current]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
         return 0
     }
-    set upper [[$inst findITerm A] getNet]
+    set upper [[$driver findITerm A] getNet]
     set loads 0
     foreach iterm [$upper getITerms] {
         if {[$iterm isInputSignal]} {
@@ -173,28 +200,27 @@ proc move_lane_up {lane} {
     if {$loads >= 8} {
         return 0
     }
-    set current [[[[ord::get_db_block] findInst $lane] findITerm clk_core] getNet]
-    disconnect_pin [$current getName] $lane/clk_core
-    connect_pin [$upper getName] $lane/clk_core
+    disconnect_pin [$current getName] [iterm_name $top]
+    connect_pin [$upper getName] [iterm_name $top]
     lane_clock_parasitics
     return 1
 }
 
-# the size of a lane's delay buffer that leaves the smallest gap, or none
-# where every size leaves it larger than the gap given
-proc best_size {lane buffer registers gap} {
+# the size in masters that leaves the smallest error, or none where every
+# size leaves it larger than the error given
+proc best_size {lane buffer registers error masters} {
     set best ""
-    set best_gap $gap
-    foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+    set best_error $error
+    foreach master $masters {
         replace_cell $buffer $master
         lane_clock_parasitics
         set trial [lane_error $lane $registers]
-        if {abs($trial) < abs($best_gap)} {
+        if {abs($trial) < abs($best_error)} {
             set best $master
-            set best_gap $trial
+            set best_error $trial
         }
     }
-    return [list $best $best_gap]
+    return [list $best $best_error]
 }
 
 foreach cell [get_cells -filter "ref_name == vtx_lane"] {
@@ -211,38 +237,47 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
         continue
     }
 
+    # pin driver
+    set chain [lindex [lane_chain $lane] 0]
+    if {![llength $chain]} {
+        add_lane_buffer $lane sg13g2_buf_16
+        set chain [lindex [lane_chain $lane] 0]
+    }
+    set pin_driver [lindex $chain 0]
     set error [lane_error $lane $registers]
+
+    # late: up the tree, then a smaller pin driver, then fewer delay cells
     set moves 0
     while {$error < -$tolerance && $moves < 6 && [move_lane_up $lane]} {
         incr moves
         set error [lane_error $lane $registers]
         puts [format "lane_clock: %s moved up the tree, %.3f ns from its target" $lane $error]
     }
-
-    set driver [lane_clock_driver $lane]
-    if {abs($error) > $tolerance && [string match lane_clock_delay* $driver]} {
-        set original [[[[ord::get_db_block] findInst $driver] getMaster] getName]
-        lassign [best_size $lane $driver $registers $error] best error
+    while {$error < -$tolerance && [llength [lindex [lane_chain $lane] 0]] > 1} {
+        remove_buffers [lindex [lane_chain $lane] 0 end]
+        lane_clock_parasitics
+        set error [lane_error $lane $registers]
+        puts [format "lane_clock: %s loses a delay cell, %.3f ns from its target" $lane $error]
+    }
+    if {abs($error) > $tolerance} {
+        set original [[[[ord::get_db_block] findInst $pin_driver] getMaster] getName]
+        lassign [best_size $lane $pin_driver $registers $error $::pin_masters] best error
         if {$best eq ""} {
             set best $original
         }
-        replace_cell $driver $best
+        replace_cell $pin_driver $best
         lane_clock_parasitics
         set error [lane_error $lane $registers]
-        puts [format "lane_clock: %s delay buffer %s resized to %s, %.3f ns from its target" $lane $driver $best $error]
+        puts [format "lane_clock: %s pin driver %s is %s, %.3f ns from its target" $lane $pin_driver $best $error]
     }
 
-    # each buffer takes the size that leaves the smallest error, and one that
-    # makes the error larger is taken out again
+    # early: delay cells ahead of the pin driver, each of the size that leaves
+    # the smallest error, and one that makes the error larger is taken out
     set added {}
     while {$error > $tolerance && [llength $added] < 12} {
-        add_lane_buffer $lane sg13g2_buf_4
-        set buffer [lane_clock_driver $lane]
-        lassign [best_size $lane $buffer $registers $error] best best_error
+        set buffer [add_lane_buffer $lane sg13g2_buf_1]
+        lassign [best_size $lane $buffer $registers $error $::delay_masters] best best_error
         if {$best eq ""} {
-            if {![string match lane_clock_delay* $buffer]} {
-                error "lane_clock: $buffer is not a lane clock buffer"
-            }
             remove_buffers $buffer
             lane_clock_parasitics
             break
@@ -252,22 +287,9 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
         lappend added $best
         set error [lane_error $lane $registers]
     }
-    # a lane that needed no delay gets the fastest buffer before its pin where
-    # that keeps it within the tolerance, so that the ECO has a buffer to
-    # resize either way
-    if {![string match lane_clock_delay* [lane_clock_driver $lane]]} {
-        add_lane_buffer $lane sg13g2_buf_16
-        set error [lane_error $lane $registers]
-        if {abs($error) > $tolerance} {
-            remove_buffers [lane_clock_driver $lane]
-            lane_clock_parasitics
-            set error [lane_error $lane $registers]
-            puts "lane_clock: $lane keeps no delay buffer, since the fastest one moves it out of the tolerance"
-        }
-    }
     lane_clock_parasitics
     set gap [lane_gap $lane $registers]
     dict set ::lane_clock_gap $lane $gap
     puts [format "lane_clock: %s gets %s, gap %.3f ns, %.3f ns from its target" $lane \
-        [expr {[llength $added] ? $added : "no further buffer"}] $gap [lane_error $lane $registers]]
+        [expr {[llength $added] ? $added : "no delay cell"}] $gap [lane_error $lane $registers]]
 }
