@@ -66,7 +66,7 @@ lane-synth: platform $(LANE_KEYS)/tools.txt
 lane-floorplan: lane-synth
 	$(STAGE) floorplan synth $(LANE_RESULTS)/2_floorplan.odb \
 		$(addprefix $(LANE_FLOW)/,floorplan.mk die_area.tcl scan_replace.tcl floorplan.tcl \
-			make_tracks.tcl fastroute.tcl pdn.tcl pins.tcl) \
+			make_tracks.tcl fastroute.tcl pdn.tcl pins.tcl) $(CURDIR)/flow/common/set_rc.tcl \
 		-- $(LANE_ORFS) do-floorplan
 
 lane-place: lane-floorplan

@@ -6,3 +6,26 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # clock value. With that value the tree builder and the timing repair saw
 # every long clock wire as four times slower than routed.
 set_wire_rc -clock -layers {Metal4 Metal5}
+
+# corner capacitance
+# Sign-off extracts the slow corner with 12% more capacitance than the kit's
+# nominal rules and the fast corner with 12% less, and the estimates take the
+# same factors, so that the flow repairs at the RC that sign-off judges.
+set tech [ord::get_db_tech]
+foreach {scene factor} {slow 1.12 fast 0.88} {
+    if {$scene ni [sta::scenes]} {
+        continue
+    }
+    foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+        set layer [$tech findLayer $name]
+        set resistance [expr {[est::layer_resistance $layer $scene] * 1e-9}]
+        set capacitance [expr {[est::layer_capacitance $layer $scene] * 1e6 * $factor}]
+        if {$capacitance > 0} {
+            set_layer_rc -corner $scene -layer $name -resistance $resistance -capacitance $capacitance
+        }
+    }
+    set_wire_rc -corner $scene -signal \
+        -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9}] \
+        -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $factor}]
+    set_wire_rc -corner $scene -clock -layers {Metal4 Metal5}
+}

@@ -36,6 +36,10 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds \
 # beside the flow's older ones
 export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
+# wire RC of the estimates: the clock on its own layers, and each corner
+# with the capacitance factor of sign-off's extraction
+export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/common/set_rc.tcl
+
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1

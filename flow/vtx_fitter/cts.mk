@@ -4,7 +4,6 @@
 # leaves, and clock gates eight to a buffer within 300 um. The lanes' clock
 # pins carry their own insertion delay in the lane views, which the tree
 # builder balances against the top's registers.
-export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/common/set_rc.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size 8 -sink_clustering_max_diameter 100 \
 	-macro_clustering_size 8 -macro_clustering_max_diameter 300 \

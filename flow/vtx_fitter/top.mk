@@ -128,7 +128,7 @@ top-floorplan: top-synth
 	$(TOP_STAGE) floorplan synth $(TOP_RESULTS)/2_floorplan.odb \
 		$(addprefix $(TOP_FLOW)/,floorplan.mk die_area.tcl floorplan.tcl capture.tcl \
 			make_tracks.tcl fastroute.tcl pdn.tcl pins.tcl) \
-		$(LANE_FLOW)/scan_replace.tcl \
+		$(LANE_FLOW)/scan_replace.tcl $(CURDIR)/flow/common/set_rc.tcl \
 		-- $(TOP_ORFS) do-floorplan
 	$(MAKE) --no-print-directory check-top-tm2
 

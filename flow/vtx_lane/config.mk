@@ -29,6 +29,10 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 # beside the flow's older ones
 export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
+# wire RC of the estimates: the clock on its own layers, and each corner
+# with the capacitance factor of sign-off's extraction
+export LAYER_PARASITICS_FILE = $(LANE_ROOT)/flow/common/set_rc.tcl
+
 # synthesis
 # the default ABC script gives slow logic on this kit, and both scripts leave
 # about one buffer per gate, which the floorplan removes again

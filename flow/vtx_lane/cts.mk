@@ -6,7 +6,6 @@
 # clock gates are clustered eight to a buffer within 300 um, which keeps the
 # gates of one region on one branch. Leaf buffers are sg13g2_buf_8, since a
 # leaf drives at most eight registers nearby.
-export LAYER_PARASITICS_FILE = $(LANE_ROOT)/flow/common/set_rc.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size 8 -sink_clustering_max_diameter 100 \
 	-macro_clustering_size 8 -macro_clustering_max_diameter 300 \
