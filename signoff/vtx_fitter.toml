@@ -2,9 +2,6 @@ include = "signoff/vtx_fitter.limits.toml"
 design = "design.json"
 patience = 4
 
-# data slew limit that the SDC of every mode sets, 15% of the core period
-timing.max_slew_ns = 1.25
-
 # the lane views of the routed lane; CI, which takes the lane through global
 # placement only, names the views of that database
 [vars]

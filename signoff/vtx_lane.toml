@@ -1,9 +1,6 @@
 include = "signoff/vtx_lane.limits.toml"
 design = "designs/vtx_lane.json"
 
-# data slew limit that the SDC of every mode sets, 15% of the core period
-timing.max_slew_ns = 1.25
-
 [files]
 synth = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/1_2_yosys.v"
 odb = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/eco/6_final.odb"
