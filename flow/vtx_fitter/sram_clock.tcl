@@ -113,6 +113,14 @@ dict for {name original} $::sram_clock_nets {
         error "sram_clock: no ungated leaf net with room for $name"
     }
     connect_pin [$best getName] $name/A_CLK
+    estimate_parasitics -placement
+
+    # the leaf can stand a few hundred um away, so a buffer beside the pin
+    # drives it and the leaf's wire ends at that buffer's input
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/A_CLK] \
+        -location [list [expr {double($clock_x) / $dbu}] [expr {double($clock_y) / $dbu}]] \
+        -buffer_name sram_clock
     puts [format "sram_clock: %s/A_CLK joined to %s, %.1f um from a register that it clocks" \
         $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
