@@ -132,7 +132,7 @@ check-measure-defects:
 	@$(call measure_defect,flat_setup,FAIL: setup worst slack,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_setup_ FLAT_CORNERS=slow)
 	@$(call measure_defect,flat_hold,FAIL: hold worst slack,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_hold_ FLAT_CORNERS=fast)
 	@$(call measure_defect,flat_margin,FAIL: setup worst slack .* below the margin,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_margin_ FLAT_CORNERS=slow)
-	@$(call measure_defect,flat_unbound,drivers in no clock domain over 1.25 ns,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_unbound_ FLAT_CORNERS=slow FLAT_TOP_NETLIST=tests/cases/flat_top_unbound.v FLAT_TOP_SLOW_SPEF=none)
+	@$(call measure_defect,flat_unbound,pins in no clock domain over 1.25 ns,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_unbound_ FLAT_CORNERS=slow FLAT_TOP_NETLIST=tests/cases/flat_top_unbound.v FLAT_TOP_SLOW_SPEF=none)
 	@$(call measure_defect,flat_heavy,of its limit of 0.3000 pF. over 0.80,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_heavy_ FLAT_CORNERS=slow)
 	@$(call measure_defect,flat_unclocked,FAIL: setup worst slack: no figure,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_unclocked_ FLAT_CORNERS=slow)
 	@$(call measure_defect,flat_unannotated,loaded drivers without parasitics,$(FLAT_CASE) FLAT_SDC_STEM=tests/cases/flat_pass_ FLAT_CORNERS=slow FLAT_LANE_SLOW_SPEF=tests/cases/flat_lane_partial.spef)

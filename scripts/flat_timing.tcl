@@ -152,35 +152,24 @@ puts $summary ""
 puts $summary "pins over their slew limit: $slew_count"
 report_check_types -max_slew -max_capacitance -violators > $out/electrical.rpt
 if {$slew_count > 0} { fail "$slew_count pins over their slew limit in $mode at $corner" }
-# The SDC's limit binds data pins in some clock's domain. Drivers in no
-# domain (tie cells, constants) and the clock trees keep the Liberty limit
-# alone, so the data limit is held on the first kind here and the list of
-# them is written out.
+# pins in no clock domain are held to the data limit here, and listed
+source [file join [file dirname [info script]] .. flow common capacitance_ratio.tcl]
 set data_slew $::env(FLAT_DATA_SLEW)
-set unbound 0
+set unbound [unbound_slews]
 set unbound_over {}
 set handle [open $out/slew_unbound.rpt w]
-foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-    if {[get_property $pin is_hierarchical] || [get_property $pin is_clock]
-        || [llength [get_property $pin clock_domains]]} {
-        continue
-    }
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || abs($slew) > 1e15} {
-        continue
-    }
-    incr unbound
-    puts $handle [format "%-70s %8.3f" [get_full_name $pin] $slew]
+foreach entry $unbound {
+    lassign $entry pin slew
+    puts $handle [format "%-70s %8.3f" $pin $slew]
     if {$slew > $data_slew} {
-        lappend unbound_over [get_full_name $pin]
+        lappend unbound_over $pin
     }
 }
 close $handle
-puts $summary "drivers in no clock domain, held to $data_slew ns here: $unbound"
+puts $summary "pins in no clock domain, held to $data_slew ns here: [llength $unbound]"
 if {[llength $unbound_over]} {
-    fail "[llength $unbound_over] drivers in no clock domain over $data_slew ns ([lrange $unbound_over 0 4])"
+    fail "[llength $unbound_over] pins in no clock domain over $data_slew ns ([lrange $unbound_over 0 4])"
 }
-source [file join [file dirname [info script]] .. flow common capacitance_ratio.tcl]
 set capacitance_limits [read_capacitance_limits $libs]
 set ratio_limit $::env(FLAT_CAPACITANCE_RATIO)
 set heavy [capacitance_ratios $capacitance_limits 0.0]

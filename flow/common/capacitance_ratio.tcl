@@ -67,3 +67,24 @@ proc worst_capacitance_ratio {limits} {
     set all [capacitance_ratios $limits 0.0]
     return [lindex $all 0]
 }
+
+# pins outside every clock domain
+# The SDC's data slew limit binds the pins in some clock's domain. Pins in no
+# domain (tie cells, constants, a reset pin timed by a bound alone) keep the
+# Liberty limit only, so the callers hold them to the data limit themselves.
+# Returns {pin slew} for every such leaf pin with a slew.
+proc unbound_slews {} {
+    set result {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin is_hierarchical] || [get_property $pin is_clock]
+            || [llength [get_property $pin clock_domains]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || abs($slew) > 1e15} {
+            continue
+        }
+        lappend result [list [get_full_name $pin] $slew]
+    }
+    return $result
+}

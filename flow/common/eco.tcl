@@ -27,9 +27,17 @@ set hold [sta::worst_slack -min]
 # the timer's fanout count crashes on these databases (signal 11 in
 # CheckFanouts), so fanout is left to sign-off, which does not count the
 # antenna diodes that make up every load over 8 on the routed lane
-set slew [sta::max_slew_violation_count]
 source [file join [file dirname [info script]] capacitance_ratio.tcl]
 source [file join [file dirname [info script]] eco_sizing.tcl]
+
+# the SDC's data slew limit, which pins in no clock domain are held to here
+set ::data_slew_limit 1.25
+set slew [sta::max_slew_violation_count]
+foreach entry [unbound_slews] {
+    if {[lindex $entry 1] > $::data_slew_limit} {
+        incr slew
+    }
+}
 set capacitance_limits [read_capacitance_limits [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]]
 set heavy [capacitance_ratios $capacitance_limits 0.80]
 set capacitance [llength $heavy]

@@ -34,6 +34,15 @@ proc electrical_drivers {} {
             lappend drivers [get_full_name [get_cells -of_objects $driver]]
         }
     }
+    foreach entry [unbound_slews] {
+        lassign $entry name slew
+        if {$slew <= $::data_slew_limit} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+    }
     foreach entry [capacitance_ratios $::capacitance_limits 0.80] {
         lappend drivers [get_full_name [get_cells -of_objects [get_pins [lindex $entry 0]]]]
     }

@@ -56,9 +56,17 @@ dict for {lane gap} $::lane_clock_gap {
 set round $::env(ECO_ROUND)
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-set slew [sta::max_slew_violation_count]
 source [file join [file dirname [info script]] .. common capacitance_ratio.tcl]
 source [file join [file dirname [info script]] .. common eco_sizing.tcl]
+
+# the SDC's data slew limit, which pins in no clock domain are held to here
+set ::data_slew_limit 1.25
+set slew [sta::max_slew_violation_count]
+foreach entry [unbound_slews] {
+    if {[lindex $entry 1] > $::data_slew_limit} {
+        incr slew
+    }
+}
 set capacitance_limits [read_capacitance_limits [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]]
 set heavy [capacitance_ratios $capacitance_limits 0.80]
 set capacitance [llength $heavy]
