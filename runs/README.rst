@@ -224,6 +224,36 @@ Runs
      - 0
      - 0 at both levels, LVS clean
      - 1,595.16 um lanes, 4,243.20 x 3,394.44 um
+   * - :doc:`rebuild of release 1.2 <rebuild_d4f378a>`
+     - both, fresh clone of ``d4f378a``
+     - ``61f41d4``, flow of ``20a3d88``
+     - GDS after the ECOs, both sign-off runs, scripts, hand-off
+     - +0.105 lane, +0.021 top (sign-off)
+     - 0
+     - +0.043 lane, +0.051 top
+     - 0
+     - 0 at both levels, LVS clean
+     - 1,595.16 um lanes, 4,243.20 x 3,394.44 um
+   * - :doc:`L8 <lane_l8>`
+     - ``vtx_lane``
+     - ``61f41d4``, flow of ``f1fe16e``
+     - GDS after the ECO, sign-off
+     - +0.151 (ECO's last round)
+     - 0
+     - +0.080 (ECO's last round)
+     - 0
+     - see the record
+     - 1,595.16 um square, 50.14%
+   * - :doc:`T11 <top_t11>`
+     - ``vtx_fitter``
+     - ``61f41d4``, lanes of L8, flow of ``1a31f49``
+     - global route, stopped in the incremental route after repair
+     - -0.798 (global route)
+     - -169.7
+     - -4.028 (global route)
+     - 0 at the first route
+     - not run
+     - 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's

@@ -11,16 +11,22 @@ is triplicated.
 
 ![Routed top with its four lanes, release 1.2](runs/images/release_b014aca_top.png)
 
-**Status: signed off.** Release 1.2 (`b014aca`) was rebuilt from a fresh
-clone with an empty build folder by one `make signoff
+**Status: release 1.2 (`b014aca`) is signed off; release 1.3 is in
+progress and the checkout's flow is not signed off.** Release 1.2 was
+rebuilt from a fresh clone with an empty build folder by one `make signoff
 SIGNOFF_FLAGS=--release`, which gave SIGNOFF PASS `vtx_lane` and SIGNOFF
 PASS `vtx_fitter` against the release bars, with every project script and
 defect case passing and the hand-off built, in 240 minutes
-(`runs/release_b014aca.rst`). It reproduced the build of release 1.1: the
-final netlists are identical and every sign-off figure but the run times is
-equal. The RTL is that frozen at `61f41d4` (three multipliers). Figures
-below come from the release run of `b014aca` unless another run is named,
-with the records in `runs/`.
+(`runs/release_b014aca.rst`). A plain `make signoff` of `d4f378a` on this
+machine gave the same figures and passed every part
+(`runs/rebuild_d4f378a.rst`). The RTL is that frozen
+at `61f41d4` (three multipliers). Figures in the first table come from the
+release run of `b014aca`; the release 1.3 table below names its runs.
+
+Release 1.3 rebuilds both clock trees and adds margins with the same RTL,
+testbench, pins and outline (see Release 1.3 below). Its flow has been
+through the lane to sign-off (run L8) and the top to global routing (run
+T11); no full `make signoff` of it has been run yet.
 
 ## Targets and results
 
