@@ -144,6 +144,49 @@ check-top-layout` on the lane's routed utilization (54.65% against 47% to
 (`runs/release_fbc5757.rst`). The release run of `d6b180a` failed and is
 recorded in `runs/release_d6b180a.rst`.
 
+## Release 1.3
+
+Release 1.3 keeps the RTL, the testbench and its cases, the bench figure
+of 1,600 cycles, the port budgets, the pins and the outline of release 1.2,
+and changes the flow:
+
+- Both clock trees are estimated with the wire RC of Metal4 and Metal5, on
+  which their nets are routed, with a buffer every 600 um, leaf clusters of
+  100 um with `sg13g2_buf_8` leaves and clock gates eight to a buffer within
+  300 um (trials in `runs/lane_l8.rst`). The specification derives 1.62 ns
+  at the lane's port registers and 2.62 ns at the top's.
+- The top's SRAMs leave the macro tree for the tree step and join an
+  ungated leaf of the register tree beside them through a buffer.
+- Each lane pin is driven by an `sg13g2_buf_16`, with small delay cells
+  ahead of it that the tree step and the ECO add, remove or resize, and each
+  lane can be aimed early by a measured drift (`LANE_CLOCK_DRIFT`).
+- Each corner's lane view and port-latency rows come from that corner's
+  extraction.
+- Every SDC limits data slew to 1.25 ns on the data paths of every clock
+  (`set_max_transition -data_path`); the ECO and `make flat-timing` hold
+  pins outside every clock domain to the same limit.
+- Estimates take sign-off's corner capacitance (slow 1.12, fast 0.88 times
+  the nominal rules); repair keeps margins of 0.10 ns for setup and 0.08 ns
+  for hold after the tree, and slew and capacitance margins set from the
+  measured ratio of extracted to estimated load.
+- The top's placement is timing-driven and routability-driven again, and
+  the top is repaired after global routing again.
+- The ECO's clean bars are the margins below; it sizes drivers up for slew
+  and capacitance instead of buffering new nets, and keeps the database of
+  its best judged round. `make flat-timing` fails below the same margins.
+
+| goal | release 1.2 (rebuilt) | latest | run |
+|---|---|---|---|
+| lane: clock pin to stream port registers, slow, ideal edge | 3.07 ns (sign-off, SDC driver: 3.23) | 1.41 ns | L8, ECO's extraction |
+| top: `clk_core` at its port registers, slow | 5.04 ns | 2.82 ns at the tree step (placement estimate) | T11 |
+| boundary skew per lane, flat timing, within 0.05 ns | up to 0.108 ns | not measured: no routed top yet | |
+| worst data slew, at most 1.25 ns | 2.453 ns (library 2.507) | lane: 1.279 ns at two reset pins in shift mode; the ECO now holds them | L8, sign-off |
+| worst load against its driver's limit, at most 80% | 596 of 600 fF | lane 75.8% | L8, ECO's extraction |
+| setup at slow, at least +0.10 ns | lane +0.105, top +0.021 ns | lane +0.151 ns | L8, ECO's extraction |
+| hold at fast, at least +0.05 ns | lane +0.043, top +0.051, flat +0.035 ns | lane +0.080 ns | L8, ECO's extraction |
+| routed lane utilization, 47% to 53% | 52.67% | 50.14% | L8 |
+| tree cells and area | lane 3,408, 138,081 um^2; top 1,698, 70,390 um^2 | lane 2,324, 83,386 um^2; top 1,154, 45,883 um^2 | L8, T11 |
+
 ## RTL freeze
 
 The RTL was frozen at `b241c36` and frozen again at `61f41d4` after three
@@ -171,30 +214,42 @@ to N6), reference model, RTL of both levels (frozen again at `61f41d4`),
 testbench passing on RTL and on both netlists of each level, coverage and the
 mutant bars at both levels, constraints by mode, both levels through
 placement, clock tree, routing, GDS and ECO on their designed floorplans, and
-CI. The design is signed off: one `make signoff SIGNOFF_FLAGS=--release` of
+CI. Release 1.2 is signed off: one `make signoff SIGNOFF_FLAGS=--release` of
 `b014aca` from a fresh clone gave SIGNOFF PASS at both levels against the
 release bars (DRC and LVS clean, the top's `levels` on the lane's run of the
 same build), and the scan flush, the four-state run, flat timing, the IR
 split, the layout, configuration and withdrawn-macro checks, the hand-off
 with its read-back and every defect case passed. The ECO's reading of
 parasitics before the constraints is signed off: each level's last ECO round
-read what its sign-off read. `signoff/pending` is empty.
+read what its sign-off read.
 
 Open:
 
-- The top's setup margin is 0.021 ns. Its ECO met setup by 0.071 ns at round
-  4, but the lane clock gap (below) kept that round from being judged clean,
-  so it still repaired (three pin swaps and a larger delay buffer before
-  `u_lane1`'s clock pin), and on the rerouted wires the edits cost 0.050 ns
-  without moving the gap, which the judging round keeps. The worst path,
-  from the candidate queue's bank select into the dispatcher's look-ahead
-  word 2, carries ten `sg13g2_buf_1` from an earlier hold repair and a
-  capture clock 0.79 ns before the launch clock.
-- The top's ECO leaves each lane's port registers up to 0.056 ns after the
-  top's registers facing them, above the 0.04 ns that the tree step aims at,
-  because a lane clocked late cannot be moved up the tree on a routed
-  database. Flat timing holds the skew to its budget of 0.15 ns (at most
-  0.108 ns).
+- Release 1.3 is not made. Its flow has not been through a full `make
+  signoff`, so none of the goals of the Release 1.3 table is closed.
+- Top run T11 stopped in the incremental global route after the repair at
+  global routing, which stalled on the output stage's gated clock nets in
+  the north band, and that repair's estimate read -0.798 ns of setup and
+  -4.028 ns of hold (at a scan input of the output stage, +0.109 ns on the
+  placement estimate). The top's clock nets may now also take TopMetal1;
+  whether that clears the stall, and the cause of the hold figure, are not
+  yet known. The top's routed figures, the boundary skew in flat timing and
+  the drift that `LANE_CLOCK_DRIFT` takes are not measured.
+- Lane run L8's sign-off failed `electrical` on two reset synchronizer pins
+  at 1.279 ns in shift mode (the ECO now holds pins outside every clock
+  domain to the limit) and `sdc` on a `max_slew_ns` entry that the
+  configuration no longer carries; its other checks passed.
+- Design review rows C1 to C5: their fixes are in the flow, and the runs
+  that cover them (flat timing of a routed release 1.3 top, sign-off of
+  both levels) have not been made.
+- The improvement pass after legalization stays off at the top, for the
+  tool fault written beside `ENABLE_DPO`.
+- Release 1.2 itself keeps its own open items: the top's setup margin of
+  0.021 ns and lane port registers up to 0.056 ns after the top's facing
+  registers in its ECO (0.108 ns in flat timing). The worst path, from the
+  candidate queue's bank select into the dispatcher's look-ahead word 2,
+  came from two clock chains of over 40 stages each on separate trees
+  (`runs/top_t11.rst`).
 
 The flow's final report reads one nominal extraction for every corner, so
 it is optimistic against sign-off (the top of T8: -1.44 ns against -2.251 ns
@@ -244,7 +299,7 @@ Known gaps in verification, found while writing the tests:
   timing is left to sign-off's `shift` mode.
 - The gate-level benches of `tests/gate` repeat the top's port hookup.
 
-The SDCs set no clock-path slew limit (`set_max_transition -clock_path`),
-so the clock-path slew measurement that such a limit calls for is not
-needed; sign-off's own slew check covers the clock pins with the Liberty
-limit. The kit's stricter antenna deck was not run on the top's GDS.
+The SDCs limit data slew only (`set_max_transition -data_path`) and set no
+clock-path slew limit, so the clock-path slew measurement that such a limit
+calls for is not needed; sign-off's own slew check covers the clock pins
+with the Liberty limit and its 150 ps at typical. The kit's stricter antenna deck was not run on the top's GDS.
