@@ -81,27 +81,8 @@ while {[llength $nets]} {
 
 # arrivals at the registers and at the port registers
 set registers [all_registers -clock $::env(TREE_CLOCK) -edge_triggered -clock_pins]
-set clock_pin [dict create]
-foreach pin $registers {
-    dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
-}
-set port_registers {}
-foreach pattern $::env(TREE_PORTS) {
-    foreach data_port [get_ports -quiet $pattern] {
-        if {[get_property $data_port direction] eq "input"} {
-            set reached [get_fanout -from $data_port -endpoints_only -flat]
-        } else {
-            set reached [get_fanin -to $data_port -startpoints_only -flat]
-        }
-        foreach pin $reached {
-            set cell [get_cells -quiet -of_objects $pin]
-            if {[llength $cell] == 1 && [dict exists $clock_pin [get_full_name $cell]]} {
-                lappend port_registers [dict get $clock_pin [get_full_name $cell]]
-            }
-        }
-    }
-}
-set port_registers [lsort -unique $port_registers]
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_registers [port_registers $registers $::env(TREE_PORTS)]
 
 proc spread {pins} {
     set values {}

@@ -21,27 +21,8 @@ set_propagated_clock [all_clocks]
 read_spef $::env(LATENCY_SPEF)
 
 # registers behind the input ports and ahead of the output ports
-set clock_pin [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
-}
-set registers {}
-foreach pattern $::env(LATENCY_PORTS) {
-    foreach port [get_ports -quiet $pattern] {
-        if {[get_property $port direction] eq "input"} {
-            set reached [get_fanout -from $port -endpoints_only -flat]
-        } else {
-            set reached [get_fanin -to $port -startpoints_only -flat]
-        }
-        foreach pin $reached {
-            set cell [get_cells -quiet -of_objects $pin]
-            if {[llength $cell] == 1 && [dict exists $clock_pin [get_full_name $cell]]} {
-                lappend registers [dict get $clock_pin [get_full_name $cell]]
-            }
-        }
-    }
-}
-set registers [lsort -unique $registers]
+source [file join [file dirname [info script]] port_registers.tcl]
+set registers [port_registers [all_registers -edge_triggered -clock_pins] $::env(LATENCY_PORTS)]
 if {[llength $registers] < 10} {
     puts "FAIL: only [llength $registers] port registers found"
     exit 1

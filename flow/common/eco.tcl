@@ -29,19 +29,7 @@ set hold [sta::worst_slack -min]
 # antenna diodes that make up every load over 8 on the routed lane
 source [file join [file dirname [info script]] capacitance_ratio.tcl]
 source [file join [file dirname [info script]] eco_sizing.tcl]
-
-# the SDC's data slew limit, which pins in no clock domain are held to here
-set ::data_slew_limit 1.25
-set slew [sta::max_slew_violation_count]
-foreach entry [unbound_slews] {
-    if {[lindex $entry 1] > $::data_slew_limit} {
-        incr slew
-    }
-}
-set capacitance_limits [read_capacitance_limits [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]]
-set heavy [capacitance_ratios $capacitance_limits 0.80]
-set capacitance [llength $heavy]
-set worst_ratio [lindex [worst_capacitance_ratio $capacitance_limits] 1]
+lassign [electrical_state] slew capacitance worst_ratio
 set margin [expr {min($setup - 0.10, $hold - 0.05)}]
 set summary [format "round %d: setup %.3f ns, hold %.3f ns, slew %d, capacitance over 80%% %d (worst %.3f)" \
     $round $setup $hold $slew $capacitance $worst_ratio]

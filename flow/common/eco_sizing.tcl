@@ -144,3 +144,20 @@ proc repair_electrical_by_sizing {} {
     }
     puts "eco: $buffered nets of drivers at their strongest get a buffer"
 }
+
+# the round's electrical state: pins over a slew limit, pins in no clock
+# domain over the SDC's data slew limit (1.25 ns), nets over 80% of their
+# driver's capacitance limit, and the worst fraction of a limit
+proc electrical_state {} {
+    set ::data_slew_limit 1.25
+    set slew [sta::max_slew_violation_count]
+    foreach entry [unbound_slews] {
+        if {[lindex $entry 1] > $::data_slew_limit} {
+            incr slew
+        }
+    }
+    set ::capacitance_limits [read_capacitance_limits [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]]
+    set capacitance [llength [capacitance_ratios $::capacitance_limits 0.80]]
+    set worst [lindex [worst_capacitance_ratio $::capacitance_limits] 1]
+    return [list $slew $capacitance $worst]
+}

@@ -86,7 +86,7 @@ define latency_corner
 
 endef
 
-$(LANE_VIEW_DIR)/vtx_lane_latency.txt: $(LANE_VIEW_DIR)/vtx_lane.lef scripts/port_latency.tcl
+$(LANE_VIEW_DIR)/vtx_lane_latency.txt: $(LANE_VIEW_DIR)/vtx_lane.lef scripts/port_latency.tcl scripts/port_registers.tcl
 	rm -f $@ $@.partial
 	$(foreach corner,slow typ fast,$(call latency_corner,$(corner)))
 	mv $@.partial $@
