@@ -237,12 +237,12 @@ Runs
    * - :doc:`L8 <lane_l8>`
      - ``vtx_lane``
      - ``61f41d4``, flow of ``f1fe16e``
-     - GDS after the ECO, sign-off
-     - +0.151 (ECO's last round)
+     - GDS after the ECO, sign-off (failed electrical, sdc and record)
+     - +0.151 (sign-off)
      - 0
-     - +0.080 (ECO's last round)
+     - +0.079 at fast (sign-off)
      - 0
-     - see the record
+     - 0 (sign-off DRC with extra rules), LVS clean
      - 1,595.16 um square, 50.14%
    * - :doc:`T11 <top_t11>`
      - ``vtx_fitter``

@@ -176,7 +176,8 @@ beside it. It was run again on the same routed lane:
 
 Round 1 put 63 delay cells on bank 0 and bank 1 inputs (the SRAM's hold time
 is 0.385 ns at the fast corner), 182 hold buffers, 48 larger drivers and 20
-drive buffers; rounds 2 and 3 added 10 hold buffers.
+drive buffers; rounds 2 and 3 added 10 hold buffers, 4 larger drivers and 2
+drive buffers.
 
 .. image:: images/lane_l8.png
    :width: 500
@@ -205,3 +206,58 @@ Before and after
    * - cells, cell area, routed utilization
      - 54,872, 1,302,420 um^2, 52.67%
      - 53,318, 1,239,820 um^2, 50.14%
+
+Sign-off
+--------
+
+One ``signoff run`` of L8 (without ``--record``) at four jobs, 87 minutes on
+a shared machine, DRC with the kit's extra rules the longest (5,215 s):
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 1573 s
+         fail slew/shift/slow_1p08V_125C: 3 pins over; worst u_reset.stage2$_DFF_PN0_/RESET_B 1.279 ns (at most 1.25), u_reset.stage1$_DFF_PN0_/RESET_B 1.279 ns (at most 1.25)
+   FAIL  sdc          20 of 22 items passed, 2719 s
+         fail limits/func: set_max_transition: not set on the design (at most 1.25)
+   FAIL  record       14 of 17 items passed, 0 s
+         fail power_mw: 49.084, recorded as 60.758 (within 1.22)
+   SIGNOFF FAIL vtx_lane (not signed off): 26 passed; failed: electrical, sdc, record
+
+Every other check passed, DRC and LVS among them. The ``sdc`` failure came
+from a ``max_slew_ns`` entry in the configuration, which sign-off reads as a
+limit on the whole design and which the configuration no longer carries; the
+electrical check holds the SDC's data-path limit without it, as its slew
+item shows. The two reset pins lie in no clock domain under the flow's SDC,
+so neither the flow nor the ECO held them to the limit; the ECO now does
+(run L9). The record moved with the smaller tree and is renewed by a
+``--record`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - release 1.2 (rebuilt)
+     - L8
+   * - setup at slow / hold at fast
+     - +0.105 / +0.043 ns
+     - +0.151 / +0.079 ns
+   * - ``clk_core`` at the port registers, slow / typical / fast (SDC driver on the pin)
+     - 3.227 / 2.060 / 1.422 ns
+     - 1.887 / 1.203 / 0.814 ns
+   * - clock skew, port registers' spread (slow)
+     - 0.629, 0.174 ns
+     - 0.668, 0.305 ns (the bar with macros is 0.5 ns)
+   * - clock-pin slew at typical
+     - 79.2 ps
+     - 63.1 ps
+   * - power at typical, sustained workload (estimate, typical-only SRAM model)
+     - 60.76 mW
+     - 49.08 mW
+   * - of which clock, sequential, combinational, macro
+     - 26.89, 17.11, 14.67, 2.09 mW
+     - 15.40, 17.08, 14.51, 2.09 mW
+   * - cell area (sign-off's count)
+     - 1,002,220 um^2
+     - 939,616 um^2
+
+The clock network accounts for 11.49 of the 11.67 mW saved.

@@ -1,0 +1,57 @@
+Lane run L9: estimates at sign-off's corner RC
+==============================================
+
+L8's routed lane began its ECO at -0.395 ns of setup with 240 pins over the
+data slew limit, although the flow had repaired with margins: the flow
+estimated every corner with the kit's nominal RC, while sign-off extracts
+the slow corner with 12% more capacitance and the fast corner with 12% less.
+The estimates now take the same factors (``flow/common/set_rc.tcl``), which
+every stage from the floorplan reads. L8's sign-off also found two reset
+synchronizer pins at 1.279 ns in shift mode, where the reset pin has a port
+budget and so falls under the data slew limit, while the flow's SDC times
+that pin by a bound alone and left it outside every clock domain; the ECO
+now holds such pins to the limit as well.
+
+L9 is the frozen RTL (``61f41d4``) with the flow of ``0867cda`` for the lane,
+built from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L8
+     - L9
+   * - ECO round 1 (sign-off's extraction)
+     - setup -0.395 ns, hold -0.118 ns, slew 240, load over 80% 11
+     - setup +0.229 ns, hold -0.114 ns, slew 103, load over 80% 6
+   * - ECO, last round
+     - round 4: setup +0.151 ns, hold +0.080 ns, worst load 75.8%
+     - round 3: setup +0.224 ns, hold +0.080 ns, worst load 65.4%
+   * - hold cells: tree step, global route, ECO
+     - 396, 16, 192 and 63 delay cells
+     - 503, 31, 125 and 21 delay cells
+   * - ECO's electrical edits
+     - 52 drivers sized up, 22 drive buffers (rounds 1 to 3)
+     - 22 drivers sized up, 18 drive buffers (rounds 1 and 2)
+   * - port registers, ideal edge, slow, extracted
+     - 1.407 ns (1.361 to 1.794)
+     - 1.516 ns (1.399 to 1.917)
+   * - all registers, ideal edge, slow, extracted
+     - 1.361 to 2.062 ns
+     - 1.399 to 2.021 ns
+   * - tree levels, cells, area
+     - 14, 2,324, 83,386 um^2
+     - 15, 2,251, 82,680 um^2
+   * - cells, cell area, routed utilization
+     - 53,318, 1,239,820 um^2, 50.14%
+     - 53,481, 1,241,480 um^2, 50.21%
+
+.. code-block:: text
+
+   round 1: setup 0.229 ns, hold -0.114 ns, slew 103, capacitance over 80% 6 (worst 0.936)
+   round 2: setup 0.223 ns, hold 0.075 ns, slew 9, capacitance over 80% 0 (worst 0.665)
+   round 3: setup 0.224 ns, hold 0.080 ns, slew 0, capacitance over 80% 0 (worst 0.654)
+   kept round 3
+
+.. image:: images/lane_l9.png
+   :width: 500

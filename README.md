@@ -177,13 +177,14 @@ and changes the flow:
 
 | goal | release 1.2 (rebuilt) | latest | run |
 |---|---|---|---|
-| lane: clock pin to stream port registers, slow, ideal edge | 3.07 ns (sign-off, SDC driver: 3.23) | 1.41 ns | L8, ECO's extraction |
+| lane: clock pin to stream port registers, slow, ideal edge | 3.07 ns (sign-off with the SDC's driver: 3.23) | 1.41 ns (sign-off with the driver: 1.89) | L8 |
 | top: `clk_core` at its port registers, slow | 5.04 ns | 2.82 ns at the tree step (placement estimate) | T11 |
 | boundary skew per lane, flat timing, within 0.05 ns | up to 0.108 ns | not measured: no routed top yet | |
 | worst data slew, at most 1.25 ns | 2.453 ns (library 2.507) | lane: 1.279 ns at two reset pins in shift mode; the ECO now holds them | L8, sign-off |
 | worst load against its driver's limit, at most 80% | 596 of 600 fF | lane 75.8% | L8, ECO's extraction |
-| setup at slow, at least +0.10 ns | lane +0.105, top +0.021 ns | lane +0.151 ns | L8, ECO's extraction |
-| hold at fast, at least +0.05 ns | lane +0.043, top +0.051, flat +0.035 ns | lane +0.080 ns | L8, ECO's extraction |
+| setup at slow, at least +0.10 ns | lane +0.105, top +0.021 ns | lane +0.151 ns | L8, sign-off |
+| hold at fast, at least +0.05 ns | lane +0.043, top +0.051, flat +0.035 ns | lane +0.079 ns | L8, sign-off |
+| power at typical, sustained workload (estimates) | lane 60.76 mW (clock 26.89), block 292.25 mW | lane 49.08 mW (clock 15.40) | L8, sign-off |
 | routed lane utilization, 47% to 53% | 52.67% | 50.14% | L8 |
 | tree cells and area | lane 3,408, 138,081 um^2; top 1,698, 70,390 um^2 | lane 2,324, 83,386 um^2; top 1,154, 45,883 um^2 | L8, T11 |
 
