@@ -55,3 +55,8 @@ built from synthesis.
 
 .. image:: images/lane_l9.png
    :width: 500
+
+The abstracts of L8 and L9 carry the same 499 pins as the rebuild of
+release 1.2, each with the same layers and rectangles (a comparison of the
+LEF pin sections of the three lane views). The hand-off's pin-order files
+were not written for either run.
