@@ -34,15 +34,15 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# a net reached from the clock port through buffers alone, so that no clock
-# gate stands between the port and the SRAM
+# the clock port that a net is reached from through buffers alone, or
+# nothing where a clock gate or another cell stands between them
 proc ungated {net} {
     if {[dict exists $::ungated_nets [$net getName]]} {
         return [dict get $::ungated_nets [$net getName]]
     }
-    set result 0
+    set result ""
     if {[llength [$net getBTerms]]} {
-        set result 1
+        set result [[lindex [$net getBTerms] 0] getName]
     } else {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} {
@@ -71,8 +71,9 @@ proc load_count {net} {
     return $loads
 }
 
-# the capture registers are gated, so each SRAM joins the ungated leaf net,
-# with room under the fanout limit of 8, of the register nearest its clock pin
+# the capture registers are gated, so each SRAM joins an ungated leaf net of
+# its own clock, with room under the fanout limit of 8, of the register
+# nearest its clock pin
 set ::ungated_nets [dict create]
 set candidates {}
 foreach inst [$block getInsts] {
@@ -85,8 +86,11 @@ foreach inst [$block getInsts] {
             continue
         }
         set net [$pin getNet]
-        if {[$net getSigType] eq "CLOCK" && [load_count $net] < 8 && [ungated $net]} {
-            lappend candidates [list $pin $net]
+        if {[$net getSigType] eq "CLOCK" && [load_count $net] < 8} {
+            set port [ungated $net]
+            if {$port ne ""} {
+                lappend candidates [list $pin $net $port]
+            }
         }
     }
 }
@@ -95,11 +99,15 @@ dict for {name original} $::sram_clock_nets {
     set inst [$block findInst $name]
     set clock_iterm [$inst findITerm A_CLK]
     lassign [pin_centre $clock_iterm] clock_x clock_y
+    set root [ungated [$block findNet $original]]
+    if {$root eq ""} {
+        error "sram_clock: the clock net $original of $name is not reached from a port through buffers"
+    }
     set best ""
     set best_distance 0
     foreach candidate $candidates {
-        lassign $candidate pin net
-        if {[load_count $net] >= 8} {
+        lassign $candidate pin net port
+        if {$port ne $root || [load_count $net] >= 8} {
             continue
         }
         lassign [pin_centre $pin] x y
@@ -121,8 +129,8 @@ dict for {name original} $::sram_clock_nets {
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/A_CLK] \
         -location [list [expr {double($clock_x) / $dbu}] [expr {double($clock_y) / $dbu}]] \
         -buffer_name sram_clock
-    puts [format "sram_clock: %s/A_CLK joined to %s, %.1f um from a register that it clocks" \
-        $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "sram_clock: %s/A_CLK joined to %s of %s, %.1f um from a register that it clocks" \
+        $name [$best getName] $root [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 unset ::sram_clock_nets
 estimate_parasitics -placement
