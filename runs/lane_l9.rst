@@ -60,3 +60,13 @@ The abstracts of L8 and L9 carry the same 499 pins as the rebuild of
 release 1.2, each with the same layers and rectangles (a comparison of the
 LEF pin sections of the three lane views). The hand-off's pin-order files
 were not written for either run.
+
+Sign-off
+--------
+
+The first sign-off run of L9 (with ``--record``) was stopped after its LVS,
+equivalence, placement and grid checks had passed, because a later change to
+the ECO scripts, which only moved the ECO's electrical judgement into one
+procedure, changed the ECO stage's key in the same build folder, and the ECO
+ran again under the running sign-off. The ECO and a new sign-off run of L9
+were started again; their figures are not in this record.
