@@ -239,7 +239,10 @@ Open:
 - Lane run L8's sign-off failed `electrical` on two reset synchronizer pins
   at 1.279 ns in shift mode (the ECO now holds pins outside every clock
   domain to the limit) and `sdc` on a `max_slew_ns` entry that the
-  configuration no longer carries; its other checks passed.
+  configuration no longer carries, and its `record` moved; its other checks
+  passed. Run L9, with the estimates at sign-off's corner RC, ended its ECO
+  at setup +0.224 ns and hold +0.080 ns with no slew or load over its limit
+  (`runs/lane_l9.rst`); its sign-off has not finished.
 - Design review rows C1 to C5: their fixes are in the flow, and the runs
   that cover them (flat timing of a routed release 1.3 top, sign-off of
   both levels) have not been made.
