@@ -244,6 +244,16 @@ Runs
      - 0
      - 0 (sign-off DRC with extra rules), LVS clean
      - 1,595.16 um square, 50.14%
+   * - :doc:`L9 <lane_l9>`
+     - ``vtx_lane``
+     - ``61f41d4``, flow of ``0867cda``
+     - GDS after the ECO; sign-off not finished
+     - +0.224 (ECO's last round)
+     - 0
+     - +0.080 (ECO's last round)
+     - 0
+     - not finished
+     - 1,595.16 um square, 50.21%
    * - :doc:`T11 <top_t11>`
      - ``vtx_fitter``
      - ``61f41d4``, lanes of L8, flow of ``1a31f49``
@@ -252,6 +262,16 @@ Runs
      - -169.7
      - -4.028 (global route)
      - 0 at the first route
+     - not run
+     - 4,243.20 x 3,394.44 um
+   * - :doc:`T12 <top_t12>`
+     - ``vtx_fitter``
+     - ``61f41d4``, lanes of L9, flow of ``8ab35d7``
+     - tree step, run again after a fault of the SRAM clock step
+     - not reached
+     - not reached
+     - not reached
+     - not reached
      - not run
      - 4,243.20 x 3,394.44 um
 

@@ -13,7 +13,9 @@ that pin by a bound alone and left it outside every clock domain; the ECO
 now holds such pins to the limit as well.
 
 L9 is the frozen RTL (``61f41d4``) with the flow of ``0867cda`` for the lane,
-built from synthesis.
+built from synthesis. Its ECO ran a second time with the scripts of
+``9710493``, which only gather the electrical judgement into one procedure,
+and gave the same rounds.
 
 .. list-table::
    :header-rows: 1
@@ -68,5 +70,5 @@ The first sign-off run of L9 (with ``--record``) was stopped after its LVS,
 equivalence, placement and grid checks had passed, because a later change to
 the ECO scripts, which only moved the ECO's electrical judgement into one
 procedure, changed the ECO stage's key in the same build folder, and the ECO
-ran again under the running sign-off. The ECO and a new sign-off run of L9
-were started again; their figures are not in this record.
+ran again under the running sign-off. A new sign-off run of L9 was started
+after the ECO; its figures are not in this record.
