@@ -24,3 +24,10 @@ tree step. The first tree step had aligned the lanes within 0.043 ns:
    lane_clock: u_lane1 gets sg13g2_buf_1, gap -0.043 ns, -0.043 ns from its target
    lane_clock: u_lane2 gets sg13g2_dlygate4sd2_1, gap -0.026 ns, -0.026 ns from its target
    lane_clock: u_lane3 gets sg13g2_buf_4, gap 0.029 ns, 0.029 ns from its target
+
+The second tree step joined every SRAM to a ``clk_core`` leaf, 354 to 443 um
+from a register on it, and aligned the lanes as the first. Placement ended
+at -0.284 ns (ideal clocks). At the tree step, on placement estimates at the
+slow corner with an ideal edge, ``clk_core`` reached the top's port
+registers at 2.911 ns (2.811 to 3.471), with 1,196 tree cells of
+46,445 um^2 and 458 hold buffers.
