@@ -267,11 +267,11 @@ Runs
    * - :doc:`T12 <top_t12>`
      - ``vtx_fitter``
      - ``61f41d4``, lanes of L9, flow of ``8ab35d7``
-     - tree step, run again after a fault of the SRAM clock step
-     - not reached
-     - not reached
-     - not reached
-     - not reached
+     - global route (run again from the tree step after a fault of the SRAM clock step); detailed routing running
+     - -0.133 (global route)
+     - -169.4
+     - +0.060 (global route)
+     - 0
      - not run
      - 4,243.20 x 3,394.44 um
 

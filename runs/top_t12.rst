@@ -31,3 +31,23 @@ at -0.284 ns (ideal clocks). At the tree step, on placement estimates at the
 slow corner with an ideal edge, ``clk_core`` reached the top's port
 registers at 2.911 ns (2.811 to 3.471), with 1,196 tree cells of
 46,445 um^2 and 458 hold buffers.
+
+Global routing ended without overflow (Metal2 37.0%, Metal3 41.0%,
+Metal4 24.2%, Metal5 15.2%, TopMetal1 5.9%), and both incremental routes
+after the repair at global routing finished, where T11's had stalled. On the
+router's wires the repair ended at setup -0.133 ns and hold +0.060 ns (T10
+of release 1.2: -0.90 ns, without that repair), after sizing 83 cells up,
+adding 20 buffers and 36 hold buffers and swapping 36 pins:
+
+.. code-block:: text
+
+   final |  0 |  83 |  20 |  0 |  36 |  +0.0% |  -0.133 |  -169.4 |  -7.6 |  128 | u_cand_queue.u_capture_bank0.q\[43\]$_DFF_PN0_/D
+   [INFO RSZ-0032] Inserted 36 hold buffers.
+
+The worst setup endpoint is a capture register of the queue's bank 0, whose
+SRAM now takes its clock from a leaf 435 um away through a buffer, so its
+read starts later than the capture register's clock; the next run should
+read that path first. T11's changes in the same step (the top's clock also
+on TopMetal1, estimates at the corner RC) were made together, so which of
+them cleared the stall is not known. Detailed routing, the ECO and sign-off
+of T12 were running at the end of this record.

@@ -178,7 +178,7 @@ and changes the flow:
 | goal | release 1.2 (rebuilt) | latest | run |
 |---|---|---|---|
 | lane: clock pin to stream port registers, slow, ideal edge | 3.07 ns (sign-off with the SDC's driver: 3.23) | 1.41 ns (sign-off with the driver: 1.89) | L8 |
-| top: `clk_core` at its port registers, slow | 5.04 ns | 2.82 ns at the tree step (placement estimate) | T11 |
+| top: `clk_core` at its port registers, slow | 5.04 ns | 2.91 ns at the tree step (placement estimate, ideal edge) | T12 |
 | boundary skew per lane, flat timing, within 0.05 ns | up to 0.108 ns | not measured: no routed top yet | |
 | worst data slew, at most 1.25 ns | 2.453 ns (library 2.507) | lane: 1.279 ns at two reset pins in shift mode; the ECO now holds them | L8, sign-off |
 | worst load against its driver's limit, at most 80% | 596 of 600 fF | lane 75.8% | L8, ECO's extraction |
@@ -232,10 +232,13 @@ Open:
   global routing, which stalled on the output stage's gated clock nets in
   the north band, and that repair's estimate read -0.798 ns of setup and
   -4.028 ns of hold (at a scan input of the output stage, +0.109 ns on the
-  placement estimate). The top's clock nets may now also take TopMetal1;
-  whether that clears the stall, and the cause of the hold figure, are not
-  yet known. The top's routed figures, the boundary skew in flat timing and
-  the drift that `LANE_CLOCK_DRIFT` takes are not measured.
+  placement estimate). Top run T12, with the top's clock nets also on
+  TopMetal1 and the estimates at sign-off's corner RC, finished both
+  incremental routes without overflow and ended its global-route repair at
+  setup -0.133 ns and hold +0.060 ns (`runs/top_t12.rst`); its detailed
+  routing, ECO and sign-off have not finished. The cause of T11's hold
+  figure is not read. The top's routed figures, the boundary skew in flat
+  timing and the drift that `LANE_CLOCK_DRIFT` takes are not measured.
 - Lane run L8's sign-off failed `electrical` on two reset synchronizer pins
   at 1.279 ns in shift mode (the ECO now holds pins outside every clock
   domain to the limit) and `sdc` on a `max_slew_ns` entry that the
