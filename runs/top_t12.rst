@@ -47,7 +47,7 @@ adding 20 buffers and 36 hold buffers and swapping 36 pins:
 The worst setup endpoint is a capture register of the queue's bank 0, whose
 SRAM now takes its clock from a leaf 435 um away through a buffer, so its
 read starts later than the capture register's clock; the next run should
-read that path first. T11's changes in the same step (the top's clock also
+read that path first. T12's two changes against T11 (the top's clock also
 on TopMetal1, estimates at the corner RC) were made together, so which of
 them cleared the stall is not known. Detailed routing, the ECO and sign-off
 of T12 were running at the end of this record.
