@@ -49,5 +49,25 @@ SRAM now takes its clock from a leaf 435 um away through a buffer, so its
 read starts later than the capture register's clock; the next run should
 read that path first. T12's two changes against T11 (the top's clock also
 on TopMetal1, estimates at the corner RC) were made together, so which of
-them cleared the stall is not known. Detailed routing, the ECO and sign-off
-of T12 were running at the end of this record.
+them cleared the stall is not known. 
+
+ECO
+---
+
+Detailed routing ended, and the ECO's first round, on sign-off's
+extraction, read:
+
+.. code-block:: text
+
+   round 1: setup -0.221 ns, hold -0.165 ns, slew 506, capacitance over 80% 61 (worst 5.067), lane clock gap 0.120 ns, partly extracted nets 0
+
+Most of the slew and load misses are constant nets of the reorder buffer's
+bank 1: tie cells such as ``u_reorder_buffer.u_rob_bank1.u_macro_485``
+(``L_LO``) drive up to 1.52 pF into the SRAM's unused BIST and bit-mask
+pins, which then see transitions of 4 to 6 ns against their 0.6 ns limit.
+The three worst tie cells stand in the south band, at about (1,361,
+9) to (1,366, 34) um, 270 to 310 um from the bank's pins, while each of
+their nets extracts at over 1.2 pF, so the routed nets run far longer than
+that distance. Why placement moved them there, and why T10's did not, was
+not read before this record was written, and the ECO's later rounds had not
+ended.

@@ -235,8 +235,11 @@ Open:
   placement estimate). Top run T12, with the top's clock nets also on
   TopMetal1 and the estimates at sign-off's corner RC, finished both
   incremental routes without overflow and ended its global-route repair at
-  setup -0.133 ns and hold +0.060 ns (`runs/top_t12.rst`); its detailed
-  routing, ECO and sign-off have not finished. The cause of T11's hold
+  setup -0.133 ns and hold +0.060 ns (`runs/top_t12.rst`). Its ECO's first
+  round read setup -0.221 ns and hold -0.165 ns, with 506 slew misses and 61
+  nets over 80% of their limit, most of them tie nets of the reorder
+  buffer's bank 1 whose tie cells stand in the south band and extract at up
+  to 1.52 pF; the ECO and sign-off of T12 have not finished. The cause of T11's hold
   figure is not read. The top's routed figures, the boundary skew in flat
   timing and the drift that `LANE_CLOCK_DRIFT` takes are not measured.
 - Lane run L8's sign-off failed `electrical` on two reset synchronizer pins
