@@ -247,12 +247,12 @@ Runs
    * - :doc:`L9 <lane_l9>`
      - ``vtx_lane``
      - ``61f41d4``, flow of ``0867cda``
-     - GDS after the ECO; sign-off not finished
-     - +0.224 (ECO's last round)
+     - GDS after the ECO, sign-off with ``--record`` (every check passed; two stale pending rows)
+     - +0.224 (sign-off)
      - 0
-     - +0.080 (ECO's last round)
+     - +0.074 at fast (sign-off)
      - 0
-     - not finished
+     - 0 (sign-off DRC with extra rules), LVS clean
      - 1,595.16 um square, 50.21%
    * - :doc:`T11 <top_t11>`
      - ``vtx_fitter``

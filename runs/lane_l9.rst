@@ -70,5 +70,44 @@ The first sign-off run of L9 (with ``--record``) was stopped after its LVS,
 equivalence, placement and grid checks had passed, because a later change to
 the ECO scripts, which only moved the ECO's electrical judgement into one
 procedure, changed the ECO stage's key in the same build folder, and the ECO
-ran again under the running sign-off. A new sign-off run of L9 was started
-after the ECO; its figures are not in this record.
+ran again under the running sign-off. A new run with ``--record`` after the
+ECO (123 minutes at four jobs on a shared machine, DRC with the extra rules
+6,855 s) passed every check of the lane; it failed only on the two pending
+rows that L8 had left, under which nothing failed any more:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 1328 s
+         fail pending/*: nothing fails under the pending row vtx_lane:electrical: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row vtx_lane:record: remove the row
+
+Both rows are removed, and the lane's record holds L9's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - release 1.2 (rebuilt)
+     - L9
+   * - setup at slow / hold at fast
+     - +0.105 / +0.043 ns
+     - +0.224 / +0.074 ns
+   * - ``clk_core`` at the port registers, slow / typical / fast (SDC driver on the pin)
+     - 3.227 / 2.060 / 1.422 ns
+     - 1.894 / 1.209 / 0.818 ns
+   * - clock skew, port registers' spread (slow)
+     - 0.629, 0.174 ns
+     - 0.607, 0.284 ns
+   * - clock-pin slew at typical
+     - 79.2 ps
+     - 57.8 ps
+   * - power at typical (estimate, typical-only SRAM model)
+     - 60.76 mW
+     - 48.69 mW
+   * - of which clock, sequential, combinational, macro
+     - 26.89, 17.11, 14.67, 2.09 mW
+     - 14.99, 17.05, 14.55, 2.09 mW
+   * - cell area (sign-off's count), utilization
+     - 1,002,220 um^2, 52.67%
+     - 941,273 um^2, 50.21%

@@ -180,11 +180,11 @@ and changes the flow:
 | lane: clock pin to stream port registers, slow, ideal edge | 3.07 ns (sign-off with the SDC's driver: 3.23) | 1.41 ns (sign-off with the driver: 1.89) | L8 |
 | top: `clk_core` at its port registers, slow | 5.04 ns | 2.91 ns at the tree step (placement estimate, ideal edge) | T12 |
 | boundary skew per lane, flat timing, within 0.05 ns | up to 0.108 ns | not measured: no routed top yet | |
-| worst data slew, at most 1.25 ns | 2.453 ns (library 2.507) | lane: 1.279 ns at two reset pins in shift mode; the ECO now holds them | L8, sign-off |
+| worst data slew, at most 1.25 ns | 2.453 ns (library 2.507) | lane within the limit (L8: 1.279 ns at two reset pins in shift mode) | L9, sign-off |
 | worst load against its driver's limit, at most 80% | 596 of 600 fF | lane 75.8% | L8, ECO's extraction |
-| setup at slow, at least +0.10 ns | lane +0.105, top +0.021 ns | lane +0.151 ns | L8, sign-off |
-| hold at fast, at least +0.05 ns | lane +0.043, top +0.051, flat +0.035 ns | lane +0.079 ns | L8, sign-off |
-| power at typical, sustained workload (estimates) | lane 60.76 mW (clock 26.89), block 292.25 mW | lane 49.08 mW (clock 15.40) | L8, sign-off |
+| setup at slow, at least +0.10 ns | lane +0.105, top +0.021 ns | lane +0.224 ns | L9, sign-off |
+| hold at fast, at least +0.05 ns | lane +0.043, top +0.051, flat +0.035 ns | lane +0.074 ns | L9, sign-off |
+| power at typical, sustained workload (estimates) | lane 60.76 mW (clock 26.89), block 292.25 mW | lane 48.69 mW (clock 14.99) | L9, sign-off |
 | routed lane utilization, 47% to 53% | 52.67% | 50.14% | L8 |
 | tree cells and area | lane 3,408, 138,081 um^2; top 1,698, 70,390 um^2 | lane 2,324, 83,386 um^2; top 1,154, 45,883 um^2 | L8, T11 |
 
@@ -247,8 +247,9 @@ Open:
   domain to the limit) and `sdc` on a `max_slew_ns` entry that the
   configuration no longer carries, and its `record` moved; its other checks
   passed. Run L9, with the estimates at sign-off's corner RC, ended its ECO
-  at setup +0.224 ns and hold +0.080 ns with no slew or load over its limit
-  (`runs/lane_l9.rst`); its sign-off has not finished.
+  at setup +0.224 ns and hold +0.080 ns with no slew or load over its limit,
+  and its sign-off with `--record` passed every check of the lane, failing
+  only on L8's two pending rows, now removed (`runs/lane_l9.rst`).
 - Design review rows C1 to C5: their fixes are in the flow, and the runs
   that cover them (flat timing of a routed release 1.3 top, sign-off of
   both levels) have not been made.
