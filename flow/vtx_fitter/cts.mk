@@ -28,3 +28,9 @@ export HOLD_SLACK_MARGIN = 0.08
 # top's registers on the other side of the boundary
 export LANE_CLOCK_TCL = $(TOP_ROOT)/flow/vtx_fitter/lane_clock.tcl
 export LANE_LATENCY_FILE = $(LANE_VIEWS)/vtx_lane_latency.txt
+
+# Each lane lands early at the tree step by the drift of its gap from the
+# tree step to the first extraction of the routed top, so that it meets the
+# top's registers once routed (run T12: the gaps grew by 0.054, 0.036, 0.146
+# and 0.043 ns).
+export LANE_CLOCK_DRIFT = u_lane0 -0.054 u_lane1 -0.036 u_lane2 -0.146 u_lane3 -0.043

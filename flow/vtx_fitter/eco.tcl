@@ -166,10 +166,14 @@ foreach inst [$block getInsts] {
     if {![dict exists $masters_before $name]} {
         continue
     }
+    set status [$inst getPlacementStatus]
     if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        # a fixed capture flip-flop that repair sized up can overhang its row
+        if {$status eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
         continue
     }
-    set status [$inst getPlacementStatus]
     if {$status eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst

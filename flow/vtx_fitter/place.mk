@@ -18,8 +18,9 @@ export GPL_TIMING_DRIVEN = 1
 # the floorplan, not in the placement.
 export ENABLE_DPO = 0
 
-# lane inputs get a buffer beside their pin before the design is repaired
-export PRE_RESIZE_TCL = $(TOP_FLOW)/lane_inputs.tcl
+# before repair: lane input buffers, tie cells beside their loads, and
+# repeaters on long wires
+export PRE_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 
 # electrical margins
 # On the routed top of run T6 the extracted slow-corner capacitance of nets

@@ -3,8 +3,7 @@
 # the SRAMs against the lanes' insertion delay, which clocked the queue's
 # banks and their neighbours far from the registers that they exchange data
 # with. The SRAMs' clock pins are therefore taken off the clock before the
-# tree is built, and afterwards each is joined to an ungated leaf net of the
-# register tree beside it.
+# tree is built, and afterwards each is joined to the register tree.
 set block [ord::get_db_block]
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
@@ -71,30 +70,55 @@ proc load_count {net} {
     return $loads
 }
 
-# the capture registers are gated, so each SRAM joins an ungated leaf net of
-# its own clock, with room under the fanout limit of 8, of the register
-# nearest its clock pin
+# Each SRAM joins a net of its own clock, reached from the port through
+# buffers alone and with room under the fanout limit of 8, within 500 um of
+# its clock pin. Of those the net is taken whose arrival, with the buffer
+# beside the pin, comes nearest 0.2 ns before the SRAM's capture registers.
+# The nearest ungated leaf clocked the queue's banks 0.9 ns after their
+# capture registers (run T12), which cost the read path that much and left
+# the writes into the banks short of hold.
 set ::ungated_nets [dict create]
 set candidates {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match *gcp* [$master getName]]} {
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [load_count $net] >= 8} {
         continue
     }
-    foreach pin [$inst getITerms] {
-        if {![$pin isClocked] || [$pin getNet] eq "NULL"} {
-            continue
-        }
-        set net [$pin getNet]
-        if {[$net getSigType] eq "CLOCK" && [load_count $net] < 8} {
-            set port [ungated $net]
-            if {$port ne ""} {
-                lappend candidates [list $pin $net $port]
-            }
+    set port [ungated $net]
+    if {$port eq ""} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isClocked]} {
+            lappend candidates [list $iterm $net $port]
+            break
         }
     }
 }
 
+proc capture_arrival {inst} {
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        foreach sink [[$iterm getNet] getITerms] {
+            if {[$sink getInst] ne $inst && [[$sink getMTerm] getName] eq "D"} {
+                set clock [get_pins [[$sink getInst] getName]/CLK]
+                set sum [expr {$sum + [get_property $clock arrival_max_rise]}]
+                incr count
+            }
+        }
+    }
+    if {$count == 0} {
+        error "sram_clock: [$inst getName] has no capture registers"
+    }
+    return [expr {$sum / $count}]
+}
+
+set lead 0.2
+set buffer_delay 0.15
+set reach 500
 dict for {name original} $::sram_clock_nets {
     set inst [$block findInst $name]
     set clock_iterm [$inst findITerm A_CLK]
@@ -103,34 +127,44 @@ dict for {name original} $::sram_clock_nets {
     if {$root eq ""} {
         error "sram_clock: the clock net $original of $name is not reached from a port through buffers"
     }
+    set target [expr {[capture_arrival $inst] - $lead}]
     set best ""
+    set best_error 0
     set best_distance 0
+    set dbu [$block getDbUnitsPerMicron]
     foreach candidate $candidates {
         lassign $candidate pin net port
         if {$port ne $root || [load_count $net] >= 8} {
             continue
         }
         lassign [pin_centre $pin] x y
-        set distance [expr {abs($x - $clock_x) + abs($y - $clock_y)}]
-        if {$best eq "" || $distance < $best_distance} {
+        set distance [expr {(abs($x - $clock_x) + abs($y - $clock_y)) / double($dbu)}]
+        if {$distance > $reach} {
+            continue
+        }
+        set arrival [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+        set error [expr {abs($arrival + $buffer_delay - $target)}]
+        if {$best eq "" || $error < $best_error - 0.02 || ($error < $best_error + 0.02 && $distance < $best_distance)} {
             set best $net
+            set best_error $error
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "sram_clock: no ungated leaf net with room for $name"
+        error "sram_clock: no clock net with room within $reach um of $name"
     }
     connect_pin [$best getName] $name/A_CLK
     estimate_parasitics -placement
 
-    # the leaf can stand a few hundred um away, so a buffer beside the pin
-    # drives it and the leaf's wire ends at that buffer's input
-    set dbu [$block getDbUnitsPerMicron]
+    # a buffer beside the pin drives it, and the net's wire ends at that
+    # buffer's input
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/A_CLK] \
         -location [list [expr {double($clock_x) / $dbu}] [expr {double($clock_y) / $dbu}]] \
         -buffer_name sram_clock
-    puts [format "sram_clock: %s/A_CLK joined to %s of %s, %.1f um from a register that it clocks" \
-        $name [$best getName] $root [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    estimate_parasitics -placement
+    puts [format "sram_clock: %s/A_CLK joined to %s of %s, %.1f um away, at %.3f ns for a target of %.3f ns" \
+        $name [$best getName] $root $best_distance \
+        [get_property [get_pins $name/A_CLK] arrival_max_rise] $target]
 }
 unset ::sram_clock_nets
 estimate_parasitics -placement
