@@ -5,9 +5,8 @@ source [file join [file dirname [info script]] lane_inputs.tcl]
 # placer then left those of the SRAMs' unused pins up to 710 um from their
 # pins, in the crowd of capture flip-flops along the pin edge (run T12). Each
 # tie cell is made again beside its load now that every pin is in place.
-foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
-    lassign $tie cell port
-    repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins */$cell/$port]
+foreach pin {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+    repair_tie_fanout [get_lib_pins */$pin]
 }
 estimate_parasitics -placement
 
