@@ -267,10 +267,10 @@ Runs
    * - :doc:`T12 <top_t12>`
      - ``vtx_fitter``
      - ``61f41d4``, lanes of L9, flow of ``8ab35d7``
-     - global route (run again from the tree step after a fault of the SRAM clock step); detailed routing running
-     - -0.133 (global route)
-     - -169.4
-     - +0.060 (global route)
+     - ECO round 1, stopped in its legalization (DPL-0033); global route run again from the tree step after a fault of the SRAM clock step
+     - -0.221 (extracted, ECO round 1); -0.133 (global route)
+     - -16.3 (extracted)
+     - -0.165 at fast (extracted); +0.060 (global route)
      - 0
      - not run
      - 4,243.20 x 3,394.44 um
