@@ -5,63 +5,11 @@
 # is therefore delayed by buffers until its port registers, at the latency
 # that the lane's run measured for them, are clocked with the top's
 # registers on the other side.
-set latency_file $::env(LANE_LATENCY_FILE)
-if {![file readable $latency_file]} {
-    error "lane_clock: $latency_file is missing"
-}
-# slow-corner latency of the port registers against the transition at the
-# lane's clock pin, in rising order of transition
-set ::latency_table {}
-set handle [open $latency_file]
-foreach line [split [read $handle] "\n"] {
-    if {[lindex $line 0] eq "slow"} {
-        lassign $line corner transition mean
-        if {![string is double -strict $transition] || ![string is double -strict $mean]} {
-            error "lane_clock: unreadable line in $latency_file: $line"
-        }
-        lappend ::latency_table [list $transition $mean]
-    }
-}
-close $handle
-set ::latency_table [lsort -real -index 0 $::latency_table]
-if {[llength $::latency_table] < 2} {
-    error "lane_clock: fewer than two slow-corner rows in $latency_file"
-}
-
-# linear between the rows, and along the last segment beyond them
-proc port_latency {transition} {
-    set rows $::latency_table
-    set index 1
-    while {$index < [llength $rows] - 1 && $transition > [lindex $rows $index 0]} {
-        incr index
-    }
-    lassign [lindex $rows [expr {$index - 1}]] low_transition low_latency
-    lassign [lindex $rows $index] high_transition high_latency
-    set fraction [expr {($transition - $low_transition) / ($high_transition - $low_transition)}]
-    return [expr {$low_latency + $fraction * ($high_latency - $low_latency)}]
-}
+source [file join [file dirname [info script]] lane_latency.tcl]
 
 set tolerance 0.04
 set ::lane_clock_gap [dict create]
 
-# Each lane is placed early by the drift that its gap showed from the tree
-# step, on placement estimates, to the first extraction of the routed top,
-# so that it lands on the top's registers once routed. The ECO judges on the
-# extracted wires and aims at no gap.
-set ::lane_target [dict create]
-foreach cell [get_cells -filter "ref_name == vtx_lane"] {
-    dict set ::lane_target [get_full_name $cell] 0.0
-}
-if {![info exists ::lane_clock_extracted] || !$::lane_clock_extracted} {
-    if {[info exists ::env(LANE_CLOCK_DRIFT)]} {
-        foreach {lane drift} $::env(LANE_CLOCK_DRIFT) {
-            if {![dict exists $::lane_target $lane] || ![string is double -strict $drift]} {
-                error "lane_clock: LANE_CLOCK_DRIFT names $lane $drift"
-            }
-            dict set ::lane_target $lane $drift
-        }
-    }
-}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -292,4 +240,17 @@ foreach cell [get_cells -filter "ref_name == vtx_lane"] {
     dict set ::lane_clock_gap $lane $gap
     puts [format "lane_clock: %s gets %s, gap %.3f ns, %.3f ns from its target" $lane \
         [expr {[llength $added] ? $added : "no delay cell"}] $gap [lane_error $lane $registers]]
+}
+
+# The pin drivers and delay cells change the load on the tree buffers that
+# the lanes share with the top's branches, which moved some branches by
+# 0.1 ns in a trial on T13's tree step, so at the tree step the branches are
+# balanced once more, to the registers that the lanes are now aligned to.
+if {![info exists ::lane_clock_extracted] || !$::lane_clock_extracted} {
+    set facing {}
+    foreach cell [get_cells -filter "ref_name == vtx_lane"] {
+        lappend facing {*}[top_side [get_full_name $cell]]
+    }
+    set ::gate_balance_target [mean_arrival [lsort -unique $facing]]
+    source [file join [file dirname [info script]] gate_balance.tcl]
 }

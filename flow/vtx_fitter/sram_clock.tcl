@@ -28,6 +28,10 @@ if {![info exists ::sram_clock_nets]} {
     return
 }
 
+# the branches are balanced first, so that each SRAM joins them at the
+# arrivals they keep
+source [file join [file dirname [info script]] gate_balance.tcl]
+
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -149,7 +149,7 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(TOP_STAGE) cts place $(TOP_RESULTS)/4_cts.odb \
-		$(addprefix $(TOP_FLOW)/,cts.mk lane_clock.tcl sram_clock.tcl) $(addprefix $(CURDIR)/flow/common/,post_cts.tcl clock_fanout.tcl set_rc.tcl) \
+		$(addprefix $(TOP_FLOW)/,cts.mk lane_clock.tcl lane_latency.tcl gate_balance.tcl sram_clock.tcl) $(addprefix $(CURDIR)/flow/common/,post_cts.tcl clock_fanout.tcl set_rc.tcl) \
 		$(LANE_VIEW_DIR)/vtx_lane_latency.txt \
 		-- $(TOP_ORFS) do-cts
 
@@ -172,7 +172,7 @@ TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 .PHONY: top-eco top-eco-steps
 top-eco: top-final
 	$(TOP_STAGE) eco final $(TOP_ECO_RESULTS)/6_final.gds \
-		$(addprefix $(CURDIR)/flow/common/,eco_extract.tcl capacitance_ratio.tcl eco_sizing.tcl) $(addprefix $(TOP_FLOW)/,eco.tcl lane_clock.tcl) \
+		$(addprefix $(CURDIR)/flow/common/,eco_extract.tcl capacitance_ratio.tcl eco_sizing.tcl) $(addprefix $(TOP_FLOW)/,eco.tcl lane_clock.tcl lane_latency.tcl) \
 		ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_JUDGE_ROUND=$(TOP_ECO_JUDGE_ROUND) ECO_ELECTRICAL=$(ECO_ELECTRICAL) \
 		-- $(MAKE) --no-print-directory top-eco-steps
 
