@@ -776,6 +776,20 @@ tree builder must delay the top's own subtree by about 1.58 ns. This is about
 fan-out, and the boundary step then trims each lane to within 0.04 ns. The
 top's insertion delay at its port registers is therefore 2.62 ns.
 
+The tree builder puts the top's 24 clock gates on one tree with the lane
+pins and the top's ungated registers on another, and balances them with
+delay chains, which left the gates' branches between 0.6 and 0.8 ns apart
+(runs T12 and T13). The tree step therefore treats each gate's registers,
+and the ungated registers, as a branch and brings every branch to one
+arrival. A late branch loses single-load delay buffers that serve it alone
+or serve only branches that are as late, from the top of its chain, and an
+early branch gains ``sg13g2_buf_16`` stages ahead of its gate. The arrival
+aimed at is the earliest at which every lane's port registers can still be
+met. The SRAMs then join the tree, and the lanes are aligned to the
+registers that face them. Because the lanes' pin drivers change the load on
+tree buffers that the branches share, the branches are balanced once more
+to the registers that the lanes are aligned to.
+
 Results
 ^^^^^^^
 
