@@ -9,6 +9,7 @@
 
 # drivers of the nets over a slew or capacitance limit
 proc electrical_drivers {} {
+    set ::electrical_pins [dict create]
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
@@ -32,6 +33,7 @@ proc electrical_drivers {} {
         }
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             lappend drivers [get_full_name [get_cells -of_objects $driver]]
+            dict lappend ::electrical_pins [get_full_name [get_cells -of_objects $driver]] [get_full_name $driver]
         }
     }
     foreach entry [unbound_slews] {
@@ -41,10 +43,13 @@ proc electrical_drivers {} {
         }
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
             lappend drivers [get_full_name [get_cells -of_objects $driver]]
+            dict lappend ::electrical_pins [get_full_name [get_cells -of_objects $driver]] [get_full_name $driver]
         }
     }
     foreach entry [capacitance_ratios $::capacitance_limits 0.80] {
-        lappend drivers [get_full_name [get_cells -of_objects [get_pins [lindex $entry 0]]]]
+        set driver [get_pins [lindex $entry 0]]
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        dict lappend ::electrical_pins [get_full_name [get_cells -of_objects $driver]] [get_full_name $driver]
     }
     return [lsort -unique $drivers]
 }
@@ -100,6 +105,10 @@ proc buffer_net {name stem} {
     set wire [$net wire_capacitance [sta::cmd_scene] max]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
+    # beside the pin of a hardened block, not at the block's origin
+    if {[[$inst getMaster] isBlock]} {
+        lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] placed x y
+    }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -138,7 +147,12 @@ proc repair_electrical_by_sizing {} {
         if {[next_size [get_property [get_cells $driver] ref_name]] ne ""} {
             continue
         }
-        foreach pin [get_pins -of_objects [get_cells $driver] -filter "direction == output"] {
+        # a hardened block's outputs are buffered one by one, where they fail
+        set pins [get_pins -of_objects [get_cells $driver] -filter "direction == output"]
+        if {[[[sta::sta_to_db_inst [get_cells $driver]] getMaster] isBlock]} {
+            set pins [get_pins [lsort -unique [dict get $::electrical_pins $driver]]]
+        }
+        foreach pin $pins {
             incr buffered [buffer_net [get_full_name $pin] "eco_electrical_$::env(ECO_ROUND)_$buffered"]
         }
     }
