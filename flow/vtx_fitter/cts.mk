@@ -34,3 +34,8 @@ export LANE_LATENCY_FILE = $(LANE_VIEWS)/vtx_lane_latency.txt
 # top's registers once routed (run T12: the gaps grew by 0.054, 0.036, 0.146
 # and 0.043 ns).
 export LANE_CLOCK_DRIFT = u_lane0 -0.054 u_lane1 -0.036 u_lane2 -0.146 u_lane3 -0.043
+
+# Flat timing of run T14 put every lane 0.030 ns earlier against the top's
+# registers than the ECO's own measure from the lane views did (0.030 to
+# 0.031 ns for each of the four), so the ECO aims each lane that much later.
+export LANE_CLOCK_FLAT_OFFSET = u_lane0 -0.030 u_lane1 -0.030 u_lane2 -0.030 u_lane3 -0.031

@@ -43,8 +43,9 @@ set ::lane_clock_check_only 1
 source $::env(LANE_CLOCK_TCL)
 set lane_gap 0.0
 dict for {lane gap} $::lane_clock_gap {
-    if {abs($gap) > abs($lane_gap)} {
-        set lane_gap $gap
+    set error [expr {$gap - [dict get $::lane_target $lane]}]
+    if {abs($error) > abs($lane_gap)} {
+        set lane_gap $error
     }
 }
 
@@ -149,6 +150,26 @@ global_route -start_incremental
 set ::lane_clock_check_only 0
 source $::env(LANE_CLOCK_TCL)
 set ::drive_nets {}
+
+# lane outputs on long top wires
+# The lane view gives each output the drive of the lane's timing model, and
+# flat timing of run T14 found 1.26 and 1.29 ns on two outputs of u_lane1
+# into the dispatcher that the top's own timing held within 1.25 ns. Every
+# lane output with over 0.05 pF of top wire hands its net to a buffer beside
+# the pin.
+set lane_outputs 0
+foreach lane [get_cells -filter "ref_name == vtx_lane"] {
+    foreach pin [get_pins -of_objects $lane -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || [llength [get_ports -quiet -of_objects $net]]} {
+            continue
+        }
+        if {[$net wire_capacitance [sta::cmd_scene] max] > 0.05e-12} {
+            incr lane_outputs [buffer_net [get_full_name $pin] "eco_lane_output_${round}_$lane_outputs"]
+        }
+    }
+}
+puts "eco: $lane_outputs lane outputs get a buffer beside their pin"
 if {($slew > 0 || $capacitance > 0) && $::env(ECO_ELECTRICAL)} {
     repair_electrical_by_sizing
 }

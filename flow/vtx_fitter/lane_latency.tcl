@@ -36,19 +36,22 @@ proc port_latency {transition} {
 
 # Each lane is placed early by the drift that its gap showed from the tree
 # step, on placement estimates, to the first extraction of the routed top,
-# so that it lands on the top's registers once routed. The ECO judges on the
-# extracted wires and aims at no gap.
+# so that it lands on the top's registers once routed.
 set ::lane_target [dict create]
 foreach cell [get_cells -filter "ref_name == vtx_lane"] {
     dict set ::lane_target [get_full_name $cell] 0.0
 }
-if {![info exists ::lane_clock_extracted] || !$::lane_clock_extracted} {
-    if {[info exists ::env(LANE_CLOCK_DRIFT)]} {
-        foreach {lane drift} $::env(LANE_CLOCK_DRIFT) {
-            if {![dict exists $::lane_target $lane] || ![string is double -strict $drift]} {
-                error "lane_latency: LANE_CLOCK_DRIFT names $lane $drift"
-            }
-            dict set ::lane_target $lane $drift
+# On the extracted wires the ECO aims each lane at the offset that flat
+# timing showed against its own measure of the gap.
+set target_setting LANE_CLOCK_DRIFT
+if {[info exists ::lane_clock_extracted] && $::lane_clock_extracted} {
+    set target_setting LANE_CLOCK_FLAT_OFFSET
+}
+if {[info exists ::env($target_setting)]} {
+    foreach {lane offset} $::env($target_setting) {
+        if {![dict exists $::lane_target $lane] || ![string is double -strict $offset]} {
+            error "lane_latency: $target_setting names $lane $offset"
         }
+        dict set ::lane_target $lane $offset
     }
 }
