@@ -274,6 +274,26 @@ Runs
      - 0
      - not run
      - 4,243.20 x 3,394.44 um
+   * - :doc:`T13 <top_t13>`
+     - ``vtx_fitter``
+     - ``61f41d4``, lanes of L9, flow of ``1035403``
+     - ECO round 1, stopped in its incremental global route
+     - +0.474 (extracted, ECO round 1); +0.100 (global route)
+     - 0 (extracted)
+     - -0.149 at fast (extracted)
+     - 0
+     - not run
+     - 4,243.20 x 3,394.44 um
+   * - :doc:`T14 <top_t14>`
+     - ``vtx_fitter``
+     - ``61f41d4``, lanes of L9, flow of ``bc41326`` and ECO of ``105b315``
+     - GDS after the ECO (clean at round 3), sign-off (26 passed; ``drc`` killed for memory, ``lvs`` and ``levels`` without the lane's passing run); flat timing failed on slew and ``u_lane2``
+     - +0.752 (sign-off)
+     - 0
+     - +0.085 at fast (sign-off)
+     - 0
+     - not judged (DRC run killed)
+     - 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's
