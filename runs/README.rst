@@ -294,6 +294,16 @@ Runs
      - 0
      - not judged (DRC run killed)
      - 4,243.20 x 3,394.44 um
+   * - :doc:`T15 <top_t15>`
+     - ``vtx_fitter``
+     - ``61f41d4``, lanes of L9, T14's routed top, ECO of ``fa82ebb``
+     - GDS after the ECO (round 4 kept), SIGNOFF PASS with ``--record``; flat timing failed on 3 pins at 1.25 to 1.26 ns
+     - +0.753 (sign-off)
+     - 0
+     - +0.083 at fast (sign-off)
+     - 0
+     - 0 (sign-off DRC, main rules), LVS clean
+     - 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's

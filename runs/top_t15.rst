@@ -1,0 +1,84 @@
+Top run T15: the ECO again on T14's routed top
+==============================================
+
+T15 is T14's routed database (flow of ``bc41326``) with the ECO of
+``fa82ebb``, which takes up T14's two findings in flat timing: every lane
+output with over 0.05 pF of top wire hands its net to a buffer beside the
+pin, and the lanes are aimed 0.030 ns later (0.031 ns for ``u_lane3``) than
+the ECO's own gap from the lane views, the offset that flat timing showed
+(``LANE_CLOCK_FLAT_OFFSET``). The lanes are those of L9.
+
+ECO
+---
+
+.. code-block:: text
+
+   round 1: setup 0.741 ns, hold -0.109 ns, slew 144, capacitance over 80% 6 (worst 0.905), lane clock gap 0.120 ns, partly extracted nets 0
+   round 2: setup 0.753 ns, hold 0.079 ns, slew 7, capacitance over 80% 0 (worst 0.676), lane clock gap -0.050 ns, partly extracted nets 0
+   round 3: setup 0.753 ns, hold 0.078 ns, slew 0, capacitance over 80% 0 (worst 0.657), lane clock gap -0.050 ns, partly extracted nets 0
+   round 4: setup 0.753 ns, hold 0.082 ns, slew 0, capacitance over 80% 0 (worst 0.657), lane clock gap -0.050 ns, partly extracted nets 0
+   round 5: setup 0.753 ns, hold 0.082 ns, slew 0, capacitance over 80% 0 (worst 0.657), lane clock gap -0.050 ns, partly extracted nets 0
+   eco: the database judged in round 4 is kept
+
+Round 1 buffered 134 lane outputs and round 2 twelve more, and the rounds
+added 98, 2 and 1 hold buffers. From round 2 on, ``u_lane2`` stayed 0.050 ns
+from its aim, 0.01 ns outside the ECO's bar of 0.04 ns: each round took a
+delay cell out ahead of its pin driver (0.073 ns early on the round's
+figures) and put an ``sg13g2_buf_1`` back (0.028 ns late), and the next
+extraction read it 0.050 ns late again, since the new cells' wires are only
+known once routed. The ECO kept round 4, the best judged; the ECO took
+54 minutes for its five rounds.
+
+Sign-off
+--------
+
+``signoff run signoff/vtx_fitter.toml --record`` on T15 and the lane's
+run of the same lane database:
+
+.. code-block:: text
+
+   SIGNOFF PASS vtx_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS vtx_fitter: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The top passed every check in 35 minutes, its ``levels`` on the lane's run,
+with setup +0.753 ns at slow and hold +0.083 ns at fast, both modes, and
+``clk_core`` at its port registers at 2.992, 1.920 and 1.329 ns at the slow,
+typical and fast corners. ``record`` wrote the top's new figures to
+``runs/signoff.csv``. The worst slew at slow is 1.248 ns, at the input of
+the buffer that the ECO put beside ``u_lane1``'s output ``stat_load[7]``.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the two sign-off runs' netlists and extractions met
+both margins and the boundary budget at every corner and mode, and failed on
+three pins over the data slew limit at slow in both modes, on the nets of
+``stat_load[7]`` of ``u_lane1`` and ``u_lane3``:
+
+.. code-block:: text
+
+   func   slow   setup       0.385        0.000
+   func   slow   hold        0.236        0.000
+   func   fast   hold        0.074        0.000
+
+   lane     lane_regs   lane_ns lane_spread  top_regs    top_ns   skew_ns
+   u_lane0        415     3.180     0.533       417     3.165     0.015
+   u_lane1        415     3.171     0.528       417     3.168     0.003
+   u_lane2        415     3.320     0.533       417     3.271     0.049
+   u_lane3        415     3.136     0.533       417     3.137    -0.001
+
+   Pin                                    Limit    Slew   Slack
+   eco_electrical_1_421227/A               1.25    1.26   -0.01 (VIOLATED)
+   u_lane1/output914/X                     1.25    1.26   -0.01 (VIOLATED)
+   eco_electrical_1_821231/A               1.25    1.25   -0.00 (VIOLATED)
+
+At fast the four lanes lie within 0.016 ns of the top (-0.015, 0.006,
+-0.002 and -0.016 ns). The remaining slew starts inside the lane: the output
+buffer of ``stat_load[7]`` (``output914``) drives 0.199 pF (66% of its limit)
+of the lane's own wire to the pin, which the lane's run judges with the SDC's 10 fF at the pin
+and passes, and the top's buffer beside the pin adds the last few fF. The
+cause lies in the lane's placement of its output buffers and is not fixed by
+the top's ECO; it stands in ``signoff/pending`` under ``flat-timing``.
+
+.. image:: images/top_t15.png
+   :width: 600
