@@ -11,22 +11,24 @@ is triplicated.
 
 ![Routed top with its four lanes, release 1.2](runs/images/release_b014aca_top.png)
 
-**Status: release 1.2 (`b014aca`) is signed off; release 1.3 is in
-progress and the checkout's flow is not signed off.** Release 1.2 was
-rebuilt from a fresh clone with an empty build folder by one `make signoff
-SIGNOFF_FLAGS=--release`, which gave SIGNOFF PASS `vtx_lane` and SIGNOFF
-PASS `vtx_fitter` against the release bars, with every project script and
-defect case passing and the hand-off built, in 240 minutes
-(`runs/release_b014aca.rst`). A plain `make signoff` of `d4f378a` on this
-machine gave the same figures and passed every part
-(`runs/rebuild_d4f378a.rst`). The RTL is that frozen
-at `61f41d4` (three multipliers). Figures in the first table come from the
-release run of `b014aca`; the release 1.3 table below names its runs.
+**Status: release 1.2 (`b014aca`) is signed off; release 1.3 is not made
+yet.** Release 1.2 was rebuilt from a fresh clone with an empty build folder
+by one `make signoff SIGNOFF_FLAGS=--release`, which gave SIGNOFF PASS
+`vtx_lane` and SIGNOFF PASS `vtx_fitter` against the release bars, with
+every project script and defect case passing and the hand-off built, in 240
+minutes (`runs/release_b014aca.rst`). A plain `make signoff` of `d4f378a` on
+this machine gave the same figures and passed every part
+(`runs/rebuild_d4f378a.rst`). The RTL is that frozen at `61f41d4` (three
+multipliers). Figures in the first table come from the release run of
+`b014aca`; the release 1.3 table below names its runs.
 
 Release 1.3 rebuilds both clock trees and adds margins with the same RTL,
-testbench, pins and outline (see Release 1.3 below). Its flow has been
-through the lane to sign-off (run L8) and the top to global routing (run
-T11); no full `make signoff` of it has been run yet.
+testbench, pins and outline (see Release 1.3 below). With the flow of
+`fa82ebb`, lane run L9 and top run T15 gave SIGNOFF PASS at both levels
+(`runs/top_t15.rst`), and flat timing across them met the margins and the
+boundary budget but found three pins 0.01 ns over the data slew limit, which
+stand in `signoff/pending`. These runs were built stage by stage in one
+build folder; no fresh clone of this flow has been through `make signoff`.
 
 ## Targets and results
 
@@ -155,13 +157,22 @@ and changes the flow:
   100 um with `sg13g2_buf_8` leaves and clock gates eight to a buffer within
   300 um (trials in `runs/lane_l8.rst`). The specification derives 1.62 ns
   at the lane's port registers and 2.62 ns at the top's.
-- The top's SRAMs leave the macro tree for the tree step and join an
-  ungated leaf of the register tree beside them through a buffer.
+- At the top's tree step each clock gate's registers and the ungated
+  registers are brought to one arrival by taking out or adding single-load
+  delay buffers, before the SRAMs join and again after the lanes are
+  aligned (`runs/top_t14.rst`).
+- The top's SRAMs leave the macro tree for the tree step and join the
+  register tree, each at the clock net within 500 um whose arrival comes
+  nearest 0.2 ns before its capture registers, through a buffer beside the
+  pin.
 - Each lane pin is driven by an `sg13g2_buf_16`, with small delay cells
-  ahead of it that the tree step and the ECO add, remove or resize, and each
-  lane can be aimed early by a measured drift (`LANE_CLOCK_DRIFT`).
+  ahead of it that the tree step and the ECO add, remove or resize. The tree
+  step aims each lane early by its drift to the first extraction
+  (`LANE_CLOCK_DRIFT`, from T12), and the ECO aims it at the offset that
+  flat timing showed against the ECO's own measure (`LANE_CLOCK_FLAT_OFFSET`,
+  0.030 ns, from T14).
 - Each corner's lane view and port-latency rows come from that corner's
-  extraction.
+  extraction, each in a session of its own.
 - Every SDC limits data slew to 1.25 ns on the data paths of every clock
   (`set_max_transition -data_path`); the ECO and `make flat-timing` hold
   pins outside every clock domain to the same limit.
@@ -169,24 +180,43 @@ and changes the flow:
   the nominal rules); repair keeps margins of 0.10 ns for setup and 0.08 ns
   for hold after the tree, and slew and capacitance margins set from the
   measured ratio of extracted to estimated load.
-- The top's placement is timing-driven and routability-driven again, and
-  the top is repaired after global routing again.
+- The top's placement is timing-driven and routability-driven again, the top
+  is repaired after global routing again, and before repair each tie cell is
+  made again beside its load and each gate or flip-flop on a net over 300 um
+  gets a buffer beside it (`runs/top_t12.rst`, `runs/top_t13.rst`).
 - The ECO's clean bars are the margins below; it sizes drivers up for slew
-  and capacitance instead of buffering new nets, and keeps the database of
-  its best judged round. `make flat-timing` fails below the same margins.
+  and capacitance, buffers a hardened block's failing outputs and every
+  lane output on over 0.05 pF of top wire beside the pin, and keeps the
+  database of its best judged round. `make flat-timing` fails below the same
+  margins.
 
-| goal | release 1.2 (rebuilt) | latest | run |
+Figures of the flow at `fa82ebb`: lane run L9 (its sign-off run again on the
+same database in the build of T15) and top run T15, whose routed database is
+T14's (tree step of `bc41326`). Both gave SIGNOFF PASS; they are not yet a
+release, since no fresh clone of this flow has been through `make signoff
+SIGNOFF_FLAGS=--release`. Power figures are estimates on the SRAM's
+typical-only model.
+
+| goal | release 1.2 (rebuilt) | release 1.3 flow | run |
 |---|---|---|---|
-| lane: clock pin to stream port registers, slow, ideal edge | 3.07 ns (sign-off with the SDC's driver: 3.23) | 1.41 ns (sign-off with the driver: 1.89) | L8 |
-| top: `clk_core` at its port registers, slow | 5.04 ns | 2.91 ns at the tree step (placement estimate, ideal edge) | T12 |
-| boundary skew per lane, flat timing, within 0.05 ns | up to 0.108 ns | not measured: no routed top yet | |
-| worst data slew, at most 1.25 ns | 2.453 ns (library 2.507) | lane within the limit (L8: 1.279 ns at two reset pins in shift mode) | L9, sign-off |
-| worst load against its driver's limit, at most 80% | 596 of 600 fF | lane 75.8% | L8, ECO's extraction |
-| setup at slow, at least +0.10 ns | lane +0.105, top +0.021 ns | lane +0.224 ns | L9, sign-off |
-| hold at fast, at least +0.05 ns | lane +0.043, top +0.051, flat +0.035 ns | lane +0.074 ns | L9, sign-off |
-| power at typical, sustained workload (estimates) | lane 60.76 mW (clock 26.89), block 292.25 mW | lane 48.69 mW (clock 14.99) | L9, sign-off |
-| routed lane utilization, 47% to 53% | 52.67% | 50.14% | L8 |
-| tree cells and area | lane 3,408, 138,081 um^2; top 1,698, 70,390 um^2 | lane 2,324, 83,386 um^2; top 1,154, 45,883 um^2 | L8, T11 |
+| lane: clock pin to stream port registers, slow, at most 1.8 ns | 3.07 ns ideal edge, 3.227 ns in sign-off | 1.41 ns ideal edge; 1.894 / 1.209 / 0.818 ns (slow / typ / fast) in sign-off | L8, L9 sign-off |
+| top: `clk_core` at its port registers, slow, at most 3.0 ns | 5.035 / 3.220 / 2.244 ns | 2.992 / 1.920 / 1.329 ns | T15 sign-off |
+| port-register skew, slow | lane 0.174, top 0.149 ns | lane 0.284, top 0.173 ns (at most 0.5) | L9, T15 sign-off |
+| clock-pin slew at typical, at most 150 ps | lane 79.2, top 53.0 ps | lane 57.8, top 49.4 ps | L9, T15 sign-off |
+| boundary skew per lane, flat timing, within 0.05 ns | up to 0.108 ns | -0.001 to +0.049 ns at slow, -0.016 to +0.006 ns at fast, both modes | T15, `make flat-timing` |
+| worst data slew, at most 1.25 ns | 2.453 ns (library 2.507) | sign-off: within the limit at both levels (top 1.248 ns); flat: 1.26 ns at three pins (`signoff/pending`) | T15 |
+| worst load against its driver's limit, at most 80% | 596 of 600 fF | lane 65.4%, top 65.7% (ECO's last extraction), flat 66.3% | L9, T15 |
+| setup at slow, at least +0.10 ns | lane +0.105, top +0.021, flat +0.021 ns | lane +0.224, top +0.753, flat +0.385 ns | L9, T15 |
+| hold at fast, at least +0.05 ns | lane +0.043, top +0.051, flat +0.035 ns | lane +0.074, top +0.083, flat +0.074 ns | L9, T15 |
+| routed top before its ECO, within 0.15 ns of sign-off | setup -2.248 against +0.021 ns (T10) | setup +0.741 against +0.753 ns; hold -0.109 against +0.083 ns (missed by 0.04 ns) | T14, T15 |
+| hold cells in the final database | lane 1,103, top 945 | lane 659, top 261 | L9, T15 |
+| tree cells and area | lane 3,408, 138,081 um^2; top 1,698, 70,390 um^2 | lane 2,324, 83,386 um^2; top 1,121, 44,867 um^2 (tree step) | L8, T14 |
+| routed lane utilization, 47% to 53% | 52.67% | 50.21% | L9, `make check-top-layout` |
+| power at typical, sustained workload | lane 60.76 mW (clock 26.89, sequential 17.11, combinational 14.67, SRAMs 2.09); block 292.25 mW, top's own 49.22 mW (clock 22.88, sequential 15.57, combinational 5.80, SRAMs 4.98) | lane 48.69 mW (14.99, 17.05, 14.55, 2.09); block 236.67 mW, top's own 41.93 mW (13.87, 15.42, 7.67, 4.98) | L9, T15 sign-off |
+
+The block's power falls by 55.6 mW, and the clock networks account for
+56.6 mW of that (11.90 mW in each lane and 9.01 mW in the top), while the
+top's combinational power rises by 1.87 mW with the ECO's buffers.
 
 ## RTL freeze
 
@@ -226,41 +256,38 @@ read what its sign-off read.
 
 Open:
 
-- Release 1.3 is not made. Its flow has not been through a full `make
-  signoff`, so none of the goals of the Release 1.3 table is closed.
-- Top run T11 stopped in the incremental global route after the repair at
-  global routing, which stalled on the output stage's gated clock nets in
-  the north band, and that repair's estimate read -0.798 ns of setup and
-  -4.028 ns of hold (at a scan input of the output stage, +0.109 ns on the
-  placement estimate). Top run T12, with the top's clock nets also on
-  TopMetal1 and the estimates at sign-off's corner RC, finished both
-  incremental routes without overflow and ended its global-route repair at
-  setup -0.133 ns and hold +0.060 ns (`runs/top_t12.rst`). Its ECO's first
-  round read setup -0.221 ns and hold -0.165 ns, with 506 slew misses and 61
-  nets over 80% of their limit, most of them tie nets of the reorder
-  buffer's bank 1 whose tie cells stand in the south band and extract at up
-  to 1.52 pF; the ECO and sign-off of T12 have not finished. The cause of T11's hold
-  figure is not read. The top's routed figures, the boundary skew in flat
-  timing and the drift that `LANE_CLOCK_DRIFT` takes are not measured.
-- Lane run L8's sign-off failed `electrical` on two reset synchronizer pins
-  at 1.279 ns in shift mode (the ECO now holds pins outside every clock
-  domain to the limit) and `sdc` on a `max_slew_ns` entry that the
-  configuration no longer carries, and its `record` moved; its other checks
-  passed. Run L9, with the estimates at sign-off's corner RC, ended its ECO
-  at setup +0.224 ns and hold +0.080 ns with no slew or load over its limit,
-  and its sign-off with `--record` passed every check of the lane, failing
-  only on L8's two pending rows, now removed (`runs/lane_l9.rst`).
-- Design review rows C1 to C5: their fixes are in the flow, and the runs
-  that cover them (flat timing of a routed release 1.3 top, sign-off of
-  both levels) have not been made.
+- Release 1.3 is not made: the flow of `fa82ebb` has not been through a
+  fresh clone's `make signoff SIGNOFF_FLAGS=--release` with the hand-off.
+  Its lane (L9) and top (T15) gave SIGNOFF PASS on databases built stage by
+  stage in one build folder, T15 on T14's routed top with a later ECO
+  (`runs/top_t14.rst`, `runs/top_t15.rst`). The pin-order files and LEF pin
+  shapes of the top's hand-off are not yet compared with release 1.2's (the
+  lane's abstract pins are, in `runs/lane_l9.rst`).
+- `make flat-timing` of L9 and T15 fails on three pins at slow in both
+  modes, 1.25 to 1.26 ns against the 1.25 ns data slew limit, on the nets of
+  `stat_load[7]` of `u_lane1` and `u_lane3`. The lane's output buffer of that
+  port drives 0.199 pF of the lane's own wire, which the lane's run judges
+  with the SDC's 10 fF at the pin; the fix belongs in the lane's placement
+  of its output buffers (`signoff/pending`).
+- The routed top before its ECO was within 0.01 ns of sign-off's setup but
+  0.19 ns from its hold (T14), over the 0.15 ns aimed at: the SRAMs' data
+  inputs missed hold at the fast corner by up to 0.109 ns on the first
+  extraction after the repair at global routing had met its margin on the
+  router's estimate. The lane shows the same (L9: setup +0.229 ns and hold
+  -0.114 ns before its ECO, +0.224 and +0.074 ns at sign-off).
+- In T15's ECO `u_lane2` stayed 0.050 ns from its aim, outside the ECO's
+  own bar of 0.04 ns, because each round's new delay cell is judged before
+  its wire is routed; flat timing put it 0.049 ns from the top's registers.
 - The improvement pass after legalization stays off at the top, for the
-  tool fault written beside `ENABLE_DPO`.
+  tool fault written beside `ENABLE_DPO`; it was tried again on T12's
+  placement with the same fault.
 - Release 1.2 itself keeps its own open items: the top's setup margin of
   0.021 ns and lane port registers up to 0.056 ns after the top's facing
   registers in its ECO (0.108 ns in flat timing). The worst path, from the
   candidate queue's bank select into the dispatcher's look-ahead word 2,
   came from two clock chains of over 40 stages each on separate trees
-  (`runs/top_t11.rst`).
+  (`runs/top_t11.rst`); in the release 1.3 flow the branches are balanced
+  and the SRAMs are off the macro tree.
 
 The flow's final report reads one nominal extraction for every corner, so
 it is optimistic against sign-off (the top of T8: -1.44 ns against -2.251 ns
