@@ -256,7 +256,8 @@ that covers the row. Bench runs are runs of the top-level testbench
        early by a measured drift, and leaves a delay buffer before every
        lane pin that the ECO resizes either way.
      - ``make flat-timing`` (fails over 0.05 ns of boundary skew; defect
-       case ``flat_skew``); boundary table of the release 1.3 run record
+       case ``flat_skew``); boundary table of run T15 (-0.001 to +0.049 ns
+       at slow, -0.016 to +0.006 ns at fast)
    * - C2
      - Flat hold at the fast corner was +0.035 ns in release 1.2, below the
        new +0.05 ns, while the top's own run read +0.051 ns through the
@@ -267,7 +268,7 @@ that covers the row. Bench runs are runs of the top-level testbench
        clean bars are setup +0.10 ns and hold +0.05 ns, and ``make
        flat-timing`` fails below them.
      - ``make flat-timing`` at fast in both modes (defect cases
-       ``flat_hold`` and ``flat_margin``)
+       ``flat_hold`` and ``flat_margin``); run T15, flat hold +0.074 ns
    * - C3
      - A design-wide ``set_max_transition`` also limits the clock paths,
        which calls for the project's own clock-tree slew measurement, and
@@ -288,7 +289,7 @@ that covers the row. Bench runs are runs of the top-level testbench
      - The shorter tree frees area for the repair (83,261 um2 of tree cells
        against 138,081 um2 on the same placement). Routed utilization is in
        the before-and-after table of the run record.
-     - ``make check-top-layout``
+     - ``make check-top-layout``; run L9, 50.21% routed
    * - C5
      - The insertion goals were not derived, and they depend on each other:
        the top's figure is the lane's plus the path from the south pin to
@@ -297,5 +298,6 @@ that covers the row. Bench runs are runs of the top-level testbench
      - One derivation in the specification gives both at the transition
        that the top delivers to a lane pin: 1.62 ns for the lane's port
        registers and 2.62 ns for the top's, with a buffer every 600 um.
-     - specification, clock trees; sign-off ``clocks`` figures of both
-       levels and ``scripts/clock_tree_report.tcl`` in the run record
+     - specification, clock trees; sign-off ``clocks`` figures of runs L9
+       (1.89 ns) and T15 (2.99 ns) and ``scripts/clock_tree_report.tcl`` in
+       the records of L8 and T14

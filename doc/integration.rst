@@ -122,6 +122,16 @@ the mean (Specification, Clocking at the lane boundary). Flat timing of the
 release run finds the lanes' port registers 0.029 to 0.108 ns after the top's
 at the slow corner, within the 0.15 ns budget at every corner.
 
+The flow of release 1.3 (``fa82ebb``, not yet released) changes these
+figures. In its signed-off runs (lane run L9, top run T15), ``clk_core``
+reaches the top's 276 port registers at 2.992 / 1.920 / 1.329 ns (slow /
+typ / fast) with a skew of 0.173 / 0.121 / 0.101 ns, ``clk_ro`` and
+``clk_sc`` at 0.531 and 0.524 ns at slow, and the lanes' trees take 1.894 /
+1.209 / 0.818 ns to their stream port registers. Flat timing puts the lanes'
+port registers within 0.049 ns of the top's at slow and within 0.016 ns at
+fast. The chip's tree should then deliver the neighbours' clocks about 2 ns
+earlier than for release 1.2.
+
 Port budgets
 ------------
 
