@@ -823,7 +823,8 @@ registers at 1.41 ns from an ideal edge (run L8) and at 1.89 ns in sign-off,
 whose SDC drives the lane's clock pin through a ``sg13g2_buf_4`` (run L9),
 and the top's port registers at 2.99 ns in sign-off (run T15). The top's
 figure follows the lanes': its registers are held to the lanes' port
-registers, which the top reaches 0.27 ns later than calculated.
+registers, which lie 0.27 ns later than calculated, and its path to the lane
+pins adds the rest of its 0.37 ns over the calculation.
 
 Release 1.2 measured 3.02 ns for the lane (ideal edge at its pin) and 5.04 ns
 for the top at its port registers, with 100 um between buffers. The same
