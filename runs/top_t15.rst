@@ -80,5 +80,77 @@ and passes, and the top's buffer beside the pin adds the last few fF. The
 cause lies in the lane's placement of its output buffers and is not fixed by
 the top's ECO; it stands in ``signoff/pending`` under ``flat-timing``.
 
+Against release 1.2
+-------------------
+
+Release 1.2 figures are those of its rebuild (``runs/rebuild_d4f378a.rst``);
+the release 1.3 flow's are L9's and T15's sign-off runs and flat timing of
+the two. Power is the sustained workload at typical, an estimate on the
+SRAM's typical-only model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - L9 and T15
+   * - ``clk_core`` at the lane's port registers, slow / typ / fast
+     - 3.227 / 2.060 / 1.422 ns
+     - 1.894 / 1.209 / 0.818 ns
+   * - ``clk_core`` at the top's port registers, slow / typ / fast
+     - 5.035 / 3.220 / 2.244 ns
+     - 2.992 / 1.920 / 1.329 ns
+   * - port-register skew at slow, lane and top
+     - 0.174, 0.149 ns
+     - 0.284, 0.173 ns
+   * - ``clk_ro``, ``clk_sc`` at the top's registers, slow
+     - 0.578, 0.469 ns
+     - 0.531, 0.524 ns
+   * - clock-pin slew at typical, lane and top
+     - 79.2, 53.0 ps
+     - 57.8, 49.4 ps
+   * - boundary skew per lane in flat timing, slow
+     - +0.055, +0.108, +0.062, +0.029 ns
+     - +0.015, +0.003, +0.049, -0.001 ns
+   * - boundary skew per lane in flat timing, fast
+     - +0.021, -0.019, -0.029, +0.060 ns
+     - -0.015, +0.006, -0.002, -0.016 ns
+   * - hold cells in the final databases, lane and top
+     - 1,103 and 945
+     - 659 and 261
+   * - worst data slew, sign-off (flat)
+     - 2.453 ns
+     - 1.248 ns (1.26 ns)
+   * - worst load against its driver's limit, lane and top
+     - 596 of 600 fF at the top
+     - 65.4%, 65.7%
+   * - setup at slow, lane, top and flat
+     - +0.105, +0.021, +0.021 ns
+     - +0.224, +0.753, +0.385 ns
+   * - hold at fast, lane, top and flat
+     - +0.043, +0.051, +0.035 ns
+     - +0.074, +0.083, +0.074 ns
+   * - placed cells and cell area, lane
+     - 54,870, 1,002,220 um^2
+     - 53,479, 941,273 um^2
+   * - placed cells and cell area, top
+     - 31,675, 598,781 um^2
+     - 32,792, 599,160 um^2
+   * - routed lane utilization
+     - 52.67%
+     - 50.21%
+   * - power, lane (clock, sequential, combinational, SRAMs)
+     - 60.76 mW (26.89, 17.11, 14.67, 2.09)
+     - 48.69 mW (14.99, 17.05, 14.55, 2.09)
+   * - power, block; top's own (clock, sequential, combinational, SRAMs)
+     - 292.25 mW; 49.22 mW (22.88, 15.57, 5.80, 4.98)
+     - 236.67 mW; 41.93 mW (13.87, 15.42, 7.67, 4.98)
+   * - static IR drop in the top, VDD
+     - 0.579%
+     - 0.375%
+   * - top from placement to the ECO's GDS, and its sign-off
+     - 240 minutes for both levels' whole release run
+     - 36 minutes to the routed top, 54 for the ECO, 35 for sign-off
+
 .. image:: images/top_t15.png
    :width: 600
