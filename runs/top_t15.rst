@@ -80,6 +80,19 @@ and passes, and the top's buffer beside the pin adds the last few fF. The
 cause lies in the lane's placement of its output buffers and is not fixed by
 the top's ECO; it stands in ``signoff/pending`` under ``flat-timing``.
 
+Hand-off views
+--------------
+
+The hand-off views of L9 and T15 were built in the same build folder
+(``make handoff-lane-views handoff-top-views``, every read-back check passed)
+and compared with those of release 1.2's rebuild. Every pin-order file of
+both levels holds the same pin lines; the file facing the link formatter
+differs only in its comment lines with the measured pass-through timing
+(stage 3 to ``pass_out`` at slow: arrival 3.004 ns and slack 0.814 ns,
+against 2.860 and 1.007 ns). The LEF pin shapes of both levels are equal,
+every one of the top's 685 signal pins and the lane's 497, and the supply
+pins.
+
 Against release 1.2
 -------------------
 

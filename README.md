@@ -260,9 +260,8 @@ Open:
   fresh clone's `make signoff SIGNOFF_FLAGS=--release` with the hand-off.
   Its lane (L9) and top (T15) gave SIGNOFF PASS on databases built stage by
   stage in one build folder, T15 on T14's routed top with a later ECO
-  (`runs/top_t14.rst`, `runs/top_t15.rst`). The pin-order files and LEF pin
-  shapes of the top's hand-off are not yet compared with release 1.2's (the
-  lane's abstract pins are, in `runs/lane_l9.rst`).
+  (`runs/top_t14.rst`, `runs/top_t15.rst`). Their hand-off views have the
+  pin orders and LEF pin shapes of release 1.2 at both levels.
 - `make flat-timing` of L9 and T15 fails on three pins at slow in both
   modes, 1.25 to 1.26 ns against the 1.25 ns data slew limit, on the nets of
   `stat_load[7]` of `u_lane1` and `u_lane3`. The lane's output buffer of that
