@@ -247,7 +247,7 @@ Runs
    * - :doc:`L9 <lane_l9>`
      - ``vtx_lane``
      - ``61f41d4``, flow of ``0867cda``
-     - GDS after the ECO, sign-off with ``--record`` (every check passed; two stale pending rows)
+     - GDS after the ECO, sign-off with ``--record`` (every check passed; two stale pending rows); run again beside T14 and T15: SIGNOFF PASS
      - +0.224 (sign-off)
      - 0
      - +0.074 at fast (sign-off)

@@ -111,3 +111,12 @@ Both rows are removed, and the lane's record holds L9's figures.
    * - cell area (sign-off's count), utilization
      - 1,002,220 um^2, 52.67%
      - 941,273 um^2, 50.21%
+
+Sign-off again
+--------------
+
+The lane's sign-off was run again on the same database in the build folder
+of top runs T14 and T15, after the pending rows had been removed, and gave
+``SIGNOFF PASS vtx_lane: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults`` with the same figures (setup +0.224 ns, hold +0.074 ns,
+48.68 mW). The top's ``levels`` of T15 rests on that run.
