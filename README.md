@@ -265,9 +265,10 @@ Open:
 - `make flat-timing` of L9 and T15 fails on three pins at slow in both
   modes, 1.25 to 1.26 ns against the 1.25 ns data slew limit, on the nets of
   `stat_load[7]` of `u_lane1` and `u_lane3`. The lane's output buffer of that
-  port drives 0.199 pF of the lane's own wire, which the lane's run judges
-  with the SDC's 10 fF at the pin; the fix belongs in the lane's placement
-  of its output buffers (`signoff/pending`).
+  port, an `sg13g2_buf_1` placed beside its register 888 um from the pin,
+  drives 0.199 pF of the lane's own wire, which the lane's run judges with
+  the SDC's 10 fF at the pin; the fix belongs in the lane's placement of its
+  output buffers (`signoff/pending`).
 - The routed top before its ECO was within 0.01 ns of sign-off's setup but
   0.19 ns from its hold (T14), over the 0.15 ns aimed at: the SRAMs' data
   inputs missed hold at the fast corner by up to 0.109 ns on the first
