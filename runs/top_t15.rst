@@ -77,7 +77,9 @@ At fast the four lanes lie within 0.016 ns of the top (-0.015, 0.006,
 buffer of ``stat_load[7]`` (``output914``), an ``sg13g2_buf_1`` placed
 beside its register ``u_input.load[7]`` 888 um from the pin, drives 0.199 pF
 (66% of its limit) of the lane's own wire to the pin, which the lane's run judges with the SDC's 10 fF at the pin
-and passes, and the top's buffer beside the pin adds the last few fF. The
+and passes, and the top's buffer beside the pin adds the last few fF. In L9's
+database 26 of the lane's 158 outputs have their driver over 300 um from the
+pin, the farthest 1,095 um (``stat_load[3]``, an ``sg13g2_buf_2``). The
 cause lies in the lane's placement of its output buffers and is not fixed by
 the top's ECO; it stands in ``signoff/pending`` under ``flat-timing``.
 

@@ -267,7 +267,8 @@ Open:
   `stat_load[7]` of `u_lane1` and `u_lane3`. The lane's output buffer of that
   port, an `sg13g2_buf_1` placed beside its register 888 um from the pin,
   drives 0.199 pF of the lane's own wire, which the lane's run judges with
-  the SDC's 10 fF at the pin; the fix belongs in the lane's placement of its
+  the SDC's 10 fF at the pin; 26 of the lane's 158 outputs have their driver
+  over 300 um from the pin. The fix belongs in the lane's placement of its
   output buffers (`signoff/pending`).
 - The routed top before its ECO was within 0.01 ns of sign-off's setup but
   0.19 ns from its hold (T14), over the 0.15 ns aimed at: the SRAMs' data
