@@ -75,7 +75,7 @@ three pins over the data slew limit at slow in both modes, on the nets of
 At fast the four lanes lie within 0.016 ns of the top (-0.015, 0.006,
 -0.002 and -0.016 ns). The remaining slew starts inside the lane: the output
 buffer of ``stat_load[7]`` (``output914``), an ``sg13g2_buf_1`` placed
-beside its register ``u_input.load[7]`` 888 um from the pin, drives 0.199 pF
+beside its register ``u_input.load[7]`` 893 um from the pin, drives 0.199 pF
 (66% of its limit) of the lane's own wire to the pin, which the lane's run judges with the SDC's 10 fF at the pin
 and passes, and the top's buffer beside the pin adds the last few fF. In L9's
 database 26 of the lane's 158 outputs have their driver over 300 um from the

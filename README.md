@@ -265,7 +265,7 @@ Open:
 - `make flat-timing` of L9 and T15 fails on three pins at slow in both
   modes, 1.25 to 1.26 ns against the 1.25 ns data slew limit, on the nets of
   `stat_load[7]` of `u_lane1` and `u_lane3`. The lane's output buffer of that
-  port, an `sg13g2_buf_1` placed beside its register 888 um from the pin,
+  port, an `sg13g2_buf_1` placed beside its register 893 um from the pin,
   drives 0.199 pF of the lane's own wire, which the lane's run judges with
   the SDC's 10 fF at the pin; 26 of the lane's 158 outputs have their driver
   over 300 um from the pin. The fix belongs in the lane's placement of its
