@@ -71,7 +71,7 @@ lane-floorplan: lane-synth
 
 lane-place: lane-floorplan
 	$(STAGE) place floorplan $(LANE_RESULTS)/3_place.odb \
-		$(addprefix $(LANE_FLOW)/,place.mk scan_stitch.tcl detail_place.tcl) \
+		$(addprefix $(LANE_FLOW)/,place.mk scan_stitch.tcl port_buffers.tcl detail_place.tcl) \
 		-- $(LANE_ORFS) do-place
 
 # global placement alone, which CI judges

@@ -2,6 +2,9 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/detail_place.tcl
 
+# output buffers beside their pins before repair
+export PRE_RESIZE_TCL = $(LANE_FLOW)/port_buffers.tcl
+
 # electrical margins
 # The SDC limits data slew to 1.25 ns, and no net may load its driver over
 # 80% of its Liberty limit. On the routed lane of a rebuild of release 1.2
