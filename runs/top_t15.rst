@@ -83,6 +83,13 @@ pin, the farthest 1,095 um (``stat_load[3]``, an ``sg13g2_buf_2``). The
 cause lies in the lane's placement of its output buffers and is not fixed by
 the top's ECO; it stands in ``signoff/pending`` under ``flat-timing``.
 
+The lane's placement now moves each output buffer that stands over 50 um
+from its pin beside the pin before repair (``6b891b0``). A trial of the
+placement stage on L9's floorplan moved 89 buffers and left no output driven
+from over 300 um; the repair inserted 20 buffers against L9's 13, and the
+placed lane read +0.26 ns of setup with ideal clocks against L9's +0.29 ns.
+The lane has not been routed with it.
+
 Hand-off views
 --------------
 

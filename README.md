@@ -29,6 +29,8 @@ testbench, pins and outline (see Release 1.3 below). With the flow of
 boundary budget but found three pins 0.01 ns over the data slew limit, which
 stand in `signoff/pending`. These runs were built stage by stage in one
 build folder; no fresh clone of this flow has been through `make signoff`.
+The checkout's flow adds one change after `fa82ebb`, the lane's output
+buffers placed beside their pins, tried at placement only.
 
 ## Targets and results
 
@@ -268,8 +270,12 @@ Open:
   port, an `sg13g2_buf_1` placed beside its register 893 um from the pin,
   drives 0.199 pF of the lane's own wire, which the lane's run judges with
   the SDC's 10 fF at the pin; 26 of the lane's 158 outputs have their driver
-  over 300 um from the pin. The fix belongs in the lane's placement of its
-  output buffers (`signoff/pending`).
+  over 300 um from the pin (`signoff/pending`). Since `6b891b0` the lane's
+  placement moves each output buffer beside its pin before repair; a trial
+  of that placement on L9's floorplan left no output driven from over
+  300 um, with 7 more repair buffers and +0.26 ns at placement against
+  +0.29 ns. It has not been routed or signed off, so the lane and the top
+  must be run again before the release run.
 - The routed top before its ECO was within 0.01 ns of sign-off's setup but
   0.19 ns from its hold (T14), over the 0.15 ns aimed at: the SRAMs' data
   inputs missed hold at the fast corner by up to 0.109 ns on the first
