@@ -1,5 +1,15 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# layer capacitance
+# The platform's values give Metal5 0.086 fF/um, half of what the kit's
+# extraction rules find on it, so every estimate missed half the load of its
+# Metal5 wire. Each layer takes the capacitance per micron that
+# scripts/layer_capacitance.py fits to the nominal extraction of the routed
+# top of run T14 (Metal5 0.175 fF/um; the lane of L9 gives 0.177).
+foreach {name capacitance} {Metal2 1.24e-4 Metal3 1.69e-4 Metal4 1.50e-4 Metal5 1.75e-4} {
+    set_layer_rc -layer $name -capacitance $capacitance
+}
+
 # clock wires
 # Clock nets are routed on Metal4 and Metal5 (the global router's clock
 # layers), which have about a quarter of the resistance of the platform's one
