@@ -224,6 +224,16 @@ Runs
      - 0
      - 0 at both levels, LVS clean
      - 1,595.16 um lanes, 4,243.20 x 3,394.44 um
+   * - :doc:`release run of 3b35425 <release_3b35425>`
+     - both, fresh clone of ``3b35425``
+     - ``61f41d4``, flow of ``fa82ebb`` with the lane's output buffers beside their pins
+     - lane: GDS after the ECO, sign-off against the release bars (28 passed, failed ``record``); top: stopped in global routing, not converging
+     - +0.422 lane (sign-off)
+     - 0
+     - +0.075 lane
+     - top: 310 to 14,408 global cells, stopped
+     - 0 in the lane, LVS clean
+     - 1,595.16 um lanes, 50.18%
    * - :doc:`rebuild of release 1.2 <rebuild_d4f378a>`
      - both, fresh clone of ``d4f378a``
      - ``61f41d4``, flow of ``20a3d88``
@@ -254,6 +264,16 @@ Runs
      - 0
      - 0 (sign-off DRC with extra rules), LVS clean
      - 1,595.16 um square, 50.21%
+   * - :doc:`L10 <top_t16>`
+     - ``vtx_lane``
+     - ``61f41d4``, tree of the release run of ``3b35425``, layer capacitance of ``set_rc.tcl`` fitted to the extraction
+     - detailed route (trial, no ECO)
+     - -0.113 (extracted, before the ECO)
+     - -0.113
+     - +0.006 at fast (extracted, before the ECO)
+     - 0
+     - not run
+     - 1,595.16 um square
    * - :doc:`T11 <top_t11>`
      - ``vtx_fitter``
      - ``61f41d4``, lanes of L8, flow of ``1a31f49``
@@ -303,6 +323,16 @@ Runs
      - +0.083 at fast (sign-off)
      - 0
      - 0 (sign-off DRC, main rules), LVS clean
+     - 4,243.20 x 3,394.44 um
+   * - :doc:`T16 <top_t16>`
+     - ``vtx_fitter``
+     - ``61f41d4``, T14's tree, layer capacitance of ``set_rc.tcl`` fitted to the extraction
+     - detailed route (trial, no ECO)
+     - +0.518 (extracted, before the ECO)
+     - 0
+     - -0.058 at fast (extracted, before the ECO)
+     - 0
+     - not run
      - 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all

@@ -28,9 +28,15 @@ testbench, pins and outline (see Release 1.3 below). With the flow of
 (`runs/top_t15.rst`), and flat timing across them met the margins and the
 boundary budget but found three pins 0.01 ns over the data slew limit, which
 stand in `signoff/pending`. These runs were built stage by stage in one
-build folder; no fresh clone of this flow has been through `make signoff`.
-The checkout's flow adds one change after `fa82ebb`, the lane's output
-buffers placed beside their pins, tried at placement only.
+build folder. The release run of `3b35425`, which adds the lane's output
+buffers placed beside their pins, failed (`runs/release_3b35425.rst`): the
+lane passed every design check but failed `record`, since its figures had
+moved from L9's (setup +0.422 ns against +0.224), and the top's global
+route did not converge where the north band enters the column, so no top
+was built. The lane's record has been written again from that build. The
+checkout's flow adds one change after `3b35425`, the estimates' layer
+capacitance fitted to the extraction (trials T16 and L10,
+`runs/top_t16.rst`).
 
 ## Targets and results
 
@@ -220,6 +226,12 @@ The block's power falls by 55.6 mW, and the clock networks account for
 56.6 mW of that (11.90 mW in each lane and 9.01 mW in the top), while the
 top's combinational power rises by 1.87 mW with the ECO's buffers.
 
+The lane of the release run of `3b35425` (output buffers beside their pins)
+gave setup +0.422 ns and hold +0.075 ns in its sign-off, `clk_core` at its
+port registers at 1.903 / 1.217 / 0.824 ns, port skew 0.311 ns, clock-pin
+slew 47.8 ps, worst data slew 1.248 ns, 77.0% worst load and 48.68 mW
+(`runs/release_3b35425.rst`); no top was built on it.
+
 ## RTL freeze
 
 The RTL was frozen at `b241c36` and frozen again at `61f41d4` after three
@@ -258,30 +270,39 @@ read what its sign-off read.
 
 Open:
 
-- Release 1.3 is not made: the flow of `fa82ebb` has not been through a
-  fresh clone's `make signoff SIGNOFF_FLAGS=--release` with the hand-off.
-  Its lane (L9) and top (T15) gave SIGNOFF PASS on databases built stage by
-  stage in one build folder, T15 on T14's routed top with a later ECO
-  (`runs/top_t14.rst`, `runs/top_t15.rst`). Their hand-off views have the
-  pin orders and LEF pin shapes of release 1.2 at both levels.
+- Release 1.3 is not made. The release run of `3b35425` from a fresh clone
+  (`runs/release_3b35425.rst`) built and signed off the lane with every
+  design check passing (setup +0.422 ns, hold +0.075 ns, no lane output
+  driven from over 300 um) but failed its `record` check, because
+  `runs/signoff.csv` still held L9's figures; the lane's rows have since
+  been written from that build with `--record`. The top's global route then
+  did not converge in four rounds of 60 congestion iterations, with the
+  overflow where the north band meets the column's west edge and over the
+  north-east corner of `u_lane0` below it (`signoff/pending`). The placement
+  had put more of the top's own cells into the band west of the column than
+  in T14 (62 tree cells against 41, 86 long-wire repeaters against 51), and
+  T14's route itself needed 78 extra iterations there. A trial that held
+  back less of the band's Metal3 did not clear it. The band's entry into the
+  column needs more room or fewer cells before the next release run.
 - `make flat-timing` of L9 and T15 fails on three pins at slow in both
   modes, 1.25 to 1.26 ns against the 1.25 ns data slew limit, on the nets of
-  `stat_load[7]` of `u_lane1` and `u_lane3`. The lane's output buffer of that
-  port, an `sg13g2_buf_1` placed beside its register 893 um from the pin,
-  drives 0.199 pF of the lane's own wire, which the lane's run judges with
-  the SDC's 10 fF at the pin; 26 of the lane's 158 outputs have their driver
-  over 300 um from the pin (`signoff/pending`). Since `6b891b0` the lane's
-  placement moves each output buffer beside its pin before repair; a trial
-  of that placement on L9's floorplan left no output driven from over
-  300 um, with 7 more repair buffers and +0.26 ns at placement against
-  +0.29 ns. It has not been routed or signed off, so the lane and the top
-  must be run again before the release run.
+  `stat_load[7]` of `u_lane1` and `u_lane3`, whose lane output buffer stood
+  893 um from its pin (`signoff/pending`). The lane now moves each output
+  buffer beside its pin before repair, and in the release run's lane no
+  output is driven from over 300 um; flat timing has not run on such a lane.
 - The routed top before its ECO was within 0.01 ns of sign-off's setup but
-  0.19 ns from its hold (T14), over the 0.15 ns aimed at: the SRAMs' data
-  inputs missed hold at the fast corner by up to 0.109 ns on the first
-  extraction after the repair at global routing had met its margin on the
-  router's estimate. The lane shows the same (L9: setup +0.229 ns and hold
-  -0.114 ns before its ECO, +0.224 and +0.074 ns at sign-off).
+  0.19 ns from its hold (T14), over the 0.15 ns aimed at, at the SRAMs' data
+  inputs at the fast corner. The lane shows the same (L9: hold -0.114 ns
+  before its ECO and +0.074 ns at sign-off; the release run's lane -0.088
+  and +0.075 ns, and setup -0.363 against +0.422 ns). One cause is found:
+  the platform's estimate gives Metal5 half the capacitance that the
+  extraction finds. With each layer's capacitance fitted to the extraction
+  (`flow/common/set_rc.tcl` since `3ae1447`), trials of the global route
+  and detailed route alone brought the top's routed hold from -0.109 to
+  -0.058 ns (T16) and the lane's from -0.088 to +0.006 ns and its setup
+  from -0.339 to -0.113 ns (L10, `runs/top_t16.rst`). Neither trial rebuilt
+  its tree or ran an ECO, and `LANE_CLOCK_DRIFT` must be measured again with
+  the new estimates.
 - In T15's ECO `u_lane2` stayed 0.050 ns from its aim, outside the ECO's
   own bar of 0.04 ns, because each round's new delay cell is judged before
   its wire is routed; flat timing put it 0.049 ns from the top's registers.
