@@ -334,6 +334,26 @@ Runs
      - 0
      - not run
      - 4,243.20 x 3,394.44 um
+   * - :doc:`T17 <release_3b35425>`
+     - ``vtx_fitter``
+     - ``61f41d4``, tree of the release run of ``3b35425``, ``3ae1447`` with the north band's Metal3 adjustment at 0.15
+     - global route (trial), stopped at iteration 28, not converging
+     - not judged
+     - not judged
+     - not judged
+     - 663 to 13,167 global cells
+     - not run
+     - 4,243.20 x 3,394.44 um
+   * - :doc:`T18 <top_t16>`
+     - ``vtx_fitter``
+     - ``61f41d4``, release run's netlist and lane views, flow of ``3ae1447``
+     - global route (trial), stopped at iteration 26, not converging
+     - not judged
+     - not judged
+     - not judged
+     - 302 to 12,615 global cells
+     - not run
+     - 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's

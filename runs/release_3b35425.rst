@@ -130,10 +130,14 @@ T14's, which converged after one round:
 
 T14's own global route also needed 78 extra iterations and one
 dropped rule, so the band's entry into the column was near its capacity
-before this run. A trial on the release run's tree database with the
-band's Metal3 held back as little as the upper layers (0.15 against 0.5)
-still had 630 to 900 overflowing cells after 20 iterations, at the band's
-corners with the column on both sides.
+before this run. Trial T17 ran the global route again on the release
+run's tree database with the fitted layer capacitance of ``3ae1447`` and
+the band's Metal3 held back as little as the upper layers (0.15 against
+0.5). It took the same course, 898, 633, 873, 663 and 13,167 overflowing
+cells at iterations 5 to 25 of its first round, at the band's corners with
+the column on both sides, and was stopped at iteration 28. The band's
+Metal3 adjustment is therefore not the cause, and it is not part of the
+flow.
 
 What stays open
 ---------------

@@ -1,5 +1,5 @@
-Runs T16 and L10: layer capacitance of the estimates
-====================================================
+Runs T16, L10 and T18: layer capacitance of the estimates
+=========================================================
 
 The routed top of T14 met hold at the fast corner by +0.081 ns on the
 global router's estimate after its repair, and missed it by 0.109 ns on the
@@ -97,12 +97,34 @@ gate, from ``in_valid`` through an ``sg13g2_nor2_1`` that drives 0.134 pF
 (1.70 ns of slew); it improved from -0.339 to -0.113 ns but is still
 0.21 ns below the repair's own reading.
 
+Placement and tree step (T18)
+-----------------------------
+
+T18 ran the top's floorplan, placement and tree step with the fitted
+values on the release run's synthesized netlist and lane views, then its
+global route. The north band west of the column held exactly the cells of
+the release run's placement (35 tree buffers, 27 dummy loads, 86
+long-wire repeaters, 174 repair buffers and 19 logic cells), and global
+routing took the release run's course (302 overflowing global cells at
+iteration 20, 12,615 at iteration 25), so it was stopped; the band's
+congestion does not follow from the estimates. The tree step's repair
+added 153 hold buffers (release run: 283), and the lanes' clock pins
+landed within 0.045 ns of their aims on the new estimates:
+
+.. code-block:: text
+
+   gate_balance: branches brought to 3.192 ns
+   lane_clock: u_lane0 gets sg13g2_buf_4, gap -0.018 ns, 0.036 ns from its target
+   lane_clock: u_lane1 gets no delay cell, gap 0.009 ns, 0.045 ns from its target
+   lane_clock: u_lane2 gets sg13g2_buf_1, gap -0.158 ns, -0.012 ns from its target
+   lane_clock: u_lane3 gets no delay cell, gap -0.066 ns, -0.023 ns from its target
+
 What was not run
 ----------------
 
-Neither trial rebuilt its tree with the fitted values, although the tree
-step and ``LANE_CLOCK_DRIFT`` (the drift of each lane's clock from
-placement to extraction) rest on the same estimates; the drift is expected
-to shrink and must be measured again. No ECO, sign-off or flat timing was
-run on T16 or L10. The release run of ``3b35425`` was built with the
-platform's values, so the change is not part of release 1.3's candidate.
+T16 and L10 did not rebuild their trees with the fitted values, and T18's
+tree was not routed, although the tree step and ``LANE_CLOCK_DRIFT`` (the
+drift of each lane's clock from placement to extraction) rest on the same
+estimates; the drift is expected to shrink and must be measured again.
+No ECO, sign-off or flat timing was run on T16, L10 or T18. The release
+run of ``3b35425`` was built with the platform's values.

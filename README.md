@@ -282,7 +282,7 @@ Open:
   had put more of the top's own cells into the band west of the column than
   in T14 (62 tree cells against 41, 86 long-wire repeaters against 51), and
   T14's route itself needed 78 extra iterations there. A trial that held
-  back less of the band's Metal3 did not clear it. The band's entry into the
+  back less of the band's Metal3 (T17) took the same course. The band's entry into the
   column needs more room or fewer cells before the next release run.
 - `make flat-timing` of L9 and T15 fails on three pins at slow in both
   modes, 1.25 to 1.26 ns against the 1.25 ns data slew limit, on the nets of
@@ -302,7 +302,9 @@ Open:
   -0.058 ns (T16) and the lane's from -0.088 to +0.006 ns and its setup
   from -0.339 to -0.113 ns (L10, `runs/top_t16.rst`). Neither trial rebuilt
   its tree or ran an ECO, and `LANE_CLOCK_DRIFT` must be measured again with
-  the new estimates.
+  the new estimates. A placement and tree step of the top with them (T18)
+  put the same cells into the north band as the release run and met the
+  same congestion.
 - In T15's ECO `u_lane2` stayed 0.050 ns from its aim, outside the ECO's
   own bar of 0.04 ns, because each round's new delay cell is judged before
   its wire is routed; flat timing put it 0.049 ns from the top's registers.
