@@ -76,8 +76,16 @@ period. Every design check passed, among them:
      - 50.18%
 
 The record was then written from the same build by a run of its own
-(``signoff run signoff/vtx_lane.toml --record``), and the lane's rows of
-``runs/signoff.csv`` carry it.
+(``signoff run signoff/vtx_lane.toml --record``), which also ran the kit's
+extra DRC rules and passed every check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7900 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vtx_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lane's rows of ``runs/signoff.csv`` carry its figures.
 
 Top
 ---
