@@ -87,6 +87,12 @@ extra DRC rules and passed every check:
 
 The lane's rows of ``runs/signoff.csv`` carry its figures.
 
+The routed lane after its ECO (``scripts/layout_image.tcl``, reduced to 16
+colors):
+
+.. image:: images/release_3b35425_lane.png
+   :width: 400
+
 Top
 ---
 
