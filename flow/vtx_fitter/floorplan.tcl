@@ -146,6 +146,8 @@ foreach x [list $west $east] {
 # their other nets stay inside the column, so that no wire or buffer of theirs
 # lies over a lane. Left free, the output stage settles halfway between the
 # reorder buffer and its pins, and repair puts its buffers over the lanes.
+# The region holds them during global placement and is removed before
+# legalization (detail_place.tcl).
 set region [odb::dbRegion_create $block north_band]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $column_west [expr {$north + $lane_height}] $column_east [$core yMax]

@@ -23,6 +23,9 @@ export ENABLE_DPO = 0
 # repeaters on long wires
 export PRE_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 
+# the north band's region ends with global placement
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
+
 # electrical margins
 # On the routed top of run T6 the extracted slow-corner capacitance of nets
 # over 300 um came out 1.10 times the placement estimate at the median and

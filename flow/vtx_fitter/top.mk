@@ -140,7 +140,7 @@ TOP_SLOW_LIBS = $(PLATFORM_COPY)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 top-place: top-floorplan
 	$(TOP_STAGE) place floorplan $(TOP_RESULTS)/3_place.odb \
-		$(addprefix $(TOP_FLOW)/,place.mk scan_stitch.tcl resize.tcl lane_inputs.tcl) \
+		$(addprefix $(TOP_FLOW)/,place.mk scan_stitch.tcl resize.tcl lane_inputs.tcl detail_place.tcl) \
 		-- $(TOP_ORFS) do-place
 	TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_REPORTS) TOP_FLOW=$(TOP_FLOW) \
 		PLATFORM_DIR=$(PLATFORM_COPY) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" QT_QPA_PLATFORM=offscreen \
