@@ -354,6 +354,26 @@ Runs
      - 302 to 12,615 global cells
      - not run
      - 4,243.20 x 3,394.44 um
+   * - :doc:`T19 <top_t19>`
+     - ``vtx_fitter``
+     - ``61f41d4``, release run's netlist and lane views, flow of ``eb174ed`` with the north band's region removed before legalization
+     - global route (trial)
+     - +0.112 (router's estimate, after repair)
+     - 0
+     - 90 hold buffers at global route
+     - 0 after 8 extra iterations
+     - not run
+     - 4,243.20 x 3,394.44 um
+   * - :doc:`T20 <top_t19>`
+     - ``vtx_fitter``
+     - as T19, with the band's rows cut for 400 um beside the column instead
+     - legalization failed (DPL-0036)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's
