@@ -6,8 +6,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Metal5 wire. Each layer takes the capacitance per micron that
 # scripts/layer_capacitance.py fits to the nominal extraction of the routed
 # top of run T14 (Metal5 0.175 fF/um; the lane of L9 gives 0.177).
+# set_layer_rc without -resistance sets the resistance to zero, so each layer
+# keeps the platform's resistance explicitly.
+set tech [ord::get_db_tech]
+set first_scene [lindex [sta::scenes] 0]
 foreach {name capacitance} {Metal2 1.24e-4 Metal3 1.69e-4 Metal4 1.50e-4 Metal5 1.75e-4} {
-    set_layer_rc -layer $name -capacitance $capacitance
+    set resistance [expr {[est::layer_resistance [$tech findLayer $name] $first_scene] * 1e-9}]
+    if {$resistance <= 0} {
+        error "set_rc: no resistance for $name"
+    }
+    set_layer_rc -layer $name -resistance $resistance -capacitance $capacitance
 }
 
 # clock wires
@@ -21,7 +29,6 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # Sign-off extracts the slow corner with 12% more capacitance than the kit's
 # nominal rules and the fast corner with 12% less, and the estimates take the
 # same factors, so that the flow repairs at the RC that sign-off judges.
-set tech [ord::get_db_tech]
 foreach {scene factor} {slow 1.12 fast 0.88} {
     if {$scene ni [sta::scenes]} {
         continue
