@@ -128,3 +128,18 @@ drift of each lane's clock from placement to extraction) rest on the same
 estimates; the drift is expected to shrink and must be measured again.
 No ECO, sign-off or flat timing was run on T16, L10 or T18. The release
 run of ``3b35425`` was built with the platform's values.
+
+Correction
+----------
+
+``set_layer_rc`` sets a layer's resistance to zero when it is given only
+``-capacitance``, so from ``3ae1447`` every estimate saw Metal2 to Metal5
+without resistance, the tree builder's clock wires too (``set_wire_rc
+-clock -layers`` takes theirs from those layers). T16, L10, T18, T19 and
+T20 ran with it; the lane's first full build on that flow stopped in its
+final report, where the IR-drop analysis found the zero (PSM-0021: "Metal2
+has zero resistance"). ``1a99da3`` keeps the platform's resistance beside
+the fitted capacitance. The figures above therefore mix two changes: the
+larger hold repair at global routing in T16 and L10 (79 and 117 buffers)
+also follows from wires that the estimate saw as faster than they are, and
+neither trial shows what the fitted capacitance alone gives.

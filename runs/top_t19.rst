@@ -97,4 +97,7 @@ reported 669 overlaps and 585 site misalignments of its own making
 the region is not the cause and the pass stays off.
 
 Not run: detailed routing, extraction and the ECO of T19; its tree step
-kept the lanes' clock drift of T12 (``LANE_CLOCK_DRIFT``).
+kept the lanes' clock drift of T12 (``LANE_CLOCK_DRIFT``). T18, T19 and T20
+estimated Metal2 to Metal5 without resistance (see the correction in the
+record of T16), which touches their timing figures but not the cause of the
+congestion, which is the legalizer's fence.

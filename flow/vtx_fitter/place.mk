@@ -14,7 +14,10 @@ export GPL_TIMING_DRIVEN = 1
 # the legal 3_5_place_dp.odb of a rebuild of release 1.2, check_placement
 # passes, and improve_placement alone then counts 457 overlaps and 42 site
 # misalignments (DPL-0200, DPL-0201) and stops with "bad optional access".
-# On T12's placement it counted 655 overlaps and stopped the same way.
+# On T12's placement it counted 655 overlaps and stopped the same way, and on
+# T19's, which holds no region, 669 overlaps and 585 misalignments. It first
+# moves 27,458 cells into its row segments by 35,222 um in y, where on the
+# lane's placement it moves none.
 # Every row is on the site grid, so the fault lies in the pass's own model of
 # the floorplan, not in the placement.
 export ENABLE_DPO = 0
