@@ -374,6 +374,16 @@ Runs
      - not run
      - not run
      - 4,243.20 x 3,394.44 um
+   * - :doc:`T21 <top_t19>`
+     - ``vtx_fitter``
+     - as T19, flow of ``1a99da3`` (platform resistance kept beside the fitted capacitance)
+     - global route (trial); detailed routing not started
+     - +0.125 (router's estimate, after repair)
+     - 0
+     - 169 hold buffers at the tree step, 77 at global route
+     - 0 after 8 extra iterations
+     - not run
+     - 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's

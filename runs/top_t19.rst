@@ -101,3 +101,8 @@ kept the lanes' clock drift of T12 (``LANE_CLOCK_DRIFT``). T18, T19 and T20
 estimated Metal2 to Metal5 without resistance (see the correction in the
 record of T16), which touches their timing figures but not the cause of the
 congestion, which is the legalizer's fence.
+
+T21 repeated T19 with the resistance restored (``1a99da3``): its global
+route converged the same way (no overflow after 8 extra iterations, 40 s),
+repair at global routing read +0.125 ns of setup and added 77 hold buffers,
+and its tree step added 169. Its detailed routing was not started.
