@@ -15,17 +15,17 @@ vtx_fitter,synth_cells,20510
 vtx_fitter,timed_endpoints,30939
 vtx_fitter,wire_length_um,4.8999e+06
 vtx_lane,bench_fit_latency_cycles,1600
-vtx_lane,cell_area_um2,940523
+vtx_lane,cell_area_um2,941679
 vtx_lane,core_area_um2,2.47269e+06
 vtx_lane,die_area_um2,2.54454e+06
-vtx_lane,excepted_endpoints,13964
+vtx_lane,excepted_endpoints,13954
 vtx_lane,exceptions,10
-vtx_lane,hold_slack_ns,0.075091
+vtx_lane,hold_slack_ns,0.079601
 vtx_lane,max_delays_ns,58.333
 vtx_lane,multicycles,3
 vtx_lane,period_ns,8.333
-vtx_lane,power_mw,48.6792
-vtx_lane,setup_slack_ns,0.42249
+vtx_lane,power_mw,48.8059
+vtx_lane,setup_slack_ns,0.332311
 vtx_lane,synth_cells,89943
-vtx_lane,timed_endpoints,42714
-vtx_lane,wire_length_um,3.36245e+06
+vtx_lane,timed_endpoints,42709
+vtx_lane,wire_length_um,3.36799e+06
