@@ -33,10 +33,15 @@ buffers placed beside their pins, failed (`runs/release_3b35425.rst`): the
 lane passed every design check but failed `record`, since its figures had
 moved from L9's (setup +0.422 ns against +0.224), and the top's global
 route did not converge where the north band enters the column, so no top
-was built. The lane's record has been written again from that build. The
-checkout's flow adds one change after `3b35425`, the estimates' layer
-capacitance fitted to the extraction (trials T16 and L10,
-`runs/top_t16.rst`).
+was built. The checkout's flow adds two changes after `3b35425`: the
+estimates' layer capacitance fitted to the extraction with the platform's
+resistance kept beside it (`runs/top_t16.rst`), and the north band's region
+removed before legalization, after which the top's global route converges
+(`runs/top_t19.rst`). On that flow lane run L11 and top run T22, built stage
+by stage in one build folder from `adb07d0`, were signed off with
+`--record` and timed flat (`runs/top_t22.rst`); flat timing puts `u_lane0`
+0.065 ns from the top's registers at slow, over the 0.05 ns goal
+(`signoff/pending`).
 
 ## Targets and results
 
@@ -184,10 +189,16 @@ and changes the flow:
 - Every SDC limits data slew to 1.25 ns on the data paths of every clock
   (`set_max_transition -data_path`); the ECO and `make flat-timing` hold
   pins outside every clock domain to the same limit.
-- Estimates take sign-off's corner capacitance (slow 1.12, fast 0.88 times
-  the nominal rules); repair keeps margins of 0.10 ns for setup and 0.08 ns
-  for hold after the tree, and slew and capacitance margins set from the
-  measured ratio of extracted to estimated load.
+- Estimates take each layer's capacitance per micron fitted to the kit's
+  extraction (Metal5 0.175 fF/um against the platform's 0.086, `runs/top_t16.rst`)
+  with the platform's resistance, and sign-off's corner factors (slow 1.12,
+  fast 0.88 times the nominal rules); repair keeps margins of 0.10 ns for
+  setup and 0.08 ns for hold after the tree, and slew and capacitance margins
+  set from the measured ratio of extracted to estimated load.
+- The north band's region holds the stream registers during global placement
+  only. The legalizer treats a region as a fence and had pushed their
+  repeaters and clock buffers into the band's entry beside the column, where
+  global routing did not converge (`runs/top_t19.rst`).
 - The top's placement is timing-driven and routability-driven again, the top
   is repaired after global routing again, and before repair each tie cell is
   made again beside its load and each gate or flip-flop on a net over 300 um
