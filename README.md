@@ -282,43 +282,41 @@ read what its sign-off read.
 Open:
 
 - Release 1.3 is not made. The release run of `3b35425` from a fresh clone
-  (`runs/release_3b35425.rst`) built and signed off the lane with every
-  design check passing (setup +0.422 ns, hold +0.075 ns, no lane output
-  driven from over 300 um) but failed its `record` check, because
-  `runs/signoff.csv` still held L9's figures; the lane's rows have since
-  been written from that build with `--record`. The top's global route then
-  did not converge in four rounds of 60 congestion iterations, with the
-  overflow where the north band meets the column's west edge and over the
-  north-east corner of `u_lane0` below it (`signoff/pending`). The placement
-  had put more of the top's own cells into the band west of the column than
-  in T14 (62 tree cells against 41, 86 long-wire repeaters against 51), and
-  T14's route itself needed 78 extra iterations there. A trial that held
-  back less of the band's Metal3 (T17) took the same course. The band's entry into the
-  column needs more room or fewer cells before the next release run.
-- `make flat-timing` of L9 and T15 fails on three pins at slow in both
-  modes, 1.25 to 1.26 ns against the 1.25 ns data slew limit, on the nets of
-  `stat_load[7]` of `u_lane1` and `u_lane3`, whose lane output buffer stood
-  893 um from its pin (`signoff/pending`). The lane now moves each output
-  buffer beside its pin before repair, and in the release run's lane no
-  output is driven from over 300 um; flat timing has not run on such a lane.
-- The routed top before its ECO was within 0.01 ns of sign-off's setup but
-  0.19 ns from its hold (T14), over the 0.15 ns aimed at, at the SRAMs' data
-  inputs at the fast corner. The lane shows the same (L9: hold -0.114 ns
-  before its ECO and +0.074 ns at sign-off; the release run's lane -0.088
-  and +0.075 ns, and setup -0.363 against +0.422 ns). One cause is found:
-  the platform's estimate gives Metal5 half the capacitance that the
-  extraction finds. With each layer's capacitance fitted to the extraction
-  (`flow/common/set_rc.tcl` since `3ae1447`), trials of the global route
-  and detailed route alone brought the top's routed hold from -0.109 to
-  -0.058 ns (T16) and the lane's from -0.088 to +0.006 ns and its setup
-  from -0.339 to -0.113 ns (L10, `runs/top_t16.rst`). Neither trial rebuilt
-  its tree or ran an ECO, and `LANE_CLOCK_DRIFT` must be measured again with
-  the new estimates. A placement and tree step of the top with them (T18)
-  put the same cells into the north band as the release run and met the
-  same congestion.
-- In T15's ECO `u_lane2` stayed 0.050 ns from its aim, outside the ECO's
-  own bar of 0.04 ns, because each round's new delay cell is judged before
-  its wire is routed; flat timing put it 0.049 ns from the top's registers.
+  (`runs/release_3b35425.rst`) signed off its lane but failed the lane's
+  `record` check, and its top's global route did not converge where the
+  north band enters the column. The cause was the legalizer, which treats the
+  band's region as a fence and pushed the stream registers' repeaters and
+  clock buffers out of the column into the band's entry; the region now ends
+  with global placement, and the top's global route converges after 6 to 8
+  extra iterations (T19, T21, T22; `runs/top_t19.rst`). Lane run L11 and top
+  run T22 on that flow, built stage by stage from `adb07d0`, were judged by
+  `signoff run --record`: SIGNOFF PASS `vtx_lane` (setup +0.332 ns, hold
+  +0.080 ns, 48.81 mW, 50.22% routed). The top's run gave SIGNOFF FAIL
+  with 28 checks passed (setup +0.516 ns, hold +0.077 ns, `clk_core` at its
+  port registers 2.857 ns at slow) and two that could not finish: its DRC
+  stopped when KLayout was killed (exit -9) while three of its decks ran
+  beside the run's other checks, and its LVS, which ran while the lane's
+  run was still going, found no passing report of the lane to rest on. The
+  top's `record` rows still hold T15's figures (`runs/top_t22.rst`).
+  The next release run needs that run and the boundary below first.
+- `make flat-timing` of L11 and T22 fails on one figure: `u_lane0`'s port
+  registers are clocked 0.065 ns after the top's facing registers at slow,
+  in both modes, against the 0.05 ns goal (`signoff/pending`); the other
+  lanes are within 0.024 ns, and setup (+0.349 ns), hold (+0.077 ns), slew
+  (no pin over 1.25 ns, where T15 had three) and load (79.5% of the driver's
+  limit) meet their margins. The ECO left `u_lane0` 0.063 ns from its aim
+  from round 2 on: each round took the lane's delay cell out and put an
+  `sg13g2_buf_1` back, because on the estimate of the new wires that left
+  it 0.034 ns from its aim, within the ECO's 0.04 ns, while the extraction
+  read 0.063 ns. T15's ECO showed the same on `u_lane2` (0.050 ns). The
+  ECO must judge a lane's clock change against the extraction of the path
+  that it keeps.
+- Before its ECO, the routed lane of L11 stood 0.311 ns below its signed-off
+  setup and 0.059 ns below its hold (the release run of `3b35425`: 0.785
+  and 0.163 ns), and the routed top of T22 0.006 ns below the setup and 0.111 ns below the
+  hold that its ECO's judged round read (+0.516 and +0.080 ns on sign-off's
+  corner extraction), within the 0.15 ns. The lane's setup gap is
+  still over the 0.15 ns aimed at, and its cause has not been read yet.
 - The improvement pass after legalization stays off at the top, for the
   tool fault written beside `ENABLE_DPO`; it was tried again on T12's
   placement with the same fault.
