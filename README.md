@@ -38,9 +38,10 @@ estimates' layer capacitance fitted to the extraction with the platform's
 resistance kept beside it (`runs/top_t16.rst`), and the north band's region
 removed before legalization, after which the top's global route converges
 (`runs/top_t19.rst`). On that flow lane run L11 and top run T22, built stage
-by stage in one build folder from `adb07d0`, were signed off with
-`--record` and timed flat (`runs/top_t22.rst`); flat timing puts `u_lane0`
-0.065 ns from the top's registers at slow, over the 0.05 ns goal
+by stage in one build folder from `adb07d0`, were judged by `signoff run
+--record` and timed flat (`runs/top_t22.rst`): the lane passed, the top's
+DRC and LVS could not finish beside the lane's run, and flat timing puts
+`u_lane0` 0.065 ns from the top's registers at slow, over the 0.05 ns goal
 (`signoff/pending`).
 
 ## Targets and results
