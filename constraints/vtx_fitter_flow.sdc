@@ -41,10 +41,11 @@ set_input_delay {*}$core -max 3.3 [get_ports fit_ready]
 set_input_delay {*}$core -min 0.0 [get_ports fit_ready]
 
 # configuration into the lanes
-# the fit settings reach the lanes straight from the voters and are written only while
-# every lane is disabled and the block is idle. The bench asserts that no cfg_ input of
-# a lane changes while any lane is enabled or within two cycles before an enable rises,
-# so these paths get two cycles for setup while hold stays at the launch edge
+# the fit settings reach the lanes straight from the voters. A settings write is taken
+# only while every lane is disabled and the block is idle, and the CTRL write that
+# enables a lane is a later register access, which reaches the register file at least
+# five clk_core cycles after it, so these paths get two cycles for setup while hold
+# stays at the launch edge
 set lane_cfg [get_pins u_lane*/cfg_*]
 set_multicycle_path -setup 2 -to $lane_cfg
 set_multicycle_path -hold 1 -to $lane_cfg

@@ -14,6 +14,9 @@ module vtx_cand_input (
     output logic [10:0]  commit_ptr,
     input  logic [10:0]  free_ptr,
     input  logic [10:0]  fetch_ptr,
+    input  logic         read_request,
+    input  logic         read_grant,
+    input  logic         read_bank,
     input  logic [3:0]   lane_enable,
 
     output logic         event_committed,
@@ -90,6 +93,10 @@ module vtx_cand_input (
     logic         keep_behind;
     logic         rewind_room;
     logic         rewind_behind;
+    logic         lapped_q;
+    logic         read_refused;
+    logic         keep_shared;
+    logic         rewind_shared;
     logic         room;
     logic         behind_reader;
 
@@ -285,8 +292,25 @@ module vtx_cand_input (
     assign rewind_room = rewind_used <= ROOM_LIMIT;
     assign rewind_behind = commit_ptr_q[9] == fetch_ptr[9] && rewind_lead >= 11'd512;
 
+    // A dispatcher read that a write pushed back holds the next beat if it
+    // would go into the same bank, since at full rate the input writes in
+    // every cycle and the read would wait until the input left that bank.
+    // The first bank after a reset is filled at full rate, so the rule starts
+    // once the write pointer has reached bank 1.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lapped_q <= 1'b0;
+        end else if (write_ptr_q[9]) begin
+            lapped_q <= 1'b1;
+        end
+    end
+
+    assign read_refused = lapped_q && read_request && !read_grant;
+    assign keep_shared = read_refused && keep_addr[9] == read_bank;
+    assign rewind_shared = read_refused && commit_ptr_q[9] == read_bank;
+
     assign room = header_failed ? rewind_room : keep_room;
-    assign behind_reader = lane_enable != 4'd0 && (header_failed ? rewind_behind : keep_behind);
+    assign behind_reader = lane_enable != 4'd0 && (header_failed ? rewind_behind || rewind_shared : keep_behind || keep_shared);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

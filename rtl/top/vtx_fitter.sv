@@ -37,7 +37,10 @@ module vtx_fitter (
 
     logic              rst_core_sync_n;
     logic              rst_ro_sync_n;
+    logic              rst_port_ack_n;
+    logic              rst_port_sc_sync_n;
     logic              rst_port_sc_n;
+    logic              rst_sc_core_sync_n;
     logic              rst_port_core_n;
 
     logic              queue_write_valid;
@@ -116,19 +119,38 @@ module vtx_fitter (
     );
 
     // either reset clears both ends of the register-port handshake
-    vtx_reset_sync u_port_sc_reset_sync (
+    // The held bus and the register file have no reset from the other domain,
+    // so each end's state enters reset at an edge of its own clock, through a
+    // synchronizer of the other reset. rst_core_n clears the core end at once,
+    // as it clears the register file. reg_ack and reg_rdata fall at once.
+    vtx_reset_sync u_port_ack_reset_sync (
         .clk      (clk_sc),
         .rst_in_n (rst_sc_n && rst_core_n),
         .test_mode(test_mode),
-        .rst_out_n(rst_port_sc_n)
+        .rst_out_n(rst_port_ack_n)
     );
 
-    vtx_reset_sync u_port_core_reset_sync (
-        .clk      (clk_core),
-        .rst_in_n (rst_core_n && rst_sc_n),
-        .test_mode(test_mode),
-        .rst_out_n(rst_port_core_n)
+    vtx_sync #(
+        .WIDTH(1)
+    ) u_port_sc_reset_sync (
+        .clk     (clk_sc),
+        .rst_n   (1'b1),
+        .async_in(rst_sc_n && rst_core_n),
+        .sync_out(rst_port_sc_sync_n)
     );
+
+    vtx_sync #(
+        .WIDTH(1)
+    ) u_port_core_reset_sync (
+        .clk     (clk_core),
+        .rst_n   (rst_core_n),
+        .async_in(rst_sc_n),
+        .sync_out(rst_sc_core_sync_n)
+    );
+
+    // scan controls the reset from the pins
+    assign rst_port_sc_n = test_mode ? rst_sc_n && rst_core_n : rst_port_sc_sync_n;
+    assign rst_port_core_n = test_mode ? rst_core_n && rst_sc_n : rst_core_sync_n && rst_sc_core_sync_n;
 
     // candidate path
     vtx_cand_input u_cand_input (
@@ -145,6 +167,9 @@ module vtx_fitter (
         .commit_ptr         (commit_ptr),
         .free_ptr           (free_ptr),
         .fetch_ptr          (fetch_ptr),
+        .read_request       (queue_read_request),
+        .read_grant         (queue_read_grant),
+        .read_bank          (queue_read_addr[9]),
         .lane_enable        (lane_enable),
         .event_committed    (input_committed),
         .event_discarded    (input_discarded),
@@ -272,6 +297,7 @@ module vtx_fitter (
     vtx_reg_port u_reg_port (
         .clk_sc      (clk_sc),
         .rst_sc_n    (rst_port_sc_n),
+        .rst_ack_n   (rst_port_ack_n),
         .clk_core    (clk_core),
         .rst_core_n  (rst_port_core_n),
         .reg_req     (reg_req),

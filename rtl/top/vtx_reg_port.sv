@@ -1,6 +1,7 @@
 module vtx_reg_port (
     input  logic        clk_sc,
     input  logic        rst_sc_n,
+    input  logic        rst_ack_n,
     input  logic        clk_core,
     input  logic        rst_core_n,
 
@@ -77,8 +78,6 @@ module vtx_reg_port (
         if (!rst_sc_n) begin
             state_q <= IDLE;
             request_toggle_q <= 1'b0;
-            ack_q <= 1'b0;
-            rdata_q <= '0;
         end else begin
             case (state_q)
                 IDLE: begin
@@ -94,19 +93,29 @@ module vtx_reg_port (
 
                 WAIT: begin
                     if (reply_toggle_sc == request_toggle_q) begin
-                        rdata_q <= read_hold_q;
-                        ack_q <= 1'b1;
                         state_q <= ACKNOWLEDGE;
                     end
                 end
 
                 default: begin
                     if (!req_q) begin
-                        ack_q <= 1'b0;
                         state_q <= IDLE;
                     end
                 end
             endcase
+        end
+    end
+
+    // acknowledge, cleared as soon as either reset is asserted
+    always_ff @(posedge clk_sc or negedge rst_ack_n) begin
+        if (!rst_ack_n) begin
+            ack_q <= 1'b0;
+            rdata_q <= '0;
+        end else if (state_q == WAIT && reply_toggle_sc == request_toggle_q) begin
+            rdata_q <= read_hold_q;
+            ack_q <= 1'b1;
+        end else if (state_q == ACKNOWLEDGE && !req_q) begin
+            ack_q <= 1'b0;
         end
     end
 
@@ -140,14 +149,21 @@ module vtx_reg_port (
     end
 
     // the held bus has been stable for at least one clk_sc cycle here
-    always_ff @(posedge clk_core) begin
-        if (request_toggle_core != seen_toggle_q) begin
-            access_write_q <= hold_write_q;
-            access_addr_q <= hold_addr_q;
-            access_wdata_q <= hold_wdata_q;
-        end
-        if (access_q) begin
-            read_hold_q <= access_rdata;
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            access_write_q <= 1'b0;
+            access_addr_q <= '0;
+            access_wdata_q <= '0;
+            read_hold_q <= '0;
+        end else begin
+            if (request_toggle_core != seen_toggle_q) begin
+                access_write_q <= hold_write_q;
+                access_addr_q <= hold_addr_q;
+                access_wdata_q <= hold_wdata_q;
+            end
+            if (access_q) begin
+                read_hold_q <= access_rdata;
+            end
         end
     end
 
