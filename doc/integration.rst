@@ -79,6 +79,7 @@ Clocks
 
 The clock pins are on the south edge. The three clocks are independent, no
 clock is generated or divided inside the block, and no clock leaves it.
+``clk_ro`` serves only the pass-through and may be stopped while it is unused.
 Insertion delay is the mean clock arrival at the port registers, the registers
 that face the ports, and skew is the largest difference of one port register
 from that mean (top's sign-off, ``clocks``, mode ``func``; ``shift`` gives the
@@ -251,19 +252,24 @@ Resets
      - minimum length
      - clears
    * - ``rst_core_n``
-     - 100 ns (4 ``clk_sc`` cycles)
+     - 4 cycles of the slower of ``clk_sc`` and ``clk_core`` (100 ns at the
+       rated clocks)
      - everything on ``clk_core``, the configuration and both ends of the
        register-port handshake
    * - ``rst_sc_n``
-     - 100 ns (4 ``clk_sc`` cycles)
+     - 4 cycles of the slower of ``clk_sc`` and ``clk_core`` (100 ns at the
+       rated clocks)
      - the ``clk_sc`` side of the register port and both ends of its handshake
    * - ``rst_ro_n``
-     - 25 ns (4 ``clk_ro`` cycles)
+     - 4 ``clk_ro`` cycles (25 ns at 160 MHz)
      - the three pass-through stages
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own clock, so the chip's reset controller need not align
-it to a clock, but the clocks must run while it is held. While ``test_mode``
+it to a clock, but the clocks must run while it is held. The register port's
+two ends enter reset at the second edge of their own clock (Interface and
+behaviour, Resets), so ``clk_sc`` and ``clk_core`` must both run while
+``rst_sc_n`` or ``rst_core_n`` is held. While ``test_mode``
 is 1 the reset pins drive the block's resets directly.
 
 No release order is required. Each domain leaves reset on its own, and either

@@ -108,7 +108,9 @@ ready are both high. A source holds valid, data and last until the beat is
 taken. ``cand_ready`` and ``fit_valid`` are low while the core is in reset and
 for the two cycles after the synchronized reset is released. ``fit_data`` and
 ``fit_last`` are 0 from a core reset until the first beat is presented, and
-between beats they keep the last beat presented.
+between beats they keep the last beat presented. At most three beats leave on
+``fit_*`` in any six consecutive cycles, and these three can leave in
+consecutive cycles.
 
 Every 64-bit word on a stream, in the candidate queue, in a hit-list store and
 in the reorder buffer is one SEC-DED code word. A beat carries two words: word
@@ -178,7 +180,7 @@ A candidate is one header beat followed by ``ceil(H/2)`` hit beats, with
 ``cand_last`` high on the last beat only. The header is word 0 of the header
 beat, and word 1 of that beat is padding. Hit ``k`` (from 0) is word ``k mod
 2`` of hit beat ``k/2``. For odd H, word 1 of the last beat is padding. Hits
-are sorted by increasing z.
+are in order of non-decreasing z.
 
 .. list-table:: Header payload
    :header-rows: 1
@@ -278,7 +280,13 @@ The queue accepts at most one beat every two cycles. ``cand_ready`` is low
 while the queue has no room for another beat. While any lane is enabled it is
 also low while the next beat would go into the bank from which the dispatcher
 is still reading, so that a source at full rate cannot lock the dispatcher out
-of that bank. With every lane disabled the queue takes exactly 512 beats.
+of that bank. The dispatcher counts as still reading a bank when the next beat
+would land behind its fetch pointer in that bank, and in the cycle after its
+read of that bank has waited for an input write. The second case applies once
+the input has written into bank 1 after ``rst_core_n``, so bank 0 is filled at
+full rate after a reset and the dispatcher reads it only in cycles without a
+write until the input moves on to bank 1. With every lane disabled the queue
+takes exactly 512 beats.
 
 Fitted-track format
 ^^^^^^^^^^^^^^^^^^^
@@ -562,6 +570,14 @@ to the first slot of the next track on the same context, is ``8 * II * (4H +
 finds the lane's output stage full keeps its result and tries again at each of
 its later slots, which adds a multiple of ``8 * II`` to that track.
 
+When the block holds no other candidate or track and ``fit_ready`` is high, a
+track's first beat leaves ``fit_*`` at most ``L + H + 10 * II + 24`` cycles
+after its candidate's last beat is taken at ``cand_*``, where ``L = 8 * II *
+(4H + 2)`` is the fit latency above. Up to ``8 * II - 1`` cycles of this are
+the wait for the context's next slot, and each hit adds a cycle to move its
+word from the queue into the lane. With ``II = 4`` the bound is ``L + H + 64``
+cycles, 515 for 3 hits and 8,384 for 64.
+
 Registers
 ---------
 
@@ -573,8 +589,12 @@ register had before the write (0 for an address not listed). ``reg_rdata``
 changes only in the cycle in which ``reg_ack`` rises, and is 0 from a reset of
 either domain until the next access is acknowledged. The requester then
 lowers ``reg_req``, and ``reg_ack`` falls after it. A new request must wait until ``reg_ack`` is low.
-Each access crosses into ``clk_core`` and back, so it takes about 12 cycles of
-``clk_sc``.
+Each access crosses into ``clk_core`` and back through two-stage
+synchronizers. At the rated clocks ``reg_ack`` rises at the seventh ``clk_sc``
+edge after the edge that launches ``reg_req``, at any phase of the two clocks,
+and falls at the second edge after the edge that launches the fall of
+``reg_req``. An access therefore takes 10 ``clk_sc`` cycles when the requester
+lowers ``reg_req`` at the first edge that sees ``reg_ack``.
 
 Addresses are byte addresses of 32-bit registers. All 16 address bits are
 decoded, so an address that is not a multiple of 4 (0x0011, for example) is
@@ -649,7 +669,7 @@ acknowledged. Bits not listed read as 0, and writes to them are ignored.
      - r
      - 31:0
      - 0
-     - tracks sent on ``fit_*``
+     - tracks sent on ``fit_*``, counted when the last beat is taken
    * - 0x0048
      - ``CNT_CORRECTED``
      - r
@@ -723,7 +743,8 @@ Order where requests meet
      - outcome
    * - candidate queue bank
      - input write and dispatcher read in one cycle
-     - the write goes first and the read waits a cycle; order is unchanged
+     - the write goes first and the read waits a cycle. The input's next beat
+       into that bank then waits as under Framing. Order is unchanged
    * - lane hit-list bank
      - candidate write and slot read in one cycle
      - the slot read goes first (fixed schedule) and the write waits
@@ -817,8 +838,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own clock. While ``test_mode`` is 1 the reset pins drive
-the synchronized resets directly.
+synchronizer in its own clock, except at the register port as described below.
+While ``test_mode`` is 1 the reset pins drive the synchronized resets
+directly. Each clock may run at or below its rated
+frequency, and a minimum reset length is counted in cycles of the clock named
+beside it.
 
 .. list-table::
    :header-rows: 1
@@ -827,18 +851,20 @@ the synchronized resets directly.
      - minimum length
      - what it clears
    * - ``rst_core_n``
-     - 100 ns (4 ``clk_sc`` cycles)
+     - 4 cycles of the slower of ``clk_sc`` and ``clk_core`` (100 ns at the
+       rated clocks)
      - everything on ``clk_core``: queue (empty), input framing (drops beats
        until a header), dispatcher, lanes (every context idle, buffers free),
        reorder buffer (empty), output stage, configuration (to the reset
        values above), counters, ``STATUS``, and both ends of the register-port
        handshake
    * - ``rst_sc_n``
-     - 100 ns (4 ``clk_sc`` cycles)
+     - 4 cycles of the slower of ``clk_sc`` and ``clk_core`` (100 ns at the
+       rated clocks)
      - the ``clk_sc`` side of the register port and both ends of its handshake;
        ``CTRL``, ``STATUS``, the fit settings and the counters are kept
    * - ``rst_ro_n``
-     - 25 ns (4 ``clk_ro`` cycles)
+     - 4 ``clk_ro`` cycles (25 ns at 160 MHz)
      - the three pass-through stages, which read 0
 
 No port takes a transfer while the logic behind it is in reset. Tracks in
@@ -846,10 +872,15 @@ flight when ``rst_core_n`` arrives are lost, and a candidate in mid-transfer
 is dropped up to the next header beat.
 
 Either of ``rst_core_n`` and ``rst_sc_n`` resets both ends of the register
-port at once, each end through a synchronizer in its own clock, so the two
-ends never hold the handshake in different phases. ``reg_ack`` and
-``reg_rdata`` are 0 while either end is in reset. The outcome for an access
-that a reset meets is as follows.
+port, each end through a two-stage synchronizer in its own clock, so the two
+ends never hold the handshake in different phases. Each end enters reset at
+the second edge of its own clock after the reset pin falls, and ``rst_core_n``
+also clears the ``clk_core`` end at once. The held request bus has no reset
+and ``rst_sc_n`` does not clear the register file, so the signals that load
+them change only at their own clock edges. ``reg_ack``
+and ``reg_rdata`` fall as soon as either reset is asserted and are 0 while
+either end is in reset. The outcome for an access that a reset meets is as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -873,9 +904,10 @@ that a reset meets is as follows.
 
 The requester therefore repeats an access that a reset met, either by
 holding ``reg_req`` or by dropping it and asking again. The held direction,
-address and data of the crossing and its held read data are not reset. Each
-access loads them before they are used, so no value from before a reset
-reaches the register file or ``reg_rdata``.
+address and data in the ``clk_sc`` end are not reset. Each access loads them
+before they are used, so no value from before a reset reaches the register
+file. Their copies in the ``clk_core`` end and its held read data are cleared
+with that end.
 
 The ``clk_core`` end of the port leaves reset two ``clk_core`` edges after the
 later of ``rst_core_n`` and ``rst_sc_n`` rises, and the ``clk_sc`` end two
@@ -973,7 +1005,9 @@ Lane ports
 Every lane port but ``cfg_*`` is registered inside the lane. The lane takes a
 candidate only into a free track buffer, and keeps ``in_ready`` low while none
 is free. It chooses the lowest-numbered context with no track, or else the
-lowest-numbered context whose second buffer is free.
+lowest-numbered context whose second buffer is free. ``stat_free`` and
+``stat_load`` may lag a taken header or a freed buffer by up to 8 cycles, and
+``in_ready`` alone decides whether a header is taken.
 
 The lane stores no ``cfg_*`` value and reads each one in the slots that use
 it, so the ``cfg_*`` inputs must stay constant while ``stat_busy`` is 1 and

@@ -65,15 +65,20 @@ mutually asynchronous, and the only paths between them are the register-port
 crossing and the reset synchronizers. Each clock has an active-low reset that
 is asserted asynchronously and released through a two-stage synchronizer in
 its own domain, and each lane synchronizes ``rst_core_n`` again at its own
-boundary. What each reset clears, and its minimum length, are given in
+boundary. The two ends of the register port are the exception: each takes
+both ``rst_core_n`` and ``rst_sc_n`` through a synchronizer in its own clock
+and enters reset at one of its own edges, because the held request bus and
+the register file are loaded from the port and are not cleared by the other
+domain's reset. What each reset clears, and its minimum length, are given in
 :doc:`interface`.
 
-``rst_core_n`` and ``rst_sc_n`` must last at least 4 ``clk_sc`` cycles (100
-ns). Each end of the register-port handshake takes the other domain's reset
-through a two-stage synchronizer, and the slower side needs two of its own
-edges plus one for the asynchronous assertion to be seen at every phase, so 4
-``clk_sc`` cycles leave one cycle of margin. ``rst_ro_n`` clears only the
-pass-through and needs 4 ``clk_ro`` cycles (25 ns) for the same reason.
+``rst_core_n`` and ``rst_sc_n`` must last at least 4 cycles of the slower of
+``clk_sc`` and ``clk_core`` (100 ns at the rated clocks). Each end of the
+register-port handshake takes the reset pins through a two-stage synchronizer
+in its own clock and enters reset at the second of its own edges, three at
+most with the phase of the assertion, so 4 cycles of the slower clock leave
+one cycle of margin. ``rst_ro_n`` clears only the pass-through and needs 4
+``clk_ro`` cycles (25 ns at 160 MHz) for the same reason.
 
 Timing is closed in two modes. In ``func`` the clocks run as above with
 ``scan_en`` and ``test_mode`` at 0. In ``shift`` every clock runs at 20 MHz
@@ -229,7 +234,7 @@ the four lanes as static ``cfg_*`` signals, which the lanes use directly and
 never store, so an upset in a lane cannot corrupt a setting. The register file
 accepts a write to the fit settings only while every lane is disabled and the
 block is idle, so the ``cfg_*`` signals never change under a track. They are
-timed as ordinary single-cycle paths.
+timed over two cycles, as given under Lane port budgets.
 
 Candidate input
 ^^^^^^^^^^^^^^^
@@ -256,6 +261,11 @@ cycle.
 ``cand_ready`` depends on where the write pointer will stand once the beat in
 the unit is written. The room and bank tests are evaluated for both outcomes
 of the header check, and the check selects one at the end of the cycle. The
+bank test holds the next beat when it would land behind the fetch pointer in
+the dispatcher's bank, or, once the write pointer has reached bank 1 after a
+reset, when a dispatcher read was refused in this cycle by a write and the
+next beat would go into that read's bank. The held beat leaves at least two
+cycles without a write, in which the dispatcher's reads are granted. The
 counter events of a header's decode and of a failed header come from the
 second cycle, and that of a framing error in a hit beat from the first.
 
@@ -936,13 +946,13 @@ output gets a budget of 3.0 ns of the 8.333 ns period. The ``cfg_*`` inputs
 come straight from the top's voter flip-flops over the same distance and get
 3.0 ns as well. Scan ports keep 10 ns in both modes.
 
-The fit settings on ``cfg_*`` may be written only while every lane is
-disabled and ``STATUS.idle`` is 1, so the paths from the configuration
-registers into the lanes are given two ``clk_core`` cycles for setup, with
-hold at the launch edge, in the top's constraints and in the flat timing
-script. The testbench asserts that no ``cfg_*`` input of a lane changes while
-any lane is enabled or within two cycles before a lane's enable rises. The
-lane enables themselves are read only in the top and are timed in one cycle.
+A write to the fit settings on ``cfg_*`` is taken only while every lane is
+disabled and ``STATUS.idle`` is 1, and the ``CTRL`` write that enables a lane
+again is a later register access, which takes far more than two ``clk_core``
+cycles. The paths from the configuration registers into the lanes are
+therefore given two ``clk_core`` cycles for setup, with hold at the launch
+edge, in the top's constraints and in the flat timing script. The lane
+enables themselves are read only in the top and are timed in one cycle.
 Each lane input whose driver stands more than 100 um from the lane pin gets a
 buffer beside the pin, so the antenna diode there sits on a short driven net.
 
