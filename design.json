@@ -124,7 +124,11 @@
       "tests/cases/framing_after.cand.hex",
       "tests/cases/framing_after.fit.hex",
       "tests/cases/framing_after.cfg.hex",
-      "tests/cases/framing_after.cnt.hex"
+      "tests/cases/framing_after.cnt.hex",
+      "tests/cases/queue_banks.cand.hex",
+      "tests/cases/queue_banks.fit.hex",
+      "tests/cases/queue_banks.cfg.hex",
+      "tests/cases/queue_banks.cnt.hex"
     ],
     "seconds": 20,
     "plusargs": [

@@ -879,8 +879,9 @@ also clears the ``clk_core`` end at once. The held request bus has no reset
 and ``rst_sc_n`` does not clear the register file, so the signals that load
 them change only at their own clock edges. ``reg_ack``
 and ``reg_rdata`` fall as soon as either reset is asserted and are 0 while
-either end is in reset. The outcome for an access that a reset meets is as
-follows.
+either end is in reset. With ``test_mode`` at 0, the outcome for an access
+that a reset meets is as follows. With ``test_mode`` at 1 the pins clear both
+ends at once, for scan, and an access cut by a reset is undefined.
 
 .. list-table::
    :header-rows: 1

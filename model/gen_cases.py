@@ -1,4 +1,4 @@
-"""Writes tests/cases/NAME.cand.hex, .fit.hex, .cfg.hex and .cnt.hex for NAME in workload, mixed, backpressure, errors, slopes, seeds, config, empty_window, retry, framing, framing_after, refine.
+"""Writes tests/cases/NAME.cand.hex, .fit.hex, .cfg.hex and .cnt.hex for NAME in workload, mixed, backpressure, errors, slopes, seeds, config, empty_window, retry, framing, framing_after, refine, queue_banks.
 
 Deterministic: every case draws from its own fixed seed, using only
 random.Random.random(), whose sequence Python keeps across versions.  Running
@@ -23,7 +23,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_OUT = os.path.join(REPO, "tests", "cases")
 
 CASES = ("workload", "mixed", "backpressure", "errors", "slopes", "seeds", "config",
-         "empty_window", "retry", "framing", "framing_after", "refine")
+         "empty_window", "retry", "framing", "framing_after", "refine", "queue_banks")
 
 PLANE_COUNT = 65
 PLANE_Z0_MM = -200.0
@@ -571,6 +571,34 @@ def case_retry():
             for _ in range(RETRY_LANES):
                 beats += clean_candidate(rng, ids, RETRY_HITS - group, cfg)
     return beats, DEFAULT_WRITES, RETRY_PASSES * RETRY_GROUPS * RETRY_LANES
+
+
+# The testbench sends the fill with every lane disabled, which leaves the queue's
+# write pointer at word 506, and then each turn at full rate with every lane
+# enabled. The first turn's short candidate lies at the end of bank 0 and its
+# followers go into bank 1. The second lies in bank 0 after the pointer has come
+# round, with its followers behind it in the same bank.
+QUEUE_FILL_SHORT = 83
+QUEUE_FILL_LONG_HITS = 5
+QUEUE_TURNS = 2
+QUEUE_TURN_FOLLOWERS = 40
+
+
+def case_queue_banks():
+    rng = Rng(1013)
+    ids = Ids(0x500)
+    cfg = vm.DEFAULT_CONFIG
+    beats = []
+    for _ in range(QUEUE_FILL_SHORT):
+        beats += clean_candidate(rng, ids, 3, cfg)
+    beats += clean_candidate(rng, ids, QUEUE_FILL_LONG_HITS, cfg)
+    assert 2 * len(beats) == 506
+    for _ in range(QUEUE_TURNS):
+        beats += clean_candidate(rng, ids, 3, cfg)
+        for _ in range(QUEUE_TURN_FOLLOWERS):
+            beats += clean_candidate(rng, ids, 12, cfg)
+    sent = QUEUE_FILL_SHORT + 1 + QUEUE_TURNS * (1 + QUEUE_TURN_FOLLOWERS)
+    return beats, DEFAULT_WRITES, sent
 
 
 def case_framing():

@@ -67,6 +67,7 @@ short() {
     step signoff-lane verdict build/ci/signoff-lane.verdict \
         signoff run signoff/vtx_lane.toml --only lock,design,bench -j 2 --out build/ci/so_lane
     step upset make -C tests/upset
+    step reset make -C tests/reset
     step measure-defects make check-measure-defects
 }
 
@@ -85,7 +86,7 @@ wait
 passed=$(grep -l '^pass' build/ci/*.result | wc -l)
 failed=$(grep -l '^fail' build/ci/*.result | wc -l)
 echo "ci: $passed passed, $failed failed"
-if [ "$failed" -ne 0 ] || [ "$passed" -ne 11 ]; then
+if [ "$failed" -ne 0 ] || [ "$passed" -ne 12 ]; then
     echo "ci: failed steps: $(grep -l '^fail' build/ci/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
     exit 1
 fi
