@@ -10,7 +10,9 @@ review of the plan and the requirements, and rows S5 and S6 from changes made
 during implementation. Rows N1 to N6 come from the review of the change to
 three multipliers per lane and of the first full pass through the flow, and
 rows C1 to C5 from the review of the release 1.3 plan, which rebuilds the
-clock trees and adds margins to release 1.2. The last column names the test or run
+clock trees and adds margins to release 1.2. Rows Q1 to Q3 come from the
+review of the change to the candidate queue's bank rule and to the way the
+register port's two ends enter reset. The last column names the test or run
 that covers the row. Bench runs are runs of the top-level testbench
 (``+test=NAME``).
 
@@ -301,3 +303,39 @@ that covers the row. Bench runs are runs of the top-level testbench
      - specification, clock trees; sign-off ``clocks`` figures of runs L9
        (1.89 ns) and T15 (2.99 ns) and ``scripts/clock_tree_report.tcl`` in
        the records of L8 and T14
+   * - Q1
+     - With ``clk_core`` below about 11 MHz and ``clk_sc`` at 40 MHz, a
+       ``rst_sc_n`` of 4 ``clk_sc`` cycles (100 ns) ends before the port's
+       ``clk_core`` end has entered reset, which now happens at its second
+       ``clk_core`` edge. Its old reply toggle then acknowledges the next
+       access before the core has made it, and earlier accesses are
+       replayed (a scratch bench with a 100 ns ``clk_core`` shows both).
+     - serious
+     - The minimum length of ``rst_core_n`` and ``rst_sc_n`` is 4 cycles of
+       the slower of ``clk_sc`` and ``clk_core``, and each clock may run at
+       or below its rated frequency (Interface and behaviour, Resets).
+     - bench ``tests/reset`` (``access_cycle``, ``sc_reset``,
+       ``core_reset``) at the rated clocks; no project test runs a slowed
+       ``clk_core``
+   * - Q2
+     - The new bank rule applies only once the write pointer has reached
+       bank 1 after ``rst_core_n``, so a full-rate source right after a
+       reset still keeps the dispatcher out of bank 0 until the input moves
+       on, up to about 500 cycles.
+     - minor
+     - Kept, and stated under Framing. A trial of the rule applied from
+       reset failed 11 of the 12 bench runs: ``cand_ready`` fell within the
+       first 250 beats after a reset, which the bench's nearly-empty-queue
+       check forbids, and the workload's interval between tracks n and
+       n + 32 varied from track 32 on (lowest 792 cycles).
+     - bench ``workload`` and the queue-bank test at the end of ``mixed``
+   * - Q3
+     - With ``test_mode`` at 1 the reset pins clear the port's ``clk_core``
+       end at once, and now also its copies of the address and data, so
+       ``rst_sc_n`` in an access cycle can change the register file's write
+       address and data between edges.
+     - minor
+     - None in the design: test mode drives every reset from its pin for
+       scan. The outcome table of Interface and behaviour, Resets holds with
+       ``test_mode`` at 0.
+     - none
