@@ -93,10 +93,9 @@ placement checks, `signoff run --early` on that database, the lane
 configuration structure check, the top's synthesis on views of that lane and
 `signoff run --early` on its netlist; and the model tests, the check of the
 committed vectors against their generator, `--only lock,design,bench` on the
-lane, the upset tests and the defect cases of the project's own measurement
-scripts. A global placement is not legal yet, so there the cell legality and
-keep-out checks wait for the full flow. CI passed all 11 steps in a fresh
-clone of `dae1643` in 13 minutes, most of them in the top's sign-off group.
+lane, the upset tests, the reset-edge tests and the defect cases of the
+project's own measurement scripts. A global placement is not legal yet, so
+there the cell legality and keep-out checks wait for the full flow.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, ECOs
 included, runs `signoff run` on the lane while the top is built, then on the
@@ -120,6 +119,7 @@ in the same runs and builds the hand-off.
 | `make check-top-layout`, `make ir-split`, `make check-lane-cfg`, `make check-withdrawn-final` | utilization, channels, pin edges and TopMetal2 spacing of the top; the IR-drop split between the levels; no lane flip-flop loaded from `cfg_*` alone; no 1024x64 SRAM in any netlist |
 | `make check-defects` and the other `*-defects` targets | shows each of the project's own checks failing on a bad input |
 | `make -C tests/upset` | forced upsets of a configuration copy and of a queued header |
+| `make -C tests/reset` | `rst_sc_n` and `rst_core_n` asserted at offsets inside register accesses; fails when the register file's write enables or the port's request state change other than at an edge of their own clock, or a cut access ends other than as the interface's outcome table allows |
 
 Required tools, all installed on the build machine: `signoff` (the project's
 sign-off command; only its SIGNOFF PASS signs the design off), OpenROAD and
@@ -264,6 +264,17 @@ outline from the same netlist with 26% for the tree and repair instead of
 17.5%, which gives a lane of 1,595.16 um square (2.545 mm^2) and a die of
 4,243.20 x 3,394.44 um (14.403 mm^2); the RTL is unchanged.
 
+The top's RTL changed again at `e1f4fd6`, the lane's did not. The candidate
+input now also holds a beat that would go into the queue bank whose
+dispatcher read a write has just pushed back, once the write pointer has
+reached bank 1 after a reset (a 3-hit candidate written just ahead of the
+dispatcher in bank 0 left 947 cycles after its last beat, against 510 now;
+bench run `mixed`). Each end of the register port now enters reset at an
+edge of its own clock, because `rst_sc_n` alone cleared the port's access
+pulse into the register file's write enables between `clk_core` edges
+(`tests/reset`). Both defects fail the new tests on `3851589` and pass on
+`e1f4fd6`; the top was laid out again from that RTL (run T23).
+
 ## Closed and open
 
 Closed: specification, interface and design review (R1 to R14, S1 to S6, N1
@@ -371,8 +382,22 @@ Known gaps in verification, found while writing the tests:
   register port (a read-back must equal the last write made with every lane
   disabled), because sign-off refuses a bench that reaches the lanes'
   `cfg_*` ports; a change on those wires between two reads is not seen.
-- The register port's held request and read data have no reset and come out
+- The register port's held request in its `clk_sc` end has no reset and comes out
   unknown on the first scan unload.
+- After `rst_core_n` the queue's bank 0 is filled at full rate, and a
+  dispatcher read of bank 0 waits while the input writes it, up to about 500
+  cycles, until the input reaches bank 1 (design review Q2). The queue-bank
+  test's limit of 521 cycles leaves one cycle over the worst arrival phase
+  measured outside the bench (520 cycles); the bench's own phase gives 510
+  to 512.
+- `tests/reset` runs the clocks at their rated frequencies only; the minimum
+  reset length for a slowed `clk_core` (design review Q1) rests on reasoning
+  and a scratch bench, not on a project test. With `test_mode` at 1 an
+  access cut by `rst_sc_n` can change the register file's write address and
+  data between edges (Q3); the outcome table holds with `test_mode` at 0.
+- The twelve runs of the top's bench took 41 s together in sign-off's bench
+  check on a loaded machine, over the 40 s that it advises for `gatesim` and
+  `mutants`; the queue-bank test adds about 2 s to `mixed`.
 - The scan flush and the four-state run are zero-delay simulations; shift
   timing is left to sign-off's `shift` mode.
 - The gate-level benches of `tests/gate` repeat the top's port hookup.
