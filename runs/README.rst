@@ -384,6 +384,26 @@ Runs
      - 0 after 8 extra iterations
      - not run
      - 4,243.20 x 3,394.44 um
+   * - :doc:`L11 <top_t22>`
+     - ``vtx_lane``
+     - ``61f41d4``, flow of ``adb07d0``
+     - GDS after the ECO, sign-off with ``--record``: SIGNOFF PASS
+     - +0.332 (sign-off)
+     - 0
+     - +0.080 at fast (sign-off)
+     - 0
+     - 0 (sign-off DRC with extra rules), LVS clean
+     - 1,595.16 um square, 50.22%
+   * - :doc:`T22 <top_t22>`
+     - ``vtx_fitter``
+     - ``61f41d4``, lanes of L11, flow of ``adb07d0``
+     - GDS after the ECO, sign-off with ``--record``: SIGNOFF FAIL (DRC and LVS could not finish beside the lane's run)
+     - +0.516 (sign-off)
+     - 0
+     - +0.077 at fast (sign-off)
+     - 0 after 6 extra iterations
+     - not finished
+     - 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's
