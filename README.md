@@ -395,9 +395,10 @@ Known gaps in verification, found while writing the tests:
   and a scratch bench, not on a project test. With `test_mode` at 1 an
   access cut by `rst_sc_n` can change the register file's write address and
   data between edges (Q3); the outcome table holds with `test_mode` at 0.
-- The twelve runs of the top's bench took 41 s together in sign-off's bench
-  check on a loaded machine, over the 40 s that it advises for `gatesim` and
-  `mutants`; the queue-bank test adds about 2 s to `mixed`.
+- The twelve runs of the top's bench took 41 to 48 s together in sign-off's
+  bench check on a machine loaded by layout runs, over the 40 s that it
+  advises for `gatesim` and `mutants`; the queue-bank test adds about 88 us
+  of simulated time to `mixed` (210 us).
 - The scan flush and the four-state run are zero-delay simulations; shift
   timing is left to sign-off's `shift` mode.
 - The gate-level benches of `tests/gate` repeat the top's port hookup.
