@@ -139,10 +139,10 @@ other checks, and the LVS ran while the lane's report was still missing.
 The checked layout of T22 also holds the lanes' cells, which T15's did not,
 and the one deck that finished reported 8,192 off-grid Metal1 pin shapes,
 all inside the kit's SRAM cells of the lanes (``RM_IHPSG13_1P_BLDRV``,
-``RSC_IHPSG13_WLDRVX8`` and ``RSC_IHPSG13_CBUFX8``). A top's run must start
-after its lane's has written its report, as ``make signoff`` orders it.
-Since the top's run failed, its rows of ``runs/signoff.csv`` were not
-written and still hold T15's figures.
+``RSC_IHPSG13_WLDRVX8`` and ``RSC_IHPSG13_CBUFX8``). A top's run must start after its lane's has written its report, as ``make
+signoff`` orders it. The run's ``--record`` still wrote T22's figures into
+the top's rows of ``runs/signoff.csv`` (commit ``09e05c6``; an earlier
+version of this record said that they kept T15's).
 
 .. list-table::
    :header-rows: 1
