@@ -404,6 +404,16 @@ Runs
      - 0 after 6 extra iterations
      - not finished
      - 4,243.20 x 3,394.44 um
+   * - :doc:`T23 <top_t23>`
+     - ``vtx_fitter``
+     - ``e1f4fd6``, lanes of L11 (rebuilt, sign-off PASS), flow of ``adb07d0``
+     - GDS after the ECO; sign-off with ``--record`` started, not finished when recorded
+     - +0.250 (ECO's judged round)
+     - 0
+     - +0.080 at fast (ECO's judged round)
+     - 0 after 6 extra iterations
+     - not yet judged
+     - 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's

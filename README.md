@@ -44,6 +44,20 @@ DRC and LVS could not finish beside the lane's run, and flat timing puts
 `u_lane0` 0.065 ns from the top's registers at slow, over the 0.05 ns goal
 (`signoff/pending`).
 
+The top's RTL then changed at `e1f4fd6` (see RTL freeze): the queue's bank
+rule and the register port's reset entry, each with a test that fails on
+`3851589` (bench run `mixed`, `tests/reset`), with the documents corrected
+and completed in `9f10b88`. CI passed all 12 steps in a fresh clone of
+`8bc27f4`. The lane was rebuilt from the same files, and its sign-off run
+gave SIGNOFF PASS `vtx_lane` with `record` 17 of 17 against L11's rows. The
+top was laid out again from the new RTL as run T23 (`runs/top_t23.rst`):
+global routing converged after 6 extra iterations, and the ECO's judged
+round reads setup +0.250 ns and hold +0.080 ns with every lane within
+0.04 ns of its aim. **The top of `e1f4fd6` is not signed off:** its
+`signoff run --record` was still running when this status was written, and
+flat timing, the scan, four-state and layout scripts have not been run on
+T23. Release 1.2's figures below are those of the RTL before `e1f4fd6`.
+
 ## Targets and results
 
 | target | specification | result | run |
