@@ -415,7 +415,7 @@ Known gaps in verification, found while writing the tests:
   of simulated time to `mixed` (210 us).
 - The scan flush and the four-state run are zero-delay simulations; shift
   timing is left to sign-off's `shift` mode.
-- The gate-level benches of `tests/gate` repeat the top's port hookup.
+- The gate-level benches of `tests/gate`, `tests/upset` and `tests/reset` repeat the top's port hookup, and `tests/reset/Makefile` repeats the upset bench's build rule.
 
 The SDCs limit data slew only (`set_max_transition -data_path`) and set no
 clock-path slew limit, so the clock-path slew measurement that such a limit
