@@ -407,12 +407,12 @@ Runs
    * - :doc:`T23 <top_t23>`
      - ``vtx_fitter``
      - ``e1f4fd6``, lanes of L11 (rebuilt, sign-off PASS), flow of ``adb07d0``
-     - GDS after the ECO; sign-off with ``--record`` started, not finished when recorded
-     - +0.250 (ECO's judged round)
+     - GDS after the ECO, sign-off with ``--record``: SIGNOFF PASS
+     - +0.250 (sign-off)
      - 0
-     - +0.080 at fast (ECO's judged round)
+     - +0.069 at fast (sign-off)
      - 0 after 6 extra iterations
-     - not yet judged
+     - 0 (sign-off DRC, main rules), LVS clean
      - 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all

@@ -1,19 +1,19 @@
 name,figure,value
 vtx_fitter,bench_fit_latency_cycles,1600
-vtx_fitter,cell_area_um2,599621
+vtx_fitter,cell_area_um2,604796
 vtx_fitter,core_area_um2,1.42391e+07
 vtx_fitter,die_area_um2,1.44033e+07
-vtx_fitter,excepted_endpoints,10893
+vtx_fitter,excepted_endpoints,11170
 vtx_fitter,exceptions,22
-vtx_fitter,hold_slack_ns,0.076885
+vtx_fitter,hold_slack_ns,0.068768
 vtx_fitter,max_delays_ns,89.583
 vtx_fitter,multicycles,3
 vtx_fitter,period_ns,8.333
-vtx_fitter,power_mw,237.097
-vtx_fitter,setup_slack_ns,0.515919
-vtx_fitter,synth_cells,20510
-vtx_fitter,timed_endpoints,30938
-vtx_fitter,wire_length_um,4.81143e+06
+vtx_fitter,power_mw,237.514
+vtx_fitter,setup_slack_ns,0.250396
+vtx_fitter,synth_cells,20372
+vtx_fitter,timed_endpoints,31088
+vtx_fitter,wire_length_um,4.85663e+06
 vtx_lane,bench_fit_latency_cycles,1600
 vtx_lane,cell_area_um2,941679
 vtx_lane,core_area_um2,2.47269e+06

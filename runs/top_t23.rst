@@ -74,7 +74,13 @@ passed, ``record`` 17 of 17 against the rows that L11 wrote (setup
 +0.332 ns, hold +0.080 ns, 48.806 mW, 13,954 excepted endpoints), so the
 rebuilt lane is L11.
 
-The top's run with ``--record`` was started once T23's ECO and the lane's
-run had ended. It had not finished when this record was written, so T23
-has no sign-off verdict, ``make flat-timing`` was not run on it, and the
-top's rows of ``runs/signoff.csv`` still hold T22's figures.
+The top's run with ``--record`` (1 h 30 min), started once T23's ECO and
+the lane's run had ended, gave SIGNOFF PASS ``vtx_fitter`` with 30 checks
+passed, DRC and LVS included, and wrote the top's rows of
+``runs/signoff.csv``: setup +0.250 ns at slow, hold +0.069 ns at fast,
+237.51 mW for the block at typical (an estimate on the SRAM's typical-only
+model), 20,372 synthesized cells. The mutant that inverted ``rst_core_n`` in
+the port's test-mode reset is caught; the two survivors left are those
+listed before (``issued_q`` and a lane store's read capture). ``make
+flat-timing`` and the scan, four-state and layout scripts were not run on
+T23.

@@ -53,10 +53,13 @@ gave SIGNOFF PASS `vtx_lane` with `record` 17 of 17 against L11's rows. The
 top was laid out again from the new RTL as run T23 (`runs/top_t23.rst`):
 global routing converged after 6 extra iterations, and the ECO's judged
 round reads setup +0.250 ns and hold +0.080 ns with every lane within
-0.04 ns of its aim. **The top of `e1f4fd6` is not signed off:** its
-`signoff run --record` was still running when this status was written, and
-flat timing, the scan, four-state and layout scripts have not been run on
-T23. Release 1.2's figures below are those of the RTL before `e1f4fd6`.
+0.04 ns of its aim. Its `signoff run --record` gave SIGNOFF PASS
+`vtx_fitter` with 30 checks passed, DRC and LVS included (setup +0.250 ns,
+hold +0.069 ns, 237.51 mW at typical, an estimate). Flat timing and the
+scan, four-state and layout scripts have not been run on T23, and it was
+built stage by stage rather than by a fresh-clone `make signoff`, so no
+release is made from `e1f4fd6` yet. Release 1.2's figures below are those of
+the RTL before `e1f4fd6`.
 
 ## Targets and results
 
