@@ -912,8 +912,8 @@ with that end.
 
 The ``clk_core`` end of the port leaves reset two ``clk_core`` edges after the
 later of ``rst_core_n`` and ``rst_sc_n`` rises, and the ``clk_sc`` end two
-``clk_sc`` edges after it, so the core end is ready first while both clocks
-run. A request that is already high when the ``clk_sc`` end leaves reset, or
+``clk_sc`` edges after it, so at the rated clocks the core end is ready
+first. A request that is already high when the ``clk_sc`` end leaves reset, or
 that rises in its first cycle, is registered at the next ``clk_sc`` edge and
 then handled as any other, so no request is lost. The first access after
 ``rst_core_n`` finds ``CTRL`` and the fit settings at their reset values,
