@@ -318,17 +318,19 @@ that covers the row. Bench runs are runs of the top-level testbench
        ``core_reset``) at the rated clocks; no project test runs a slowed
        ``clk_core``
    * - Q2
-     - The new bank rule applies only once the write pointer has reached
+     - The new bank rule applied only once the write pointer had reached
        bank 1 after ``rst_core_n``, so a full-rate source right after a
-       reset still keeps the dispatcher out of bank 0 until the input moves
-       on, up to about 500 cycles.
+       reset still kept the dispatcher out of bank 0 until the input moved
+       on (a 3-hit candidate at word 0 left 981 to 1,002 cycles after its
+       last beat).
      - minor
-     - Kept, and stated under Framing. A trial of the rule applied from
-       reset failed 11 of the 12 bench runs: ``cand_ready`` fell within the
-       first 250 beats after a reset, which the bench's nearly-empty-queue
-       check forbids, and the workload's interval between tracks n and
-       n + 32 varied from track 32 on (lowest 792 cycles).
-     - bench ``workload`` and the queue-bank test at the end of ``mixed``
+     - The rule holds from reset (Interface and behaviour, Framing). The
+       testbench's nearly-empty-queue check allows ``cand_ready`` low at the
+       third and fourth edge after a take while a lane may be enabled and a
+       committed track has not left, and the workload's interval is judged
+       from track 72 on, since the start varies it up to track 71.
+     - queue-bank test at the end of bench run ``mixed``, its turn after
+       ``rst_core_n`` (472 cycles, limit 521); bench ``workload``
    * - Q3
      - With ``test_mode`` at 1 the reset pins clear the port's ``clk_core``
        end at once, and now also its copies of the address and data, so

@@ -282,11 +282,8 @@ also low while the next beat would go into the bank from which the dispatcher
 is still reading, so that a source at full rate cannot lock the dispatcher out
 of that bank. The dispatcher counts as still reading a bank when the next beat
 would land behind its fetch pointer in that bank, and in the cycle after its
-read of that bank has waited for an input write. The second case applies once
-the input has written into bank 1 after ``rst_core_n``, so bank 0 is filled at
-full rate after a reset and the dispatcher reads it only in cycles without a
-write until the input moves on to bank 1. With every lane disabled the queue
-takes exactly 512 beats.
+read of that bank has waited for an input write. With every lane disabled the
+queue takes exactly 512 beats.
 
 Fitted-track format
 ^^^^^^^^^^^^^^^^^^^

@@ -187,8 +187,10 @@ With ``N_MULT = 3`` and 12-hit tracks, ``L = 32 * 50 = 1600`` cycles (1,200
 at ``N_MULT = 4``). The sustained workload keeps all 32 contexts busy with
 12-hit candidates and the ``fit_*`` port always ready. The testbench measures
 the figure at ``fit_*`` as the steady-state interval between the first beats
-of tracks n and n + 32, checks it against ``L`` computed from its own
-``N_MULT``, and prints ``FIGURE fit_latency_cycles``.
+of tracks n and n + 32 for every n from 72 on, checks that it is constant and
+equal to ``L`` computed from its own ``N_MULT``, and prints ``FIGURE
+fit_latency_cycles``. While the block fills, the interval varies for n up
+to about 71 (792 to 1,734 cycles in the 128-track workload).
 
 The sustained workload needs 32 tracks every 1,600 cycles. Each 12-hit
 candidate is 7 beats and the queue takes a beat every two cycles, so input
@@ -262,9 +264,8 @@ cycle.
 the unit is written. The room and bank tests are evaluated for both outcomes
 of the header check, and the check selects one at the end of the cycle. The
 bank test holds the next beat when it would land behind the fetch pointer in
-the dispatcher's bank, or, once the write pointer has reached bank 1 after a
-reset, when a dispatcher read was refused in this cycle by a write and the
-next beat would go into that read's bank. The held beat leaves at least two
+the dispatcher's bank, or when a dispatcher read was refused in this cycle by
+a write and the next beat would go into that read's bank. The held beat leaves at least two
 cycles without a write, in which the dispatcher's reads are granted. The
 counter events of a header's decode and of a failed header come from the
 second cycle, and that of a framing error in a hit beat from the first.

@@ -93,7 +93,6 @@ module vtx_cand_input (
     logic         keep_behind;
     logic         rewind_room;
     logic         rewind_behind;
-    logic         lapped_q;
     logic         read_refused;
     logic         keep_shared;
     logic         rewind_shared;
@@ -295,17 +294,7 @@ module vtx_cand_input (
     // A dispatcher read that a write pushed back holds the next beat if it
     // would go into the same bank, since at full rate the input writes in
     // every cycle and the read would wait until the input left that bank.
-    // The first bank after a reset is filled at full rate, so the rule starts
-    // once the write pointer has reached bank 1.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            lapped_q <= 1'b0;
-        end else if (write_ptr_q[9]) begin
-            lapped_q <= 1'b1;
-        end
-    end
-
-    assign read_refused = lapped_q && read_request && !read_grant;
+    assign read_refused = read_request && !read_grant;
     assign keep_shared = read_refused && keep_addr[9] == read_bank;
     assign rewind_shared = read_refused && commit_ptr_q[9] == read_bank;
 
