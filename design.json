@@ -128,7 +128,11 @@
       "tests/cases/queue_banks.cand.hex",
       "tests/cases/queue_banks.fit.hex",
       "tests/cases/queue_banks.cfg.hex",
-      "tests/cases/queue_banks.cnt.hex"
+      "tests/cases/queue_banks.cnt.hex",
+      "tests/cases/queue_reset.cand.hex",
+      "tests/cases/queue_reset.fit.hex",
+      "tests/cases/queue_reset.cfg.hex",
+      "tests/cases/queue_reset.cnt.hex"
     ],
     "seconds": 20,
     "plusargs": [

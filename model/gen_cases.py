@@ -1,4 +1,4 @@
-"""Writes tests/cases/NAME.cand.hex, .fit.hex, .cfg.hex and .cnt.hex for NAME in workload, mixed, backpressure, errors, slopes, seeds, config, empty_window, retry, framing, framing_after, refine, queue_banks.
+"""Writes tests/cases/NAME.cand.hex, .fit.hex, .cfg.hex and .cnt.hex for NAME in workload, mixed, backpressure, errors, slopes, seeds, config, empty_window, retry, framing, framing_after, refine, queue_banks, queue_reset.
 
 Deterministic: every case draws from its own fixed seed, using only
 random.Random.random(), whose sequence Python keeps across versions.  Running
@@ -23,7 +23,8 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_OUT = os.path.join(REPO, "tests", "cases")
 
 CASES = ("workload", "mixed", "backpressure", "errors", "slopes", "seeds", "config",
-         "empty_window", "retry", "framing", "framing_after", "refine", "queue_banks")
+         "empty_window", "retry", "framing", "framing_after", "refine", "queue_banks",
+         "queue_reset")
 
 PLANE_COUNT = 65
 PLANE_Z0_MM = -200.0
@@ -599,6 +600,19 @@ def case_queue_banks():
             beats += clean_candidate(rng, ids, 12, cfg)
     sent = QUEUE_FILL_SHORT + 1 + QUEUE_TURNS * (1 + QUEUE_TURN_FOLLOWERS)
     return beats, DEFAULT_WRITES, sent
+
+
+# Sent at full rate from the first cycle after rst_core_n with every lane enabled.
+# The short candidate takes queue words 0 to 5 and its followers go into bank 0
+# behind it.
+def case_queue_reset():
+    rng = Rng(1014)
+    ids = Ids(0x700)
+    cfg = vm.DEFAULT_CONFIG
+    beats = clean_candidate(rng, ids, 3, cfg)
+    for _ in range(QUEUE_TURN_FOLLOWERS):
+        beats += clean_candidate(rng, ids, 12, cfg)
+    return beats, DEFAULT_WRITES, 1 + QUEUE_TURN_FOLLOWERS
 
 
 def case_framing():
