@@ -81,6 +81,21 @@ passed, DRC and LVS included, and wrote the top's rows of
 237.51 mW for the block at typical (an estimate on the SRAM's typical-only
 model), 20,372 synthesized cells. The mutant that inverted ``rst_core_n`` in
 the port's test-mode reset is caught; the two survivors left are those
-listed before (``issued_q`` and a lane store's read capture). ``make
-flat-timing`` and the scan, four-state and layout scripts were not run on
-T23.
+listed before (``issued_q`` and a lane store's read capture).
+
+``make flat-timing`` on the sign-off netlists and parasitics of T23 and the
+rebuilt L11 passed every mode and corner (22 minutes, 3.0 GB). The lanes'
+port registers stand 0.030 to 0.045 ns after the top's facing registers at
+slow and -0.001 to +0.013 ns at fast, within the 0.05 ns goal, so the miss
+of T22 (``u_lane0`` at 0.065 ns) is not repeated:
+
+.. code-block:: text
+
+   func   slow   setup       0.250        0.000
+   func   fast   hold        0.069        0.000
+   u_lane2        415     3.044     0.476       417     2.999     0.045
+   worst load against its driver's limit: 0.795 (0.2385 of 0.3000 pF at u_lane0/u_input.load[10]$_DFF_PN0_/Q)
+   pins over their slew limit: 0
+
+The scan, four-state and layout scripts were not run on T23, whose top was
+then replaced by T24.

@@ -401,12 +401,17 @@ Known gaps in verification, found while writing the tests:
   `cfg_*` ports; a change on those wires between two reads is not seen.
 - The register port's held request in its `clk_sc` end has no reset and comes out
   unknown on the first scan unload.
-- After `rst_core_n` the queue's bank 0 is filled at full rate, and a
-  dispatcher read of bank 0 waits while the input writes it, up to about 500
-  cycles, until the input reaches bank 1 (design review Q2). The queue-bank
-  test's limit of 521 cycles leaves one cycle over the worst arrival phase
-  measured outside the bench (520 cycles); the bench's own phase gives 510
-  to 512.
+- The bench cannot see the dispatcher's reads, so its check of `cand_ready`
+  in the first 250 beats after `rst_core_n` accepts a low at the third or
+  fourth edge after any take while a lane may be enabled and a committed
+  track has not left, whether or not a read was refused then.
+- The workload's interval is judged from track 72 on. Over 12 seeds of the
+  bench the start varied it up to track 70 or 71, so the first judged track
+  lies one or two tracks past the last varied one.
+- The queue-bank test's limit of 521 cycles leaves one cycle over the worst
+  arrival phase measured outside the bench for its first two turns (520
+  cycles); the bench gives 496 and 510, and 472 in its turn after
+  `rst_core_n`, whose arrival phases were not swept.
 - `tests/reset` runs the clocks at their rated frequencies only; the minimum
   reset length for a slowed `clk_core` (design review Q1) rests on reasoning
   and a scratch bench, not on a project test. With `test_mode` at 1 an
