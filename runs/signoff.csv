@@ -24,7 +24,7 @@ vtx_lane,hold_slack_ns,0.079601
 vtx_lane,max_delays_ns,58.333
 vtx_lane,multicycles,3
 vtx_lane,period_ns,8.333
-vtx_lane,power_mw,48.8059
+vtx_lane,power_mw,51.3217
 vtx_lane,setup_slack_ns,0.332311
 vtx_lane,synth_cells,89943
 vtx_lane,timed_endpoints,42709

@@ -1,6 +1,10 @@
 include = "signoff/vtx_lane.limits.toml"
 design = "designs/vtx_lane.json"
 
+# one part of the kit's extra rules ran over its 180 minutes twice on the
+# routed lane, with the rest of the run beside it, so every time-out is doubled
+patience = 2
+
 [files]
 synth = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/base/1_2_yosys.v"
 odb = "build/vtx_lane/results/ihp-sg13g2/vtx_lane/eco/6_final.odb"
