@@ -414,6 +414,16 @@ Runs
      - 0 after 6 extra iterations
      - 0 (sign-off DRC, main rules), LVS clean
      - 4,243.20 x 3,394.44 um
+   * - :doc:`T24 <top_t24>`
+     - ``vtx_fitter``
+     - ``ba256c2``, lanes of L11, flow of ``adb07d0``
+     - GDS after the ECO, sign-off: 27 checks passed, ``lvs``, ``levels`` and ``record`` failed without a passing lane run (lane: 28 passed, extra DRC rules timed out)
+     - +0.464 (sign-off)
+     - 0
+     - +0.071 at fast (sign-off)
+     - 0 after 8 extra iterations
+     - back-end and well rules clean; front-end rules not finished (killed for memory)
+     - 4,243.20 x 3,394.44 um
 
 Mutants of the top-level testbench: the first run caught 24 of 30 over all
 modules and 17 of 20 in control logic. Checks were added for the queue's
