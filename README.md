@@ -364,6 +364,15 @@ Known gaps in verification, found while writing the tests:
   is taken, and this top's dispatcher keeps the lane it just served out of
   its choice for four cycles, so no port shows them; sign-off refuses a bench
   that reaches the lane's `stat_free` pin.
+- Two lane mutants that the bench caught before `ba256c2` survive in the
+  lane's runs of L11, because candidates now reach the lanes at other
+  cycles after a reset. With the front-buffer flip at a finishing slot
+  left out, the second-buffer turn of run `mixed` fails only when its second
+  group is held back by 403 to 470 cycles (372 to 406 before), and the
+  bench holds it back by 390. With the LOADING state of one input
+  buffer read as free, the dispatcher commits a candidate to a full lane,
+  which showed only as a varying workload interval before track 72, where
+  the workload is no longer judged.
 - The tests that catch the reset-synchronizer, commit-phase and
   front-buffer mutants hold their candidates at delays found by trial at
   `N_MULT` = 3 (the retry pass 208 and 212 cycles after the reset, the second
