@@ -302,6 +302,11 @@ Open:
   still hold T23's figures, and the lane's were written by the lane's last
   run (its power is 51.32 mW, against 48.81 mW before `ba256c2`, because
   the workload now starts differently).
+- Better tests for the two lane mutants that survive since `ba256c2` (see
+  the known gaps below): the second-buffer turn needs its delay taken from
+  an event at the ports rather than a fixed count, and the LOADING state
+  needs a turn that fills one lane's buffers and checks that the next
+  candidate waits for a free one.
 - Release 1.3 is not made. Its release run of `3b35425` from a fresh clone
   failed the lane's `record` check, and its top's global route did not
   converge where the north band enters the column
